@@ -1,0 +1,210 @@
+// Link partition
+
+module rsq_link #(
+  parameter int PREFETCH_DEPTH = rsq_pkg::PREFETCH_DEPTH
+) (
+  input  logic                                    core_clk,
+  input  logic                                    rst_n,
+
+  input  logic                                    lnk_vld,
+  input  logic                                    lnk_sof,
+  input  logic [rsq_pkg::BEAT_W-1:0]               lnk_data,
+  output logic [rsq_pkg::CRD_W-1:0]                lnk_crd,
+
+  input  logic                                    cfg_en,
+  input  logic [rsq_pkg::CRD_W-1:0]                cfg_pool,
+
+  output logic [PREFETCH_DEPTH-1:0]                head_vld,
+  output logic [rsq_pkg::SEQ_W*PREFETCH_DEPTH-1:0] head_seq,
+  output logic [PREFETCH_DEPTH-1:0]                head_bad,
+  output logic                                    head_held,
+  input  logic                                    rel,
+  output logic [rsq_pkg::HEAD_W-1:0]               head_data,
+  output logic [rsq_pkg::STAT_W-1:0]               head_stat,
+
+  output logic                                    evt_crc,
+  output logic                                    evt_lseq,
+  output logic                                    evt_ovf,
+  output logic                                    evt_cor,
+  output logic                                    evt_unc,
+
+  input  logic                                    scan_en,
+  input  logic                                    test_mode,
+  input  logic                                    scan_in,
+  output logic                                    scan_out
+);
+
+  logic                                rst_q_n;
+  logic                                rel_q;
+  logic                                cfg_en_q;
+  logic [rsq_pkg::CRD_W-1:0]           cfg_pool_q;
+
+  logic                                credit_held;
+  logic                                enable_rise;
+  logic                                flit_start;
+  logic                                flit_drop;
+  logic                                release_credited;
+
+  logic                                hdr_wr;
+  logic [rsq_pkg::HDR_W-1:0]           hdr_data;
+  logic                                hdr_lseq_err;
+  logic [rsq_pkg::ECC32_W-1:0]         hdr_check;
+  logic                                word_wr;
+  logic [2:0]                          word_idx;
+  logic [rsq_pkg::BEAT_W-1:0]          word_data;
+  logic [rsq_pkg::ECC64_W-1:0]         word_check;
+  logic                                commit;
+
+  logic                                slot_avail;
+  logic                                rd_en;
+  logic [rsq_pkg::RAW_W-1:0]           rd_data;
+
+  // register the reset and the spine-side inputs at the boundary
+  always_ff @(posedge core_clk) begin
+    rst_q_n <= rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_q_n) begin
+      rel_q <= 1'b0;
+      cfg_en_q <= 1'b0;
+    end else begin
+      rel_q <= rel;
+      cfg_en_q <= cfg_en;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_pool_q <= cfg_pool;
+  end
+
+  // link receiver
+  rsq_link_rx u_rx (
+    .clk          (core_clk),
+    .rst_n        (rst_q_n),
+    .scan_en      (scan_en),
+    .lnk_vld      (lnk_vld),
+    .lnk_sof      (lnk_sof),
+    .lnk_data     (lnk_data),
+    .credit_held  (credit_held),
+    .enable_rise  (enable_rise),
+    .flit_start   (flit_start),
+    .flit_drop    (flit_drop),
+    .hdr_wr       (hdr_wr),
+    .hdr_data     (hdr_data),
+    .hdr_lseq_err (hdr_lseq_err),
+    .word_wr      (word_wr),
+    .word_idx     (word_idx),
+    .word_data    (word_data),
+    .commit       (commit),
+    .evt_crc      (evt_crc),
+    .evt_lseq     (evt_lseq),
+    .evt_ovf      (evt_ovf)
+  );
+
+  // encode the header and each payload word
+  rsq_secded_enc #(
+    .DATA_W (rsq_pkg::HDR_W)
+  ) u_hdr_enc (
+    .data  (hdr_data),
+    .check (hdr_check)
+  );
+
+  rsq_secded_enc #(
+    .DATA_W (rsq_pkg::BEAT_W)
+  ) u_word_enc (
+    .data  (word_data),
+    .check (word_check)
+  );
+
+  // skew buffer
+  rsq_skew_buf u_skew_buf (
+    .clk        (core_clk),
+    .rst_n      (rst_q_n),
+    .hdr_wr     (hdr_wr),
+    .hdr_entry  ({hdr_lseq_err, hdr_check, hdr_data}),
+    .word_wr    (word_wr),
+    .word_idx   (word_idx),
+    .word_data  (word_data),
+    .word_check (word_check),
+    .commit     (commit),
+    .slot_avail (slot_avail),
+    .rd_en      (rd_en),
+    .rd_data    (rd_data)
+  );
+
+  // head prefetch and release
+  rsq_prefetch #(
+    .DEPTH (PREFETCH_DEPTH)
+  ) u_prefetch (
+    .clk        (core_clk),
+    .rst_n      (rst_q_n),
+    .scan_en    (scan_en),
+    .slot_avail (slot_avail),
+    .rd_en      (rd_en),
+    .rd_data    (rd_data),
+    .pop        (rel_q),
+    .head_vld   (head_vld),
+    .head_seq   (head_seq),
+    .head_bad   (head_bad),
+    .head_data  (head_data),
+    .head_stat  (head_stat),
+    .evt_cor    (evt_cor),
+    .evt_unc    (evt_unc)
+  );
+
+  // credit return
+  rsq_credit u_credit (
+    .clk              (core_clk),
+    .rst_n            (rst_q_n),
+    .enable           (cfg_en_q),
+    .pool             (cfg_pool_q),
+    .flit_start       (flit_start),
+    .flit_drop        (flit_drop),
+    .release_pop      (rel_q),
+    .credit_held      (credit_held),
+    .enable_rise      (enable_rise),
+    .lnk_crd          (lnk_crd),
+    .head_held        (head_held),
+    .release_credited (release_credited)
+  );
+
+  // scan chain is stitched in layout
+  assign scan_out = 1'b0;
+
+  // Track releases still owed a credit and pay the oldest first. A release
+  // enters at age 0, two cycles after its strobe at the rel pin, so age 3
+  // is the limit of five cycles.
+  logic [3:0]                          credit_owed;
+  logic [3:0]                          credit_unpaid;
+
+  always_comb begin
+    int unsigned budget;
+    budget = int'(lnk_crd);
+    credit_unpaid = credit_owed;
+    for (int age = 3; age >= 0; age--) begin
+      if (credit_unpaid[age] && budget != 0) begin
+        credit_unpaid[age] = 1'b0;
+        budget = budget - 1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_q_n) begin
+      credit_owed <= '0;
+    end else begin
+      credit_owed <= {credit_unpaid[2:0], release_credited};
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_q_n) !credit_unpaid[3]);
+
+  // the spine releases only a valid oldest head
+  assert property (@(posedge core_clk) disable iff (!rst_q_n) !(rel && !head_vld[0]));
+  assert property (@(posedge core_clk) disable iff (!rst_q_n) !(rel_q && !head_vld[0]));
+
+  // prefetch depth accepted by the plan
+  assert property (@(posedge core_clk) (PREFETCH_DEPTH >= 2) && (PREFETCH_DEPTH <= 4));
+
+endmodule
