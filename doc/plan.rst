@@ -1,0 +1,706 @@
+===========================
+Goslarite-RSQ specification
+===========================
+
+Goslarite-RSQ restores global order across the eight die-to-die links of one
+port of a chiplet accelerator's I/O die. The transmitter stripes one flit
+stream over the links, and every flit carries a 12-bit global sequence number.
+Each link has its own hardened partition ``rsq_link``, which assembles the
+flits, checks them, protects the payload with SEC-DED and buffers them. The
+spine ``rsq_top`` releases the flits one per cycle, in global order, onto a
+512-bit valid/ready stream to the accelerator NoC, and returns one credit on
+the link for each flit that leaves. The block is built in ASAP7 with
+``core_clk`` at 1.125 GHz (889 ps) and an AHB-Lite slave on ``hclk`` at
+400 MHz. The ports, formats and registers are given in the Goslarite-RSQ
+interface, and this page derives the sizes, rules and margins behind them.
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - Level
+     - Module
+     - Instances
+     - Units
+   * - link partition, hardened
+     - ``rsq_link``
+     - ``u_link0`` to ``u_link7``
+     - ``rsq_link_rx``, ``rsq_crc32``, ``rsq_secded_enc``,
+       ``rsq_secded_dec``, ``rsq_skew_buf``, ``rsq_prefetch``,
+       ``rsq_credit``, ten ``rsq_sram_2p``, ``rsq_clock_gate``
+   * - top (spine)
+     - ``rsq_top``
+     - one
+     - ``rsq_merge``, ``rsq_head_mux``, ``rsq_noc_out``, ``rsq_ahb_regs``,
+       ``rsq_cfg_sync``, ``rsq_err_count``, ``rsq_reset_sync``,
+       ``rsq_sync_2ff``, one root ``rsq_clock_gate`` per partition
+
+A partition writes each flit into one slot of a 128-slot skew buffer made of
+ten 128x64 two-port register files (``fakeregfile_128x64``). Entry N of every
+macro belongs to slot N. Macros 0 to 7 hold payload words 0 to 7, macro 8
+holds their eight check bytes, and macro 9 holds the header, its seven check
+bits and the link sequence mismatch flag. A slot is committed when the CRC of
+its flit is good and is freed when the prefetch reads it. The prefetch keeps
+``PREFETCH_DEPTH`` (3) decoded heads and shows their sequence numbers to the
+spine as a window. The sizing parameter may lie between 2 and 4, and the
+first synthesis sets it.
+
+Latency
+=======
+
+Cycles are counted from the cycle in which beat 8 of a flit is on
+``lnkN_data``, for a flit that is the oldest in the block and meets no
+contention. Every figure runs from port to port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Partition
+     - Spine
+   * - 0
+     - beat 8 on the link port, captured by the input register at the end
+       of the cycle
+     -
+   * - 1
+     - CRC compared on the input register's output, payload word 7 and its
+       check byte encoded and written, slot committed
+     -
+   * - 2
+     - prefetch sees the committed slot and issues the read
+     -
+   * - 3
+     - read data captured raw
+     -
+   * - 4
+     - SEC-DED decode, head written into the window
+     -
+   * - 5
+     - window on the ``head_`` pins
+     - merge matches the head with next, decision registered
+   * - 6
+     - ``rel`` captured at the boundary
+     - strobe on the ``rel`` pin
+   * - 7
+     - head moved into the head data register, window shifted, credit
+       registered
+     -
+   * - 8
+     - head on ``head_data``, credit on ``lnk_crd`` and ``lnkN_crd``
+     - AND-OR chain, head captured by the queue's output register
+   * - 9
+     -
+     - ``noc_vld`` high, handshake at the end of the cycle
+
+The last link beat reaches ``noc_vld`` in 9 cycles, against the
+specification's limit of 12. The CRC compare must use the input register's
+output in cycle 1 with no stage between, because a stage there would cost a
+cycle of that margin. The release strobe at the partition's ``rel`` pin
+(cycle 6) reaches ``lnk_crd`` in 2 cycles, against the limit of 5. At the top
+ports the credit shows one cycle before the flit's handshake, so the
+testbench's release-to-credit figure is −1 for an uncontended flit and more
+negative under backpressure.
+
+Layout may add at most two pipeline stages on the spine's head path, which
+gives 11 cycles. Each stage also adds one entry to the output queue.
+
+Merge
+=====
+
+Release loop
+------------
+
+The merge holds next, the global sequence that it expects. In every cycle it
+looks, for each link, at the window entry that follows the releases still in
+flight to that link. If that entry is valid, its header is not uncorrectable
+and its sequence equals next, and the output queue has a free slot, the merge
+releases the link and next moves on by one. At most one link is released per
+cycle, and when two links match, the lower-numbered one is released. Equality
+is enough in this loop, because the transmitter keeps fewer than 2,048
+sequences outstanding, so the next one in order is always the oldest. The
+wraparound comparison of the heads runs beside the loop and is used only for
+stale heads and gaps.
+
+The merge compares every link that shows a head, enabled or not, so a
+disabled link's buffered flits are still released in order. After a core
+reset it loads next from START_SEQ when the first link enable rises.
+
+Window and releases in flight
+-----------------------------
+
+A decision registered at the end of cycle t is on the ``rel`` pin in t+1,
+pops the head at the end of t+2 and shows in the window in t+3. The merge
+therefore decides in t+1 and t+2 without seeing the effect of t. It counts,
+per link, the strobes of the two previous cycles (0, 1 or 2) and uses that
+count as the index into the window. The in-flight count never exceeds 2,
+because a strobe older than two cycles already shows in the window.
+
+With the index at most 2, a window of three entries lets one link be strobed
+in three consecutive cycles. The prefetch issues the read for a freed entry in
+the cycle of the pop, so the refilled entry is on the pins in t+5. A link
+therefore gives at most ``PREFETCH_DEPTH`` releases in any five consecutive
+cycles. Striped traffic needs one release from a link in every eight, so the
+bound matters only when one link drains a backlog alone. A depth of 2 would
+limit one link to two strobes back to back.
+
+Output queue
+------------
+
+``noc_rdy`` drives the queue's output register, its read pointer and its
+free-slot count, all at the north end and outside the merge loop. A decision
+takes a queue slot at once. The flit is handshaken at the end of cycle d+4
+for a decision in cycle d, the free-slot count at the queue shows the slot
+again in d+5, and the merge's registered copy of it in d+6. A slot is
+therefore held for the six decision cycles d to d+5, and the queue has 6
+entries so that the merge can decide in every cycle while ``noc_rdy`` is high.
+This is the decision-to-handshake distance of 4 cycles plus the two
+registers of the free-slot count. Each pipeline stage added on the spine's
+head path adds one to the distance and one entry to the queue.
+
+After a long stall all 6 entries are full. When ``noc_rdy`` rises, the queue
+drains one flit per cycle, the merge sees the first freed slot two cycles
+later, and the flit it then decides is on the NoC port four cycles after
+that, just as the sixth stored flit has left. The stream therefore shows
+one handshake in every cycle after a stall.
+
+The merge releases at most one flit per cycle, and eight links that each
+deliver one flit every nine cycles offer 8/9 of a flit per cycle. The
+sustained rate is therefore 888.9 flits per 1,000 cycles, 512 Gb/s of
+payload.
+
+Stale heads, discards and gaps
+------------------------------
+
+A head is stale when its wraparound distance from next, (head − next) mod
+4096, is 2,048 or more, which means it is older than next (a late flit after
+a skip, or a duplicate). A stale head and a head with ``head_bad`` are
+discarded by a release strobe whose head the queue does not take. The
+partition frees the flit and returns its credit, and DISCARDS counts it. A
+head with ``head_bad`` is also counted by the partition as uncorrectable.
+Discards need no queue slot, and in one cycle the merge may release one link
+and discard on any others, with at most one strobe per link.
+
+A gap is skipped in two cases:
+
+* every link in the stripe mask, and every link that is enabled or still
+  holds flits, shows a valid head that is neither stale nor bad, and none of
+  them equals next,
+* the gap timeout expires.
+
+The stripe mask (CTRL[15:8]) lists the links over which the transmitter
+stripes. A link in the mask that shows no head blocks the first case, so a
+link that is still waiting for its enable, or is being retrained, never lets
+the merge skip its flits. You take a link out of the mask only after the
+transmitter has restriped. The gap timeout counts ``core_clk`` cycles in
+which at least one link shows a valid head that is neither stale nor bad and
+none equals next. Any release or skip restarts it, so backpressure alone never
+causes a skip. A GAP_TIMEOUT of 0 turns it off.
+
+A skip moves next to the oldest head ahead of it, the head with the smallest
+distance from next. GAPS counts one per skip, and the next released flit
+carries ``noc_side[31]``. Stale heads are discarded before any skip, and a
+link whose head is stale counts as showing none, so a skip never goes back.
+
+The wraparound comparison is pipelined. It samples the windows, the
+in-flight counts and next, and its verdicts act up to three cycles later. To
+avoid acting on an old sample, a stale verdict acts only if that link has had
+no strobe since the sample, and a jump acts only if next and every window
+entry that it used (at the in-flight index) are unchanged since the sample. A
+head that became valid counts as a change. A verdict that fails this test is
+dropped, and the next sample decides again. Without the interlock, a stale
+head seen in three successive samples would discard the two good heads
+behind it, and a missing flit that arrived during the comparison would be
+skipped.
+
+Credits
+=======
+
+Credits are counted in flits. Each partition keeps two counts:
+
+* T, the credits that the transmitter holds. A grant adds to T and each flit
+  that starts takes one from it.
+* H, the flits that the partition holds, in assembly, in the skew buffer and
+  in the prefetch. A flit that starts adds one, and a release or discard
+  strobe or a drop for a bad CRC or framing takes one.
+
+While the link is enabled, the partition grants on ``lnk_crd``, as one count
+in each cycle, whatever brings T + H up to the pool. In steady state this is
+one credit for each release, discard or CRC drop. A release frees its credit
+when the strobe pops the head, because the flit has then left both the skew
+buffer and the prefetch. A transmitter may start a flit in the cycle after a
+credit shows on ``lnk_crd``.
+
+A flit that starts while T is zero breaks the credit contract. It is dropped
+without any write, counted as an overflow, and returns no credit, so stored
+flits are never overwritten. Since T + H never exceeds the pool of at most
+128, the flits in the skew buffer never exceed its 128 slots, and the write
+pointer never meets an unread committed slot.
+
+Disabling a link acts as a link reset, so the partition sets T to zero and
+grants nothing until the next enable. It finishes the flit in assembly, and
+its buffered flits are still released in order. A flit that starts while the
+link is disabled finds no credit and is an overflow. When the partition sees
+its enable rise, it samples ``cfg_pool`` and, with T at zero, grants the pool
+less H. If the new pool is smaller than H, frees pay off the difference
+before any credit is granted. A change of POOL therefore takes effect at the
+next enable. The first grant shows on ``lnk_crd`` in the third cycle after
+``cfg_en`` rises at the partition pin.
+
+Clocks and crossings
+====================
+
+``core_clk`` (889 ps) clocks the link datapath, the skew buffer macros, the
+merge, the queue and the counters. ``hclk`` (2.5 ns), asynchronous to it,
+clocks the AHB-Lite slave and the fabric copy of the configuration. In
+``shift`` mode both run at 100 MHz with ``scan_en`` and ``test_mode`` high.
+Only these signals cross between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Crossing
+     - Scheme
+     - Timing constraint
+   * - configuration (enables, stripe mask, pool, gap timeout, start
+       sequence), ``hclk`` to ``core_clk``
+     - four-phase request and acknowledge through two-flop synchronisers,
+       transfer register held stable from the request until the handshake
+       ends
+     - data and request at most one ``core_clk`` period, hold not checked
+   * - error counter read
+     - request and acknowledge toggles through two-flop synchronisers,
+       counter index and snapshot register held stable
+     - at most one ``core_clk`` period, hold not checked
+   * - core reset status, ``core_clk`` to ``hclk``
+     - two-flop synchroniser
+     - at most one ``core_clk`` period
+
+The core captures held data at least two ``core_clk`` edges after the request
+changes at its synchroniser, and the fabric reads the snapshot at least one
+``hclk`` edge after the toggle, so a bound of one ``core_clk`` period on the
+data paths leaves a settled value at the capture. The synchroniser flops have
+no reset, so they follow their inputs while either domain is in reset.
+
+A configuration transfer runs through these steps. A synchroniser passes a
+level within 3 cycles of its own clock (two flops, and one more edge when the
+first samples during a change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - ``hclk``
+     - ``core_clk``
+   * - the write's data phase ends, the fabric loads the transfer register
+       and raises the request
+     - 1
+     -
+   * - the core synchroniser passes the request
+     -
+     - 3
+   * - the core captures the configuration and raises the acknowledge
+     -
+     - 1
+   * - the fabric synchroniser passes the acknowledge, the fabric drops the
+       request
+     - 4
+     -
+   * - the core synchroniser passes the low request, the core drops the
+       acknowledge
+     -
+     - 4
+   * - the fabric synchroniser passes the low acknowledge, STATUS[2] clears
+     - 4
+     -
+   * - total
+     - 9
+     - 8
+
+A transfer therefore takes at most 9 × 2.5 + 8 × 0.889 = 29.6 ns. The core
+copy takes the new values after 1 ``hclk`` and 4 ``core_clk`` cycles (6.1 ns),
+and the partitions two ``core_clk`` cycles later, after the spine register and
+their own input register (7.8 ns, so within 8 ns). A write during a transfer
+waits for the transfer to end, which gives 29.6 + 7.8 = 37.4 ns, so within
+40 ns.
+
+For a counter read, the fabric toggles the request at the edge that ends the
+address phase. The core sees the toggle, loads the snapshot and toggles the
+acknowledge within 4 ``core_clk`` cycles (3.6 ns), before the second ``hclk``
+edge of the data phase. The fabric synchroniser passes it by the fourth edge,
+the fabric drives the data with ``hreadyout`` high from the fifth, and the
+read completes at the sixth. The data phase therefore lasts at most 6
+``hclk`` cycles.
+
+Resets
+======
+
+``core_rst_n`` and ``hresetn`` each assert asynchronously at a two-flop
+``rsq_reset_sync`` in their own domain and are released through it. The core
+reset then runs through a pipeline of two synchronous reset stages, one copy
+for each row and one each for the spine's north and south ends, which feeds
+every core flop of the top. Each partition registers its ``rst_n`` once more
+at the boundary. Every core and fabric flop has a synchronous reset or none,
+so each can become a scan flop. In ``test_mode`` the reset synchronisers pass
+their ports straight through, so scan controls the resets.
+
+While the fabric sees the core reset status, it withdraws the configuration
+request, clears the counter request toggle, clears the link enables in CTRL
+and in the transfer register, and ends a pending counter read with ERROR.
+After the status falls it starts a new transfer. Without this, a request that
+was open when the core reset arrived would be captured when the core came out
+of reset, and links that had not been retrained would be enabled with full
+pools. After a fabric reset ends, the fabric waits for the acknowledge to be
+low, loads the transfer register with the reset values and starts a
+transfer. The transfer register changes only between handshakes and has no
+reset, so the core captures either the old or the new configuration, never a
+mix of the two.
+
+Each reset must stay asserted long enough that, by the time the logic behind
+it runs again, the other domain has answered and the answer has come through
+its synchroniser. Both clocks must run during the reset.
+
+.. list-table:: Core reset alone, from the fall of ``core_rst_n``
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - ``hclk``
+     - ``core_clk``
+   * - the synchroniser asserts at once, the reset pipeline passes it to
+       the copy that drives the status
+     -
+     - 2
+   * - the fabric synchroniser passes the status
+     - 3
+     -
+   * - the fabric withdraws the request and clears the toggle and the
+       enables
+     - 1
+     -
+   * - the core synchroniser passes the low request
+     -
+     - 3
+   * - total
+     - 4
+     - 5
+
+After ``core_rst_n`` rises, the synchroniser and the pipeline take four
+``core_clk`` edges, and the handshake's core side runs from the fifth, at
+least 4 cycles after the rise. The reset must therefore last at least
+4 × 2.5 + 5 × 0.889 − 4 × 0.889 = 10.9 ns. The minimum length of
+``core_rst_n`` is 13 ``core_clk`` cycles (11.6 ns). The status stays asserted
+for longer than two ``hclk`` cycles, so the fabric always sees it.
+
+.. list-table:: Fabric reset alone, from the fall of ``hresetn``
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - ``hclk``
+     - ``core_clk``
+   * - the synchroniser asserts at once, the request and the counter toggle
+       are cleared at the next edge
+     - 1
+     -
+   * - the core synchroniser passes the low request
+     -
+     - 3
+   * - the core drops the acknowledge (raised just before at worst) and
+       matches its counter toggle
+     -
+     - 1
+   * - the fabric synchroniser passes the low acknowledge
+     - 3
+     -
+   * - total
+     - 4
+     - 4
+
+After ``hresetn`` rises, the synchroniser takes two ``hclk`` edges, and the
+fabric logic runs from the third, at least 2 cycles after the rise. The reset
+must therefore last at least 4 × 2.5 + 4 × 0.889 − 2 × 2.5 = 8.6 ns. The
+minimum length of ``hresetn`` is 4 ``hclk`` cycles (10 ns).
+
+When both resets are asserted together, each must meet its own minimum. The
+fabric then starts its transfer when its own reset has ended, the core status
+has fallen and the acknowledge is low, in whichever order the resets end.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The outline comes from the first estimate of 25,000 cells and ten macros of
+8.36 x 33.6 um (2,809 um\ :sup:`2`), at the specification's utilization of
+52% counted over cells and macros. With an assumed mean cell area of
+0.12 um\ :sup:`2` the cells take 3,000 um\ :sup:`2`, so the partition needs
+(3,000 + 2,809) / 0.52 = 11,171 um\ :sup:`2`. A 2:1 rectangle of that area is
+74.7 x 149.5 um. It is rounded to 75 x 150 um and then to whole sites of
+0.054 um and rows of 0.27 um, which gives 75.006 x 150.12 um. The first
+synthesis fixes the cell count, and the outline is derived again from it.
+
+The long edge lies on the spine. The macros stand in two rows of five along
+the north and south edges, starting at the outer edge, with their pin edges
+facing the spine (MY in the south row, R180 in the north row). Each macro has
+a 5.032 um channel beside its pin edge, which makes the column pitch
+8.36 + 5.032 = 13.392 um, a whole number of M3 (0.036 um) and M5 (0.048 um)
+tracks, so the M5 straps over one column fall alike over every column. A row
+is 66.96 um wide and leaves 8.05 um along the spine edge. Each channel
+escapes the 146 nets of its macro (64 write data, 64 read data, two 7-bit
+addresses, two enables and two clocks) on 139 M3 and 104 M5 tracks, 243 in
+all, so 60% of them are used. A channel of 3 um would offer only 145 tracks,
+and no M5 strap runs inside a channel. The channels hold no cells.
+
+The band between the macro rows is 150.12 − 2 × 33.6 = 82.92 um high. It holds
+the link strip along the outer edge (input register, framing and CRC), the
+encoders, decoders and prefetch in the middle, and the head data register and
+window registers in the strip along the spine edge, next to their pins.
+Without macros and channels, 6,760 um\ :sup:`2` is left for the 3,000
+um\ :sup:`2` of cells, 44% locally.
+
+The 74 link and credit pins stand on M4 on the outer edge, between the macro
+rows. The 612 other pins (head data and status 548, window 43, ``rel``, the
+configuration 9, events 5, scan and test 4, ``rst_n`` and ``core_clk``) stand
+on the spine edge, about 0.25 um apart along its 150 um. Mirroring about the y
+axis keeps their heights, so both partitions of a row present each bus at the
+same height.
+
+Top
+---
+
+Eight partitions stand in two columns of four beside a vertical spine 50 um
+wide. The even links form the west column in R0 and the odd links the east
+column, mirrored about the y axis. The partitions of a column abut, and a
+plain channel of 2.16 um (eight rows) separates them from the die edge on
+every side, within the specification's limit of 10 um. Each link port of the
+top stands on the die edge level with the partition pin that it joins. The
+die is 2 × 2.16 + 2 × 75.006 + 50 = 204.33 um wide and 2 × 2.16 + 4 × 150.12 =
+604.80 um high. The spine holds the top's estimated 14,000 cells, which with
+the eight partitions makes the 214,000 cells of the first estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Instances
+     - Row
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_link0``, ``u_link1``
+     - 1 (north)
+     - R0, MY
+     - (2.16, 452.52), (127.166, 452.52)
+   * - ``u_link2``, ``u_link3``
+     - 2
+     - R0, MY
+     - (2.16, 302.40), (127.166, 302.40)
+   * - ``u_link4``, ``u_link5``
+     - 3
+     - R0, MY
+     - (2.16, 152.28), (127.166, 152.28)
+   * - ``u_link6``, ``u_link7``
+     - 4 (south)
+     - R0, MY
+     - (2.16, 2.16), (127.166, 2.16)
+
+The spine's busiest cut lies between rows 1 and 2, where these nets run
+north and south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Nets across the cut
+     - Count
+   * - head data and status chain from rows 2 to 4
+     - 548
+   * - windows of six partitions, 43 each
+     - 258
+   * - configuration core copy to the merge and row 1
+     - 52
+   * - strobes and AND-OR selects of rows 2 to 4
+     - 12
+   * - events of row 1 and of the merge
+     - 12
+   * - scan chains, reset copy
+     - 7
+   * - total
+     - 889
+
+A 50 um spine offers 1,388 M3, 1,041 M5 and 781 M7 vertical tracks, 3,210 in
+all, so the cut uses 28% of them and leaves the rest to the spine's own cells,
+the clock trunk and the M7 straps. The 546 NoC pins leave the north end on M5
+and M7 in turn, 273 on each. At two tracks apart they need 26.2 um of M5 and
+34.9 um of M7, so the north edge could hold them in a spine as narrow as
+35 um. The output queue and the merge sit at the north end, the AND-OR stage
+of each row sits between that row's two partitions, and the AHB-Lite slave,
+the crossings, the counters, the reset synchronisers, the scan ports and the
+clock entry sit at the south end with their 112 pins.
+
+Port budgets
+============
+
+Every partition pin is registered inside, and the spine registers the other
+end, so a path across the boundary has the period less the setup uncertainty,
+889 − 27 = 862 ps, split between the two levels. Every budget counts from the
+mean clock arrival at the registers, and every minimum delay is 0, so each
+level holds its own paths against the hold uncertainty. The split gives the
+long side the larger share. The spine ports cross up to three rows of spine
+(about 450 um) and the AND-OR chain, so the top takes most of the period and
+the partition keeps its boundary flops next to its pins. The window pins
+leave 50 ps more to the top, because the merge compares them with next
+before its release flop. The link and credit pins reach the die edge across
+the 2.16 um outer channel, so the top needs only 45 ps for them. ``rst_n``
+fans out to every flop of the partition, which therefore takes most of its
+period. The partition's budgets must hold in both orientations and in every
+row. The SDC delay is the share outside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 14 14 14 14
+
+   * - Pins
+     - Dir
+     - Outside (ps)
+     - Top (ps)
+     - Partition (ps)
+     - SDC delay (ps)
+   * - ``lnk_vld``, ``lnk_sof``, ``lnk_data``
+     - in
+     - 315
+     - 45
+     - 502
+     - 360
+   * - ``lnk_crd``
+     - out
+     - 355
+     - 45
+     - 462
+     - 400
+   * - ``rst_n``
+     - in
+     -
+     - 200
+     - 662
+     - 200
+   * - ``cfg_en``, ``cfg_pool``, ``rel``
+     - in
+     -
+     - 662
+     - 200
+     - 662
+   * - ``head_vld``, ``head_seq``, ``head_bad``, ``head_held``
+     - out
+     -
+     - 712
+     - 150
+     - 712
+   * - ``head_data``, ``head_stat``, ``evt_*``
+     - out
+     -
+     - 662
+     - 200
+     - 662
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     -
+     - 662
+     - 200
+     - 662
+
+At the top ports the specification's delays leave 889 − 315 − 27 = 547 ps
+from a link port to the partition's input register, 889 − 355 − 27 = 507 ps
+from the credit register to ``lnkN_crd``, 889 − 445 − 27 = 417 ps from
+``noc_rdy`` to the queue's output register, read pointer and free-slot count,
+and 889 − 485 − 27 = 377 ps from the queue's output register to the NoC pins.
+The AHB-Lite ports have 1.25 ns outside, which leaves 2,500 − 1,250 − 27 =
+1,223 ps inside. In ``shift`` mode every data port of the partition gets a
+delay of 4,000 ps of the 10,000 ps period.
+
+Clock tree
+==========
+
+``core_clk`` enters at the south end of the spine and climbs to its centre,
+between rows 2 and 3, where a buffered H-tree splits it into four row taps of
+equal length. Each tap feeds the root clock gates of its row's two partitions
+and the spine registers of that row. ``hclk`` has its own small tree at the
+south end.
+
+The two levels share the specification's skew limit of 100 ps, measured flat
+over every core register. Let L\ :sub:`p` be the partition's insertion delay,
+from its clock pin to the mean arrival at its registers, as its abstract
+gives it, and L\ :sub:`t` the mean arrival at the top's own registers. The
+top's tree reaches each partition's clock pin at L\ :sub:`t` − L\ :sub:`p`, so
+the registers on both sides of every boundary see the same mean arrival, in
+both orientations. The root clock gate's delay lies within the top's part.
+The 100 ps are split as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Part
+     - Budget (ps)
+   * - skew among a partition's own registers
+     - 40
+   * - skew among the top's own registers
+     - 40
+   * - error of the arrival at the eight partition clock pins against
+       L\ :sub:`t` − L\ :sub:`p`
+     - 20
+   * - total
+     - 100
+
+Since the budgets count from the mean arrival, insertion delay is not part of
+them. The NoC outputs have 377 ps for clock-to-output, the output buffer and
+at most 25 um of wire to the pins, and their registers must not be clocked
+later than the mean. The sign-off holds every register on a port path within
+30 ps of the mean, so the tree may clock the NoC output registers up to 30 ps
+early. The top's total insertion delay is handed to chip integration with the
+views.
+
+Power
+=====
+
+A partition has M1 and M2 rails and M5 and M6 straps, with an M5 grid over
+the macros' M4 supply pins. Its supply pins are on M6, and the M6 straps are
+symmetric about its vertical centre line, so the top's grid lands on them in
+both orientations. The top's grid is an M7, M8 and M9 mesh that joins every
+partition's M6 pins, and the top's signals cross the partitions on M7 only.
+Static IR drop is judged with 3 mW for each macro, 30 mW for a partition's ten
+macros. The drops of the two levels add, so the specification's 3% per rail is
+split as 1.5% inside a partition and 1.5% at the top.
+
+Standard-cell power with the links trained and enabled and no traffic must
+stay at or under 15% of its value in the sustained workload. To meet this,
+every wide register bank is behind an ``rsq_clock_gate`` whose enable is its
+own load strobe: the link input register (``lnk_vld``), the half-word and
+header registers, the raw read register, each prefetch entry, the window,
+the head data register, each queue entry, the output register, the snapshot
+register and both configuration copies. The macros' read and write enables
+are low whenever nothing moves. With no traffic the only clocked flops are the
+pointers, the credit counts, the state machines, the timers and the
+synchronisers.
+
+A partition's root clock gate is open while the core domain is in reset, or
+the link is enabled, in the stripe mask or still holds a flit. The enable
+term is held for four cycles after ``cfg_en`` falls, so the partition samples
+the disable before its clock stops. A link that is disabled, drained and out
+of the stripe mask is stopped, and beats at its port are ignored without a
+count.
+
+Test
+====
+
+Scan uses only flops with a synchronous reset or none. Each partition has one
+chain, and the top has one chain on ``core_clk`` and one on ``hclk``, so no
+chain mixes clocks and no chain ends on a synchroniser's first stage.
+``test_mode`` makes the reset synchronisers transparent, and ``scan_en``
+drives the test enable of every clock gate.
