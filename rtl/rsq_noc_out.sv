@@ -1,0 +1,134 @@
+// NoC output queue
+
+module rsq_noc_out #(
+  parameter int DEPTH = 6,
+  parameter int DATA_W = 512,
+  parameter int SIDE_W = 32,
+  localparam int CNT_W = $clog2(DEPTH + 1),
+  localparam int ENTRY_W = DATA_W + SIDE_W,
+  localparam int FIFO_DEPTH = DEPTH - 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              push,
+  input  logic [DATA_W-1:0] push_data,
+  input  logic [SIDE_W-1:0] push_side,
+  input  logic              reserve,
+  output logic [CNT_W-1:0]  free_count,
+
+  output logic              noc_vld,
+  input  logic              noc_rdy,
+  output logic [DATA_W-1:0] noc_data,
+  output logic [SIDE_W-1:0] noc_side
+);
+
+  logic                  handshake;
+  logic                  out_free;
+  logic                  fifo_empty;
+  logic                  bypass;
+  logic                  fifo_write;
+  logic                  fifo_read;
+  logic                  out_load;
+  logic [CNT_W-1:0]      fifo_count;
+  logic [FIFO_DEPTH-1:0] wr_ptr;
+  logic [FIFO_DEPTH-1:0] rd_ptr;
+  logic [ENTRY_W-1:0]    push_entry;
+  logic [ENTRY_W-1:0]    fifo_head;
+  logic [ENTRY_W-1:0]    out_entry;
+  logic                  out_clk;
+
+  logic [FIFO_DEPTH-1:0][ENTRY_W-1:0] fifo_entry;
+  logic [FIFO_DEPTH-1:0][ENTRY_W-1:0] fifo_pick;
+  logic [FIFO_DEPTH-1:0]              entry_clk;
+
+  assign push_entry = {push_side, push_data};
+
+  // steer by the output register state and noc_rdy
+  assign handshake = noc_vld & noc_rdy;
+  assign out_free = ~noc_vld | noc_rdy;
+  assign fifo_empty = (fifo_count == '0);
+  assign bypass = push & out_free & fifo_empty;
+  assign fifo_write = push & ~bypass;
+  assign fifo_read = out_free & ~fifo_empty;
+  assign out_load = fifo_read | bypass;
+
+  // write the FIFO entries, each behind its own clock gate
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
+    rsq_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (fifo_write & wr_ptr[k]),
+      .test_en (scan_en),
+      .gclk    (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      fifo_entry[k] <= push_entry;
+    end
+
+    assign fifo_pick[k] = fifo_entry[k] & {ENTRY_W{rd_ptr[k]}};
+  end
+
+  // select the oldest FIFO entry
+  always_comb begin
+    fifo_head = '0;
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      fifo_head = fifo_head | fifo_pick[k];
+    end
+  end
+
+  // move the pointers and the count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ptr <= FIFO_DEPTH'(1);
+      rd_ptr <= FIFO_DEPTH'(1);
+      fifo_count <= '0;
+    end else begin
+      if (fifo_write) begin
+        wr_ptr <= {wr_ptr[FIFO_DEPTH-2:0], wr_ptr[FIFO_DEPTH-1]};
+      end
+      if (fifo_read) begin
+        rd_ptr <= {rd_ptr[FIFO_DEPTH-2:0], rd_ptr[FIFO_DEPTH-1]};
+      end
+      fifo_count <= fifo_count + CNT_W'(fifo_write) - CNT_W'(fifo_read);
+    end
+  end
+
+  // load the output register from the FIFO, or straight from the head bus when it is empty
+  assign out_entry = fifo_empty ? push_entry : fifo_head;
+
+  rsq_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    noc_side <= out_entry[ENTRY_W-1:DATA_W];
+    noc_data <= out_entry[DATA_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noc_vld <= 1'b0;
+    end else begin
+      noc_vld <= out_load | ~out_free;
+    end
+  end
+
+  // count the slots that the merge may still reserve
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= CNT_W'(DEPTH);
+    end else begin
+      free_count <= free_count + CNT_W'(handshake) - CNT_W'(reserve);
+    end
+  end
+
+  // the merge never reserves more slots than the queue has
+  assert property (@(posedge clk) disable iff (!rst_n) !(fifo_write && !fifo_read && fifo_count == CNT_W'(FIFO_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(reserve && !handshake && free_count == '0));
+
+endmodule
