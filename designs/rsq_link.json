@@ -47,7 +47,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_link0",
     "plusargs": [
       "+test=workload",
@@ -60,7 +60,8 @@
       "+test=fabric_reset",
       "+test=handshake_reset",
       "+test=random_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=random_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random_reset +seed=29 +verilator+rand+reset+2 +verilator+seed+29"
     ]
   },
   "spec": "doc/plan.rst",

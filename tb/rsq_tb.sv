@@ -1,0 +1,1735 @@
+// Resequencer top-level testbench
+
+module rsq_tb;
+
+  import rsq_ref_pkg::*;
+  import rsq_tb_pkg::*;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_POOL = 12'h004;
+  localparam logic [11:0] ADDR_TIMEOUT = 12'h008;
+  localparam logic [11:0] ADDR_START = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_GAPS = 12'h200;
+  localparam logic [11:0] ADDR_DISCARDS = 12'h204;
+
+  // Minimum reset lengths of the specification
+  localparam int HRESET_HCLK_CYCLES = 4;
+  localparam int CORE_RESET_CORE_CYCLES = 13;
+  localparam int COUNTER_READ_HCLK_CYCLES = 6;
+
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  // clocks, resets and ports
+  logic         core_clk;
+  logic         hclk;
+  logic         core_rst_n;
+  logic         hresetn;
+  logic [7:0]   lnk_vld;
+  logic [7:0]   lnk_sof;
+  logic [63:0]  lnk_data[8];
+  wire  [7:0]   lnk_crd[8];
+  logic         noc_rdy;
+  wire          noc_vld;
+  wire  [511:0] noc_data;
+  wire  [31:0]  noc_side;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  wire          hready;
+  wire  [31:0]  hrdata;
+  wire          hreadyout;
+  wire          hresp;
+  logic         scan_en;
+  logic         test_mode;
+  logic [9:0]   scan_in;
+  wire  [9:0]   scan_out;
+
+  assign hready = hreadyout;
+
+  rsq_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .lnk0_vld   (lnk_vld[0]),
+    .lnk0_sof   (lnk_sof[0]),
+    .lnk0_data  (lnk_data[0]),
+    .lnk0_crd   (lnk_crd[0]),
+    .lnk1_vld   (lnk_vld[1]),
+    .lnk1_sof   (lnk_sof[1]),
+    .lnk1_data  (lnk_data[1]),
+    .lnk1_crd   (lnk_crd[1]),
+    .lnk2_vld   (lnk_vld[2]),
+    .lnk2_sof   (lnk_sof[2]),
+    .lnk2_data  (lnk_data[2]),
+    .lnk2_crd   (lnk_crd[2]),
+    .lnk3_vld   (lnk_vld[3]),
+    .lnk3_sof   (lnk_sof[3]),
+    .lnk3_data  (lnk_data[3]),
+    .lnk3_crd   (lnk_crd[3]),
+    .lnk4_vld   (lnk_vld[4]),
+    .lnk4_sof   (lnk_sof[4]),
+    .lnk4_data  (lnk_data[4]),
+    .lnk4_crd   (lnk_crd[4]),
+    .lnk5_vld   (lnk_vld[5]),
+    .lnk5_sof   (lnk_sof[5]),
+    .lnk5_data  (lnk_data[5]),
+    .lnk5_crd   (lnk_crd[5]),
+    .lnk6_vld   (lnk_vld[6]),
+    .lnk6_sof   (lnk_sof[6]),
+    .lnk6_data  (lnk_data[6]),
+    .lnk6_crd   (lnk_crd[6]),
+    .lnk7_vld   (lnk_vld[7]),
+    .lnk7_sof   (lnk_sof[7]),
+    .lnk7_data  (lnk_data[7]),
+    .lnk7_crd   (lnk_crd[7]),
+    .noc_vld    (noc_vld),
+    .noc_rdy    (noc_rdy),
+    .noc_data   (noc_data),
+    .noc_side   (noc_side),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // bench state
+  rsq_ref_model model;
+  rsq_tx        tx[8];
+  longint       cycle;
+  longint       handshakes;
+  string        test_name;
+  real          period_ns;
+  int           seed;
+
+  // NoC ready pattern: 0 high, 1 low, 2 low one cycle in rdy_period, 3 random rdy_percent
+  int           rdy_mode;
+  int           rdy_period;
+  int           rdy_percent;
+
+  // core reset requests served by the cycle process
+  bit           core_assert_request;
+  bit           core_release_request;
+  longint       core_assert_cycle;
+  rsq_flit      core_reset_access[8];
+  bit           hreset_seen_low;
+  rsq_flit      hreset_access[8];
+
+  // fabric copy of the registers, as written
+  logic [7:0]   reg_enable;
+  logic [7:0]   reg_stripe;
+  int           reg_pool;
+  int           reg_start;
+  bit           need_start;
+
+  // stream generation
+  longint       next_gen;
+  int           stripe_links[$];
+  longint       stripe_base;
+
+  // output port checks
+  bit           last_vld;
+  bit           last_rdy;
+  logic [511:0] last_data;
+  logic [31:0]  last_side;
+  bit           last_hresp;
+  int           data_phase_cycles;
+  int           hreset_low_edges;
+  bit           last_hreadyout;
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.889;
+    end
+    core_clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    hclk = 0;
+    #0.31;
+    forever begin
+      #1.25;
+      hclk = ~hclk;
+    end
+  end
+
+  // Sample the ports, then drive the next core cycle
+  always @(posedge core_clk) begin
+    bit vld;
+    bit sof;
+    logic [63:0] data;
+    model.cycle = cycle;
+
+    // valid/ready rules of the stream; a core reset may drop valid
+    if (last_vld && !last_rdy && !model.in_reset) begin
+      if (!noc_vld || noc_data != last_data || noc_side != last_side) begin
+        model.fail("noc_vld fell or the flit changed before its handshake");
+      end
+    end
+    last_vld = noc_vld;
+    last_rdy = noc_rdy;
+    last_data = noc_data;
+    last_side = noc_side;
+    if (!noc_rdy) begin
+      model.last_rdy_low = cycle;
+    end
+
+    // quiet ports while the core domain is in reset
+    if (!core_rst_n && cycle - core_assert_cycle >= RESET_QUIET_CYCLES) begin
+      if (noc_vld) begin
+        model.fail("noc_vld high while the core domain is in reset");
+      end
+      for (int l = 0; l < 8; l++) begin
+        if (lnk_crd[l] != 0) begin
+          model.fail($sformatf("lnk%0d_crd nonzero while the core domain is in reset", l));
+        end
+      end
+    end
+
+    for (int l = 0; l < 8; l++) begin
+      model.credit(l, int'(lnk_crd[l]));
+    end
+    // judge no flit before the power-up reset has acted
+    if (noc_vld && noc_rdy && !(model.in_reset && !model.started)) begin
+      handshakes++;
+      model.release_seen(noc_side, noc_data, 1);
+    end
+
+    // next cycle
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > WATCHDOG_CYCLES) begin
+      model.fail("watchdog: run too long");
+      finish_run();
+    end
+    if (core_assert_request) begin
+      core_assert_request = 0;
+      core_rst_n <= 0;
+      core_assert_cycle = cycle;
+      model.core_reset_begin();
+      for (int l = 0; l < 8; l++) begin
+        tx[l].abort();
+      end
+    end
+    if (core_release_request) begin
+      core_release_request = 0;
+      core_rst_n <= 1;
+      model.core_reset_end();
+      for (int l = 0; l < 8; l++) begin
+        tx[l].garbage = 0;
+        if (core_reset_access[l] != null) begin
+          tx[l].start_now(core_reset_access[l]);
+          core_reset_access[l] = null;
+        end
+      end
+    end
+    if (!hresetn) begin
+      hreset_seen_low = 1;
+    end else if (hreset_seen_low) begin
+      hreset_seen_low = 0;
+      for (int l = 0; l < 8; l++) begin
+        if (hreset_access[l] != null) begin
+          tx[l].start_now(hreset_access[l]);
+          hreset_access[l] = null;
+        end
+      end
+    end
+
+    case (rdy_mode)
+      0: noc_rdy <= 1;
+      1: noc_rdy <= 0;
+      2: noc_rdy <= (cycle % rdy_period) != 0;
+      default: noc_rdy <= ($urandom % 100) < rdy_percent;
+    endcase
+    for (int l = 0; l < 8; l++) begin
+      tx[l].step(vld, sof, data);
+      lnk_vld[l] <= vld;
+      lnk_sof[l] <= sof;
+      lnk_data[l] <= data;
+    end
+    model.check_credits();
+  end
+
+  // AHB-Lite response rules
+  always @(posedge hclk) begin
+    if (hresetn && hreadyout && hresp && !(last_hresp && !last_hreadyout)) begin
+      model.fail("AHB ERROR response without its first cycle");
+    end
+    if (hresetn) begin
+      hreset_low_edges = 0;
+    end else begin
+      hreset_low_edges++;
+    end
+    if (hreset_low_edges >= 3 && (!hreadyout || hresp || hrdata != 0)) begin
+      model.fail("AHB slave not idle (hreadyout high, OKAY, hrdata 0) during the fabric reset");
+    end
+    last_hresp = hresp;
+    last_hreadyout = hreadyout;
+  end
+
+  // Reporting
+  function void progress(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  task automatic finish_run();
+    if (model.errors == 0) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_hclk(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  // AHB-Lite master, one transfer at a time
+  // Drive 100 ps after the edge, so no flop of the slave races the bench
+  task automatic ahb_start(bit write, logic [11:0] addr, logic [2:0] size = 3'd2);
+    #0.1;
+    hsel = 1;
+    htrans = 2'b10;
+    haddr = addr;
+    hwrite = write;
+    hsize = size;
+  endtask
+
+  task automatic ahb_finish(logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    int waits;
+    @(posedge hclk);
+    while (!hready) begin
+      @(posedge hclk);
+    end
+    #0.1;
+    hsel = 0;
+    htrans = 2'b00;
+    hwdata = wdata;
+    waits = 0;
+    @(posedge hclk);
+    while (!hreadyout && waits < 2000) begin
+      waits++;
+      @(posedge hclk);
+    end
+    if (waits >= 2000) begin
+      model.fail("AHB transfer never completed");
+    end
+    data_phase_cycles = waits + 1;
+    rdata = hrdata;
+    error = hresp;
+  endtask
+
+  task automatic ahb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    @(posedge hclk);
+    ahb_start(write, addr);
+    ahb_finish(wdata, rdata, error);
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1, addr, wdata, rdata, error);
+    if (error) begin
+      model.fail("AHB write got ERROR");
+    end
+    if (error) begin
+      model.fail($sformatf("AHB write to %03h got ERROR", addr));
+    end
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] rdata);
+    bit error;
+    ahb_access(0, addr, 0, rdata, error);
+    if (error) begin
+      model.fail($sformatf("AHB read of %03h got ERROR", addr));
+    end
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    ahb_read(addr, rdata);
+    if ((rdata & mask) != (value & mask)) begin
+      model.fail($sformatf("%s: read %03h = %08h, expected %08h under mask %08h", what, addr, rdata, value, mask));
+    end
+  endtask
+
+  // Wait for the configuration transfer to finish
+  task automatic wait_transfer();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[2] && polls < 200);
+    if (polls >= 200) begin
+      model.fail("configuration transfer stays busy");
+    end
+  endtask
+
+  task automatic cfg_write(logic [11:0] addr, logic [31:0] value);
+    ahb_write(addr, value);
+    case (addr)
+      ADDR_POOL: reg_pool = (value[7:0] == 0 || value[7:0] > 128) ? 128 : int'(value[7:0]);
+      ADDR_START: reg_start = int'(value[11:0]);
+      default: ;
+    endcase
+    wait_transfer();
+  endtask
+
+  // Change enables and stripe mask; the transmitters follow
+  task automatic set_ctrl(logic [7:0] enable, logic [7:0] stripe);
+    logic [7:0] rising;
+    logic [7:0] falling;
+    rising = enable & ~reg_enable;
+    falling = reg_enable & ~enable;
+    if (need_start && enable != 0) begin
+      model.set_start(longint'(reg_start));
+      need_start = 0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      if (falling[l]) begin
+        tx[l].stop = 1;
+      end
+      if (rising[l]) begin
+        model.enable_link(l, reg_pool);
+      end
+    end
+    ahb_write(ADDR_CTRL, {16'h0, stripe, enable});
+    reg_enable = enable;
+    reg_stripe = stripe;
+    wait_transfer();
+    wait_cycles(8);
+    for (int l = 0; l < 8; l++) begin
+      if (falling[l]) begin
+        model.disable_link(l);
+      end
+      if (rising[l]) begin
+        tx[l].stop = 0;
+      end
+    end
+  endtask
+
+  // Stream generation, flit n on link stripe_links[(n - base) mod size]
+  function int link_of(longint abs_seq);
+    longint size;
+    int index;
+    int chosen;
+    size = longint'(stripe_links.size());
+    index = int'((abs_seq - stripe_base) % size);
+    chosen = stripe_links[index];
+    return chosen;
+  endfunction
+
+  function void stripe_all();
+    stripe_links.delete();
+    for (int l = 0; l < 8; l++) begin
+      stripe_links.push_back(l);
+    end
+    stripe_base = 0;
+  endfunction
+
+  function rsq_flit new_flit(longint abs_seq);
+    rsq_flit flit;
+    int link;
+    link = link_of(abs_seq);
+    flit = new(abs_seq, link);
+    model.plan_add(flit);
+    return flit;
+  endfunction
+
+  function void send(rsq_flit flit);
+    tx[flit.link].queue.push_back(flit);
+  endfunction
+
+  function void send_stream(int count, longint not_before);
+    rsq_flit flit;
+    for (int i = 0; i < count; i++) begin
+      flit = new_flit(next_gen);
+      flit.not_before = not_before;
+      send(flit);
+      next_gen++;
+    end
+  endfunction
+
+  function bit links_idle();
+    for (int l = 0; l < 8; l++) begin
+      if (tx[l].busy() && !tx[l].stop) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Wait until every planned flit has left and the stream is quiet
+  task automatic wait_drained(int limit);
+    longint start;
+    longint quiet_from;
+    longint last_handshakes;
+    start = cycle;
+    while (!links_idle() && cycle - start < limit) begin
+      wait_cycles(16);
+    end
+    while (model.must_pending() != 0 && cycle - start < limit) begin
+      wait_cycles(16);
+    end
+    quiet_from = cycle;
+    last_handshakes = handshakes;
+    while (cycle - quiet_from < 96 && cycle - start < limit) begin
+      wait_cycles(1);
+      if (handshakes != last_handshakes || !noc_rdy) begin
+        quiet_from = cycle;
+        last_handshakes = handshakes;
+      end
+    end
+    if (cycle - start >= limit) begin
+      model.fail($sformatf("stream did not drain within %0d cycles (%0d flits still due)", limit, model.must_pending()));
+    end
+  endtask
+
+  // Read every counter and compare with the model
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    int low;
+    int high;
+    for (int l = 0; l < 8; l++) begin
+      for (int t = 0; t < COUNTER_TYPES; t++) begin
+        ahb_read(12'h100 + 12'(32 * l) + 12'(4 * t), value);
+        if (data_phase_cycles > COUNTER_READ_HCLK_CYCLES) begin
+          model.fail($sformatf("%s: counter read data phase took %0d hclk cycles", what, data_phase_cycles));
+        end
+        low = model.count_low[l][t];
+        high = model.count_high[l][t];
+        if (int'(value[15:0]) < low || int'(value[15:0]) > high) begin
+          model.fail($sformatf("%s: counter of link %0d type %0d reads %0d, expected %0d to %0d", what, l, t, value[15:0], low, high));
+        end
+      end
+    end
+    ahb_read(ADDR_GAPS, value);
+    if (int'(value[15:0]) != model.gap_marks) begin
+      model.fail($sformatf("%s: GAPS reads %0d, %0d flits carried the gap mark", what, value[15:0], model.gap_marks));
+    end
+    ahb_read(ADDR_DISCARDS, value);
+    if (int'(value[15:0]) != model.discards) begin
+      model.fail($sformatf("%s: DISCARDS reads %0d, model %0d", what, value[15:0], model.discards));
+    end
+  endtask
+
+  // Drain, account for what was discarded, check counters and credits
+  task automatic settle(string what);
+    wait_drained(60000);
+    model.settle_drained();
+    check_counters(what);
+    progress($sformatf("%s checked (%0d releases, %0d gaps, %0d discards, %0d errors so far)", what, model.releases, model.gap_marks, model.discards, model.errors));
+  endtask
+
+  task automatic expect_gaps_discards(int gaps, int discards, string what);
+    if (model.gap_marks != gaps || model.discards != discards) begin
+      model.fail($sformatf("%s: %0d gaps and %0d discards, expected %0d and %0d", what, model.gap_marks, model.discards, gaps, discards));
+    end
+  endtask
+
+  // Resets at their minimum length
+  task automatic core_reset_pulse(bit with_garbage);
+    core_assert_request = 1;
+    @(posedge core_clk);
+    wait (core_assert_request == 0);
+    for (int l = 0; l < 8; l++) begin
+      tx[l].garbage = with_garbage;
+    end
+    wait_cycles(CORE_RESET_CORE_CYCLES);
+    core_release_request = 1;
+    wait (core_release_request == 0);
+    reg_enable = 0;
+    need_start = 1;
+  endtask
+
+  task automatic core_reset_assert_now();
+    core_assert_request = 1;
+    wait (core_assert_request == 0);
+  endtask
+
+  task automatic core_reset_release_after_minimum();
+    wait_cycles(CORE_RESET_CORE_CYCLES);
+    core_release_request = 1;
+    wait (core_release_request == 0);
+    reg_enable = 0;
+    need_start = 1;
+  endtask
+
+  // Fabric reset; the first AHB address phase goes out in the first cycle after it
+  task automatic hreset_pulse(bit first_write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    wait_hclk(HRESET_HCLK_CYCLES);
+    #0.1 hresetn = 1;
+    ahb_start(first_write, addr);
+    ahb_finish(wdata, rdata, error);
+    reg_enable = 0;
+    reg_stripe = 8'hFF;
+    reg_pool = 128;
+    reg_start = 0;
+  endtask
+
+  // The slave still ignores a transfer in the first cycle after its reset
+  function void expect_ignored(logic [31:0] rdata, bit error, string what);
+    if (error || rdata != 0) begin
+      model.fail($sformatf("%s: access in the first cycle after the fabric reset gave %s %08h, expected OKAY 0", what, error ? "ERROR" : "OKAY", rdata));
+    end
+  endfunction
+
+  // Defaults after a fabric reset in every field
+  task automatic expect_defaults(string what);
+    expect_read(ADDR_CTRL, 32'hFFFF, 32'h0000_FF00, what);
+    expect_read(ADDR_POOL, 32'hFF, 32'h80, what);
+    expect_read(ADDR_TIMEOUT, 32'hFFFF, 32'h400, what);
+    expect_read(ADDR_START, 32'hFFF, 32'h0, what);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 0;
+    hresetn = 0;
+    core_assert_cycle = 0;
+    model.core_reset_begin();
+    wait_cycles(CORE_RESET_CORE_CYCLES);
+    @(posedge hclk);
+    #0.1 hresetn = 1;
+    core_release_request = 1;
+    wait (core_release_request == 0);
+    reg_enable = 0;
+    reg_stripe = 8'hFF;
+    reg_pool = 128;
+    reg_start = 0;
+    need_start = 1;
+    wait_hclk(4);
+  endtask
+
+  task automatic setup(int pool, int timeout, longint start);
+    cfg_write(ADDR_POOL, pool);
+    cfg_write(ADDR_TIMEOUT, timeout);
+    cfg_write(ADDR_START, start[11:0]);
+
+    // without a core reset the merge keeps its place in the stream
+    next_gen = need_start ? start : model.next_abs;
+    stripe_all();
+    stripe_base = next_gen;
+    set_ctrl(8'hFF, 8'hFF);
+  endtask
+
+  // Release count over a window of steady traffic
+  task automatic measure_rate(int window, output real per_kcycle, output longint from_cycle);
+    longint first;
+    first = handshakes;
+    from_cycle = cycle;
+    wait_cycles(window);
+    per_kcycle = real'(handshakes - first) * 1000.0 / real'(window);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // workload: isolated flits for latency, then all links at full rate
+
+  task automatic test_workload();
+    rsq_flit flit;
+    real rate;
+    longint from_cycle;
+    longint to_cycle;
+    power_up();
+    model.measure = 1;
+    setup(128, 'h400, 0);
+    wait_cycles(40);
+
+    // isolated flits into an idle block
+    progress("isolated flits into an idle block");
+    for (int i = 0; i < 16; i++) begin
+      flit = new_flit(next_gen);
+      send(flit);
+      next_gen++;
+      while (!flit.released && cycle < WATCHDOG_CYCLES) begin
+        wait_cycles(1);
+      end
+      wait_cycles(7);
+    end
+
+    // sustained traffic, links staggered by one cycle
+    progress("sustained traffic on all eight links");
+    for (int l = 0; l < 8; l++) begin
+      tx[l].idle_random = 0;
+    end
+    for (int i = 0; i < 8400; i++) begin
+      flit = new_flit(next_gen);
+      flit.not_before = cycle + 2 + flit.link;
+      send(flit);
+      next_gen++;
+    end
+    wait_cycles(400);
+    measure_rate(9000, rate, from_cycle);
+    to_cycle = cycle;
+    $display("FIGURE flits_per_kcycle %0.1f", rate);
+    $display("FIGURE workload_from_ns %0.1f", real'(from_cycle) * period_ns);
+    $display("FIGURE workload_to_ns %0.1f", real'(to_cycle) * period_ns);
+    settle("workload");
+    $display("FIGURE beat_to_release_cycles %0d", model.worst_beat_to_release);
+    $display("FIGURE release_to_credit_cycles %0d", model.worst_release_to_credit);
+    progress($sformatf("%0d latency samples, %0d credit samples", model.beat_to_release_samples, model.release_to_credit_samples));
+    if (rate < 888.0) begin
+      model.fail($sformatf("sustained rate %0.1f flits per 1000 cycles, below 888", rate));
+    end
+    if (model.beat_to_release_samples == 0 || model.worst_beat_to_release > 12) begin
+      model.fail($sformatf("beat to release %0d cycles over %0d samples, limit 12", model.worst_beat_to_release, model.beat_to_release_samples));
+    end
+    if (model.release_to_credit_samples == 0 || model.worst_release_to_credit > 5) begin
+      model.fail($sformatf("release to credit %0d cycles over %0d samples, limit 5", model.worst_release_to_credit, model.release_to_credit_samples));
+    end
+    expect_gaps_discards(0, 0, "workload");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // idle: links enabled and trained, no traffic
+
+  task automatic test_idle();
+    longint from_cycle;
+    power_up();
+    setup(128, 'h400, 0);
+    send_stream(64, 0);
+    settle("training traffic");
+    for (int l = 0; l < 8; l++) begin
+      tx[l].idle_random = 0;
+    end
+    wait_cycles(200);
+    from_cycle = cycle;
+    progress("idle window");
+    wait_cycles(5000);
+    $display("FIGURE idle_from_ns %0.1f", real'(from_cycle) * period_ns);
+    $display("FIGURE idle_to_ns %0.1f", real'(cycle) * period_ns);
+    if (model.releases != 64) begin
+      model.fail("flits released during the idle window");
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // flow: backpressure, drain after a stall, full link with a pool change
+
+  task automatic test_flow();
+    real rate;
+    longint from_cycle;
+    int bubbles;
+    power_up();
+    setup(128, 'h400, 100);
+
+    // backpressure_one_in_100: ready low one cycle in 100
+    progress("backpressure_one_in_100");
+    rdy_mode = 2;
+    rdy_period = 100;
+    send_stream(4400, cycle + 2);
+    wait_cycles(400);
+    measure_rate(3600, rate, from_cycle);
+    $display("FIGURE backpressure_flits_per_kcycle %0.1f", rate);
+    if (rate < 888.0) begin
+      model.fail($sformatf("backpressure_one_in_100: %0.1f flits per 1000 cycles, below 888", rate));
+    end
+    rdy_mode = 0;
+    settle("backpressure_one_in_100");
+
+    // random_ready: ready high 60% of cycles
+    progress("random_ready");
+    rdy_mode = 3;
+    rdy_percent = 60;
+    send_stream(800, cycle + 2);
+    wait_cycles(1200);
+    rdy_mode = 0;
+    settle("random_ready");
+
+    // drain_after_stall: 500 stalled cycles, then a handshake in every cycle
+    progress("drain_after_stall");
+    rdy_mode = 1;
+    send_stream(1000, cycle + 2);
+    wait_cycles(500);
+    rdy_mode = 0;
+    wait (noc_rdy == 1);
+    @(posedge core_clk);
+    bubbles = 0;
+    for (int i = 0; i < 400; i++) begin
+      longint seen;
+      seen = handshakes;
+      @(posedge core_clk);
+      if (handshakes == seen) begin
+        bubbles++;
+      end
+    end
+    $display("FIGURE drain_bubbles %0d", bubbles);
+    if (bubbles != 0) begin
+      model.fail($sformatf("drain_after_stall: %0d cycles without a handshake in the first 400 after the stall", bubbles));
+    end
+    settle("drain_after_stall");
+
+    // full_link_pool_change: fill link 3, disable, shrink the pool, enable
+    progress("full_link_pool_change");
+    rdy_mode = 1;
+    send_stream(1100, cycle + 2);
+    while (!(model.credits[3] == 0 && model.held[3] >= 120) && cycle < WATCHDOG_CYCLES) begin
+      wait_cycles(8);
+    end
+    progress($sformatf("link 3 holds %0d flits", model.held[3]));
+    set_ctrl(8'hF7, 8'hFF);
+    cfg_write(ADDR_POOL, 64);
+    set_ctrl(8'hFF, 8'hFF);
+    wait_cycles(300);
+    rdy_mode = 0;
+    wait_cycles(300);
+    set_ctrl(8'hF7, 8'hFF);
+    cfg_write(ADDR_POOL, 100);
+    set_ctrl(8'hFF, 8'hFF);
+    settle("full_link_pool_change");
+    expect_gaps_discards(0, 0, "full_link_pool_change");
+    if (model.count_high[3][CNT_OVF] != 0) begin
+      model.fail("full_link_pool_change: overflow expected");
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // errors: CRC, link sequence, framing, overflow, SEC-DED
+
+  task automatic inject_and_send(rsq_flit flit, logic [63:0] mask, logic [63:0] value, logic [63:0] flip, string what);
+    int hits_before;
+    longint start;
+    hits_before = rsq_sram_inject_pkg::hits;
+    rsq_sram_inject_pkg::match_mask = mask;
+    rsq_sram_inject_pkg::match_value = value;
+    rsq_sram_inject_pkg::flip = flip;
+    send(flit);
+    start = cycle;
+    while (rsq_sram_inject_pkg::hits == hits_before && cycle - start < 3000) begin
+      wait_cycles(1);
+    end
+    wait_cycles(20);
+    rsq_sram_inject_pkg::match_mask = '0;
+    rsq_sram_inject_pkg::flip = '0;
+    if (rsq_sram_inject_pkg::hits != hits_before + 1) begin
+      model.fail($sformatf("%s: %0d injected writes, expected 1", what, rsq_sram_inject_pkg::hits - hits_before));
+    end
+  endtask
+
+  task automatic test_errors();
+    rsq_flit flit;
+    rsq_flit attempt;
+    power_up();
+    setup(128, 0, 0);
+    send_stream(40, 0);
+
+    // crc_replay: bad CRC, replayed with the same link sequence
+    progress("crc_replay");
+    flit = new_flit(next_gen);
+    attempt = flit.copy();
+    attempt.bad_crc = 1;
+    send(attempt);
+    flit.lseq_mode = 1;
+    send(flit);
+    next_gen++;
+    send_stream(20, 0);
+
+    // crc_lost: bad CRC and no replay; the next flit of the link has a sequence error
+    progress("crc_lost");
+    flit = new_flit(next_gen);
+    flit.bad_crc = 1;
+    flit.fate = FATE_NEVER;
+    send(flit);
+    next_gen++;
+    send_stream(20, 0);
+
+    // lseq_skip and lseq_repeat
+    progress("lseq_skip and lseq_repeat");
+    flit = new_flit(next_gen);
+    flit.lseq_mode = 2;
+    send(flit);
+    next_gen++;
+    send_stream(9, 0);
+    flit = new_flit(next_gen);
+    flit.lseq_mode = 1;
+    send(flit);
+    next_gen++;
+    send_stream(20, 0);
+
+    // framing_abandon: sof at beat 4 restarts the flit
+    progress("framing_abandon");
+    flit = new_flit(next_gen);
+    attempt = flit.copy();
+    attempt.abandon_at = 4;
+    send(attempt);
+    flit.lseq_mode = 1;
+    send(flit);
+    next_gen++;
+    send_stream(20, 0);
+
+    // framing_stray: a beat with no flit in progress and no sof
+    progress("framing_stray");
+    wait_drained(20000);
+    tx[6].stray_beats = 1;
+    wait_cycles(4);
+    send_stream(20, 0);
+    settle("crc_lseq_framing");
+
+    // overflow: link 5 with a pool of one, a flit started without a credit
+    progress("overflow");
+    cfg_write(ADDR_POOL, 1);
+    set_ctrl(8'hDF, 8'hFF);
+    set_ctrl(8'hFF, 8'hFF);
+    cfg_write(ADDR_POOL, 128);
+    while (link_of(next_gen) != 5) begin
+      send_stream(1, 0);
+    end
+    send_stream(1, 0);
+    flit = new_flit(next_gen + 8);
+    attempt = flit.copy();
+    attempt.force_start = 1;
+    attempt.fate = FATE_NEVER;
+    send_stream(8, 0);
+    tx[5].queue.push_back(attempt);
+    flit.lseq_mode = 1;
+    tx[5].queue.push_back(flit);
+    next_gen++;
+    send_stream(30, 0);
+    settle("overflow");
+    if (attempt.had_credit) begin
+      model.fail("overflow: the extra flit found a credit, so no overflow was provoked");
+    end
+    set_ctrl(8'hDF, 8'hFF);
+    set_ctrl(8'hFF, 8'hFF);
+
+    // ecc_payload_single, ecc_payload_double, ecc_header_single
+    progress("ecc_payload_single");
+    flit = new_flit(next_gen);
+    next_gen++;
+    flit.pay_cor = 1;
+    inject_and_send(flit, '1, flit.payload[64*3 +: 64], 64'h0000_0400_0000_0000, "ecc_payload_single");
+    send_stream(10, 0);
+    progress("ecc_payload_double");
+    flit = new_flit(next_gen);
+    next_gen++;
+    flit.pay_unc = 1;
+    flit.unc_word = 6;
+    inject_and_send(flit, '1, flit.payload[64*6 +: 64], 64'h0000_0000_0081_0000, "ecc_payload_double");
+    send_stream(10, 0);
+    progress("ecc_header_single");
+    flit = new_flit(next_gen);
+    next_gen++;
+    flit.hdr_cor = 1;
+    inject_and_send(flit, 64'hFFF0_0FFF, {32'h0, flit.tag, 8'h0, flit.abs_seq[11:0]}, 64'h0020_0000, "ecc_header_single");
+    send_stream(10, 0);
+
+    // ecc_header_double: two upsets make the stored sequence read three ahead
+    progress("ecc_header_double");
+    while (next_gen[1:0] != 0) begin
+      send_stream(1, 0);
+    end
+    flit = new_flit(next_gen);
+    next_gen++;
+    flit.hdr_unc = 1;
+    flit.fate = FATE_NEVER;
+    inject_and_send(flit, 64'hFFF0_0FFF, {32'h0, flit.tag, 8'h0, flit.abs_seq[11:0]}, 64'h3, "ecc_header_double");
+    send_stream(20, 0);
+    settle("ecc");
+    expect_gaps_discards(2, 1, "errors");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // gaps: missing, late, duplicate and stale flits
+
+  task automatic test_gaps();
+    rsq_flit flit;
+    rsq_flit late;
+    rsq_flit dup;
+    longint hold;
+    int gaps_before;
+    int discards_before;
+    power_up();
+    setup(128, 0, 4000);
+    send_stream(40, 0);
+
+    // missing_single, missing_run and missing_wrap across 4095 to 0
+    progress("missing_single");
+    next_gen++;
+    send_stream(30, 0);
+    progress("missing_run");
+    next_gen += 3;
+    send_stream(30, 0);
+    progress("missing_wrap");
+    while (next_gen % 4096 != 4095) begin
+      send_stream(1, 0);
+    end
+    next_gen += 2;
+    send_stream(30, 0);
+
+    // duplicate_replay: a replayed copy right behind its original
+    progress("duplicate_replay");
+    flit = new_flit(next_gen);
+    next_gen++;
+    send(flit);
+    dup = flit.copy();
+    dup.fate = FATE_NEVER;
+    send(dup);
+    send_stream(30, 0);
+
+    // duplicate_late: a copy of a flit forty flits back
+    progress("duplicate_late");
+    dup = flit.copy();
+    dup.fate = FATE_NEVER;
+    send_stream(40, 0);
+    send(dup);
+    send_stream(30, 0);
+    settle("missing_and_duplicate");
+    expect_gaps_discards(3, 2, "missing_and_duplicate");
+
+    // same_sequence_two_links: a copy on a lower-numbered link in the same cycle wins
+    progress("same_sequence_two_links");
+    while (link_of(next_gen) != 5) begin
+      send_stream(1, 0);
+    end
+    wait_drained(20000);
+    flit = new_flit(next_gen);
+    next_gen++;
+    flit.not_before = cycle + 20;
+    dup = flit.copy();
+    dup.fate = FATE_MAY;
+    dup.not_before = flit.not_before;
+    tx[2].queue.push_back(dup);
+    send(flit);
+    send_stream(30, flit.not_before + 10);
+    settle("same_sequence_two_links");
+    if (!dup.released) begin
+      model.fail("same_sequence_two_links: the copy on link 2 was not the one released");
+    end
+    expect_gaps_discards(3, 3, "same_sequence_two_links");
+
+    // late_after_skip: timeout skip, then the late flit followed by good flits on its link
+    cfg_write(ADDR_TIMEOUT, 64);
+    for (int round = 0; round < 3; round++) begin
+      progress($sformatf("late_after_skip round %0d", round));
+      gaps_before = model.gap_marks;
+      discards_before = model.discards;
+      send_stream(20, 0);
+      hold = cycle + 600;
+      late = new_flit(next_gen);
+      late.fate = FATE_NEVER;
+      late.not_before = hold;
+      send(late);
+      next_gen++;
+      send_stream(7, 0);
+      send_stream(40 + round * 8, hold + round * 2);
+      settle("late_after_skip");
+      expect_gaps_discards(gaps_before + 1, discards_before + 1, "late_after_skip");
+    end
+
+    // late_near_timeout: a late flit around the timeout, either outcome allowed
+    for (int delay = 40; delay <= 100; delay += 6) begin
+      progress($sformatf("late_near_timeout delay %0d", delay));
+      send_stream(16, 0);
+      wait_drained(20000);
+      late = new_flit(next_gen);
+      late.fate = FATE_MAY;
+      late.not_before = cycle + delay;
+      send(late);
+      next_gen++;
+      send_stream(7, 0);
+      send_stream(24, cycle + delay);
+    end
+    settle("late_near_timeout");
+
+    // missing_tail: the missing flit's link has nothing behind it, so only the timeout can skip
+    progress("missing_tail");
+    gaps_before = model.gap_marks;
+    discards_before = model.discards;
+    send_stream(20, 0);
+    next_gen++;
+    send_stream(7, 0);
+    settle("missing_tail");
+    expect_gaps_discards(gaps_before + 1, discards_before, "missing_tail");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // disable: the link holding the next flit goes down in each beat of that flit
+
+  task automatic enable_latency(int link, output int latency);
+    longint written;
+    longint start;
+    logic [31:0] rdata;
+    bit error;
+    tx[link].stop = 1;
+    set_ctrl(reg_enable & ~(8'h1 << link), reg_stripe);
+    model.enable_link(link, reg_pool);
+    start = model.credits[link];
+    ahb_access(1, ADDR_CTRL, {16'h0, reg_stripe, reg_enable | (8'h1 << link)}, rdata, error);
+    if (error) begin
+      model.fail("AHB write got ERROR");
+    end
+    written = cycle;
+    reg_enable = reg_enable | (8'h1 << link);
+    while (model.credits[link] == start && cycle - written < 500) begin
+      wait_cycles(1);
+    end
+    latency = int'(cycle - written);
+    wait_transfer();
+    tx[link].stop = 0;
+  endtask
+
+  task automatic test_disable();
+    rsq_flit flit;
+    rsq_flit target;
+    int latency;
+    longint written;
+    longint start_at;
+    int est_beat;
+    logic [31:0] rdata;
+    bit error;
+    bit covered[16];
+    int link;
+    int gaps_before;
+    int discards_before;
+    power_up();
+    setup(128, 0, 0);
+    send_stream(40, 0);
+    wait_drained(20000);
+    enable_latency(2, latency);
+    progress($sformatf("enable to first credit: %0d cycles", latency));
+
+    // disable_next_in_beat: the late link holding the next flit goes down while
+    // that flit is in assembly; the stripe is kept and the link comes back later.
+    // The disable reaches the partition about two cycles before an enable's first
+    // grant would show, which sets the estimated beat.
+    for (int k = 0; k < 12; k++) begin
+      link = k % 8;
+      send_stream(16, 0);
+      while (link_of(next_gen) != link) begin
+        send_stream(1, 0);
+      end
+      target = new_flit(next_gen);
+      next_gen++;
+      start_at = cycle + 80;
+      target.not_before = start_at;
+      send(target);
+      tx[link].stop_after = target;
+      send_stream(7, start_at - 20);
+      send_stream(16, start_at - 20);
+      while (cycle < start_at - 12 + (k % 9)) begin
+        wait_cycles(1);
+      end
+      ahb_access(1, ADDR_CTRL, {16'h0, 8'hFF, reg_enable & ~(8'h1 << link)}, rdata, error);
+      if (error) begin
+        model.fail("AHB write got ERROR");
+      end
+      written = cycle;
+      reg_enable = reg_enable & ~(8'h1 << link);
+
+      // keep the flit back for the enable if it would start after the disable
+      // The disable reaches the partition between 5 cycles and the enable latency
+      // less 2 after the write, so a later start would be an overflow.
+      if (target.start_cycle == 0 && start_at > written + 4) begin
+        tx[link].stop = 1;
+        tx[link].stop_after = null;
+      end
+      wait_transfer();
+      wait_cycles(8);
+      model.disable_link(link);
+      est_beat = target.start_cycle == 0 ? -1 : int'(written + 5 - target.start_cycle);
+      if (est_beat < 0) begin
+        progress($sformatf("disable_next_in_beat: link %0d disabled before flit %0d, which waits for the enable", link, target.abs_seq[11:0]));
+      end else begin
+        progress($sformatf("disable_next_in_beat: link %0d disabled in beats %0d to %0d of flit %0d", link, est_beat, est_beat + latency - 7, target.abs_seq[11:0]));
+      end
+      for (int b = est_beat; b >= 0 && b <= est_beat + latency - 7 && b < 16; b++) begin
+        covered[b] = 1;
+      end
+      wait_cycles(100);
+      set_ctrl(reg_enable | (8'h1 << link), 8'hFF);
+    end
+    settle("disable_next_in_beat");
+    expect_gaps_discards(0, 0, "disable_next_in_beat");
+    for (int b = 1; b <= 8; b++) begin
+      if (!covered[b]) begin
+        progress($sformatf("note: beat %0d not covered by the estimate", b));
+      end
+    end
+
+    // disable_unstriped: link leaves the stripe while it holds the next flit, rejoins with a new pool
+    for (int k = 0; k < 3; k++) begin
+      link = 2 * k + 1;
+      progress($sformatf("disable_unstriped link %0d", link));
+      send_stream(16, 0);
+      while (link_of(next_gen) != link) begin
+        send_stream(1, 0);
+      end
+      target = new_flit(next_gen);
+      next_gen++;
+      start_at = cycle + 60;
+      target.not_before = start_at;
+      send(target);
+      tx[link].stop_after = target;
+      send_stream(7, start_at - 20);
+      while (cycle < start_at + 2) begin
+        wait_cycles(1);
+      end
+      ahb_access(1, ADDR_CTRL, {16'h0, 8'hFF & ~(8'h1 << link), reg_enable & ~(8'h1 << link)}, rdata, error);
+      if (error) begin
+        model.fail("AHB write got ERROR");
+      end
+      reg_enable = reg_enable & ~(8'h1 << link);
+      reg_stripe = 8'hFF & ~(8'h1 << link);
+      wait_transfer();
+      wait_cycles(8);
+      model.disable_link(link);
+      stripe_links.delete();
+      for (int l = 0; l < 8; l++) begin
+        if (l != link) begin
+          stripe_links.push_back(l);
+        end
+      end
+      stripe_base = next_gen;
+      send_stream(40, 0);
+      wait_drained(20000);
+      cfg_write(ADDR_POOL, 96 - 16 * k);
+      set_ctrl(8'hFF, 8'hFF);
+      stripe_all();
+      stripe_base = next_gen - next_gen % 8;
+      while (link_of(next_gen) != 0) begin
+        next_gen++;
+        stripe_base = next_gen;
+      end
+      send_stream(40, 0);
+      settle("disable_unstriped");
+    end
+    cfg_write(ADDR_POOL, 128);
+
+    // retrain_one_link: link 2 down for 200 cycles in mid-traffic, stripe kept
+    progress("retrain_one_link");
+    gaps_before = model.gap_marks;
+    discards_before = model.discards;
+    send_stream(200, 0);
+    wait_cycles(60);
+    set_ctrl(8'hFB, 8'hFF);
+    wait_cycles(200);
+    set_ctrl(8'hFF, 8'hFF);
+    settle("retrain_one_link");
+    expect_gaps_discards(gaps_before, discards_before, "retrain_one_link");
+
+    // enable_order_after_reset: links enabled one at a time after a core reset
+    progress("enable_order_after_reset");
+    core_reset_pulse(0);
+    stripe_all();
+    cfg_write(ADDR_START, 16);
+    next_gen = 16;
+    stripe_base = 16;
+    send_stream(64, 0);
+    for (int l = 0; l < 8; l++) begin
+      for (int m = 0; m < 8; m++) begin
+        tx[m].stop = 0;
+      end
+      set_ctrl(reg_enable | (8'h1 << l), 8'hFF);
+      wait_cycles(40);
+    end
+    settle("enable_order_after_reset");
+    expect_gaps_discards(0, 0, "enable_order_after_reset");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // core_reset: alone, minimum length, mid-traffic near 3000 and near 1000
+
+  task automatic core_reset_mid_traffic(longint resume, string what);
+    logic [31:0] rdata;
+    bit error;
+    rsq_flit access;
+    longint position;
+    position = next_gen;
+    send_stream(300, 0);
+    while (model.next_abs < position + 100 && cycle < WATCHDOG_CYCLES) begin
+      wait_cycles(1);
+    end
+    progress($sformatf("%s: core reset with the next sequence at %0d", what, model.next_abs % 4096));
+    core_reset_assert_now();
+    for (int l = 0; l < 8; l++) begin
+      tx[l].garbage = 1;
+    end
+    access = new(position + 3000, 0);
+    access.reset_access = 1;
+    access.fate = FATE_NEVER;
+    core_reset_access[0] = access;
+    core_reset_release_after_minimum();
+    ahb_access(0, 12'h100, 0, rdata, error);
+    if (!error) begin
+      model.fail($sformatf("%s: counter read in the first hclk cycle after the core reset got OKAY %0d, not ERROR", what, rdata));
+    end
+    expect_read(ADDR_STATUS, 32'h1, 32'h1, {what, " sticky status"});
+    wait_cycles(300);
+    expect_read(ADDR_CTRL, 32'hFF, 32'h0, {what, " enables after core reset"});
+    ahb_write(ADDR_STATUS, 1);
+    expect_read(ADDR_STATUS, 32'h3, 32'h0, {what, " status cleared"});
+    for (int l = 0; l < 8; l++) begin
+      tx[l].stop = 0;
+    end
+    stripe_all();
+    setup(128, 0, resume);
+    send_stream(200, 0);
+    settle(what);
+    expect_gaps_discards(0, 0, what);
+  endtask
+
+  // The stream stands near 3000, near 1000 and just before the wrap at each reset
+  task automatic test_core_reset();
+    power_up();
+    setup(128, 0, 2900);
+    core_reset_mid_traffic(900, "core_reset_near_3000");
+    core_reset_mid_traffic(4000, "core_reset_near_1000");
+    core_reset_mid_traffic(300, "core_reset_across_wrap");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // ahb_registers: access rules, read back, and writes during a transfer
+
+  task automatic test_ahb_registers();
+    logic [31:0] rdata;
+    bit error;
+    progress("ahb_registers");
+    expect_read(ADDR_STATUS, 32'h1, 32'h1, "STATUS after power-up");
+
+    // sizes other than a word and misaligned addresses get ERROR
+    @(posedge hclk);
+    ahb_start(1, ADDR_POOL, 3'd0);
+    ahb_finish(32'd7, rdata, error);
+    if (!error) begin
+      model.fail("byte write to POOL got OKAY");
+    end
+    @(posedge hclk);
+    ahb_start(0, ADDR_POOL | 12'h2, 3'd2);
+    ahb_finish(0, rdata, error);
+    if (!error) begin
+      model.fail("misaligned read of POOL got OKAY");
+    end
+    expect_read(ADDR_POOL, 32'hFF, 32'd128, "POOL after rejected writes");
+
+    // an unlisted address reads 0 and ignores writes
+    ahb_write(12'h040, 32'hFFFF_FFFF);
+    expect_read(12'h040, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+
+    // read back, and the POOL clamp
+    cfg_write(ADDR_POOL, 0);
+    expect_read(ADDR_POOL, 32'hFF, 32'd128, "POOL written 0");
+    cfg_write(ADDR_POOL, 200);
+    expect_read(ADDR_POOL, 32'hFF, 32'd128, "POOL written 200");
+    cfg_write(ADDR_TIMEOUT, 32'h0001_2345);
+    expect_read(ADDR_TIMEOUT, 32'hFFFF_FFFF, 32'h0000_2345, "GAP_TIMEOUT");
+    cfg_write(ADDR_TIMEOUT, 'h400);
+    cfg_write(ADDR_START, 32'h0000_F123);
+    expect_read(ADDR_START, 32'hFFFF_FFFF, 32'h0000_0123, "START_SEQ");
+    cfg_write(ADDR_START, 0);
+    ahb_write(ADDR_STATUS, 1);
+    expect_read(ADDR_STATUS, 32'h7, 32'h0, "STATUS after clearing");
+
+    // writes during a transfer: the core ends with the latest values
+    progress("writes_during_transfer");
+    ahb_write(ADDR_POOL, 20);
+    ahb_write(ADDR_POOL, 30);
+    reg_pool = 30;
+    model.enable_link(4, 30);
+    ahb_write(ADDR_CTRL, 32'h0000_FF10);
+    reg_enable = 8'h10;
+    wait_transfer();
+    wait_cycles(20);
+    if (model.credits[4] != 30) begin
+      model.fail($sformatf("writes_during_transfer: link 4 got %0d credits, POOL 30 written last", model.credits[4]));
+    end
+    tx[4].stop = 0;
+    set_ctrl(8'hFF, 8'hFF);
+    cfg_write(ADDR_POOL, 128);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // fabric_reset: alone, minimum length, mid-traffic
+
+  task automatic test_fabric_reset();
+    logic [31:0] rdata;
+    bit error;
+    rsq_flit access;
+    power_up();
+    test_ahb_registers();
+    setup(100, 'h200, 5);
+    send_stream(400, 0);
+    wait_cycles(150);
+    progress("fabric_reset_mid_traffic");
+    for (int l = 0; l < 8; l++) begin
+      tx[l].stop = 1;
+    end
+    access = null;
+    foreach (tx[3].queue[i]) begin
+      if (access == null && tx[3].queue[i].primary) begin
+        access = tx[3].queue[i];
+      end
+    end
+    hreset_access[3] = access;
+    hreset_pulse(1, ADDR_POOL, 40, rdata, error);
+    if (error) begin
+      model.fail("fabric_reset_mid_traffic: write in the first cycle after the reset got ERROR");
+    end
+    expect_read(ADDR_STATUS, 32'h1, 32'h1, "fabric_reset_mid_traffic sticky status");
+    wait_transfer();
+    wait_cycles(8);
+    for (int l = 0; l < 8; l++) begin
+      model.disable_link(l);
+    end
+    expect_read(ADDR_CTRL, 32'hFFFF, 32'h0000_FF00, "fabric_reset_mid_traffic");
+    expect_read(ADDR_TIMEOUT, 32'hFFFF, 32'h400, "fabric_reset_mid_traffic");
+    expect_read(ADDR_START, 32'hFFF, 32'h0, "fabric_reset_mid_traffic");
+    // the slave is still in reset in the first cycle, so the write is ignored
+    ahb_read(ADDR_POOL, rdata);
+    if (rdata[7:0] != 8'h80) begin
+      model.fail($sformatf("fabric_reset_mid_traffic: POOL reads %0d after a write in the first cycle after the reset", rdata[7:0]));
+    end
+    reg_pool = 128;
+
+    // flits already sent drain with the links disabled
+    for (int l = 0; l < 8; l++) begin
+      tx[l].queue.delete();
+    end
+    foreach (model.plan[a]) begin
+      if (!model.plan[a].accepted && model.plan[a].start_cycle == 0 && model.plan[a] != access) begin
+        model.plan[a].fate = FATE_NEVER;
+      end
+    end
+    settle("fabric_reset_mid_traffic");
+    if (!access.released) begin
+      model.fail("fabric_reset_mid_traffic: the flit started in the first cycle after the reset was lost");
+    end
+
+    // re-enable with the pool read back
+    progress("fabric_reset_recovery");
+    for (int l = 0; l < 8; l++) begin
+      tx[l].stop = 0;
+    end
+    next_gen = model.next_abs;
+    stripe_all();
+    stripe_base = next_gen;
+    set_ctrl(8'hFF, 8'hFF);
+    send_stream(200, 0);
+    settle("fabric_reset_recovery");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // handshake_reset: each reset in each cycle of a configuration transfer
+
+  task automatic test_handshake_reset();
+    logic [31:0] rdata;
+    bit error;
+    longint written;
+    int got[8];
+    rsq_flit access;
+    int outcome_none;
+    int outcome_new;
+    power_up();
+
+    // fabric_reset_in_handshake: enable with pool 50 interrupted by hresetn
+    outcome_none = 0;
+    outcome_new = 0;
+    for (int k = 0; k < 36; k++) begin
+      cfg_write(ADDR_POOL, 50);
+      for (int l = 0; l < 8; l++) begin
+        model.enable_link(l, 50);
+        tx[l].stop = 1;
+      end
+      ahb_access(1, ADDR_CTRL, 32'h0000_FFFF, rdata, error);
+      if (error) begin
+        model.fail("AHB write got ERROR");
+      end
+      written = cycle;
+      while (cycle < written + k) begin
+        wait_cycles(1);
+      end
+      #0.1 hresetn = 0;
+      wait_hclk(HRESET_HCLK_CYCLES);
+      #0.1 hresetn = 1;
+      ahb_start(0, ADDR_CTRL);
+      ahb_finish(0, rdata, error);
+      if (error || rdata != 0) begin
+        model.fail($sformatf("fabric_reset_in_handshake offset %0d: read in the first cycle after the reset gave %0d %08h, expected OKAY 0", k, error, rdata));
+      end
+      reg_enable = 0;
+      reg_pool = 128;
+      reg_start = 0;
+      wait_transfer();
+      wait_cycles(8);
+      for (int l = 0; l < 8; l++) begin
+        got[l] = model.credits[l];
+        model.disable_link(l);
+      end
+      for (int l = 0; l < 8; l++) begin
+        if (got[l] != got[0] || (got[l] != 0 && got[l] != 50)) begin
+          model.fail($sformatf("fabric_reset_in_handshake offset %0d: link %0d got %0d credits, link 0 got %0d", k, l, got[l], got[0]));
+        end
+      end
+      if (got[0] == 0) begin
+        outcome_none++;
+      end else begin
+        outcome_new++;
+      end
+      expect_defaults($sformatf("fabric_reset_in_handshake offset %0d", k));
+      wait_cycles(40);
+    end
+    progress($sformatf("fabric_reset_in_handshake: old configuration kept %0d times, new one taken %0d times", outcome_none, outcome_new));
+    need_start = 0;
+    model.set_start(0);
+
+    // core_reset_in_handshake: links enabled, a timeout write, then a core reset
+    for (int k = 0; k < 36; k++) begin
+      set_ctrl(8'hFF, 8'hFF);
+      ahb_access(1, ADDR_TIMEOUT, 32'h300 + k, rdata, error);
+      if (error) begin
+        model.fail("AHB write got ERROR");
+      end
+      written = cycle;
+      while (cycle < written + k) begin
+        wait_cycles(1);
+      end
+      core_reset_assert_now();
+      core_reset_release_after_minimum();
+      wait_cycles(250);
+      expect_read(ADDR_CTRL, 32'hFF, 32'h0, $sformatf("core_reset_in_handshake offset %0d", k));
+      expect_read(ADDR_STATUS, 32'h1, 32'h1, $sformatf("core_reset_in_handshake offset %0d", k));
+      ahb_write(ADDR_STATUS, 1);
+    end
+    progress("core_reset_in_handshake done");
+
+    // both_resets_in_handshake: both domains together, at offsets through a transfer
+    for (int k = 0; k < 36; k += 2) begin
+      set_ctrl(8'hFF, 8'hFF);
+      ahb_access(1, ADDR_POOL, 32'd60, rdata, error);
+      if (error) begin
+        model.fail("AHB write got ERROR");
+      end
+      written = cycle;
+      while (cycle < written + k) begin
+        wait_cycles(1);
+      end
+      core_reset_assert_now();
+      #0.1 hresetn = 0;
+      fork
+        begin
+          wait_hclk(HRESET_HCLK_CYCLES);
+          #0.1 hresetn = 1;
+        end
+        core_reset_release_after_minimum();
+      join
+      reg_pool = 128;
+      reg_start = 0;
+      wait_transfer();
+      wait_cycles(250);
+      expect_defaults($sformatf("both_resets_in_handshake offset %0d", k));
+      ahb_write(ADDR_STATUS, 1);
+    end
+    progress("both_resets_in_handshake done");
+
+    // both_resets_mid_traffic: then recover and check credits and order
+    setup(128, 0, 300);
+    send_stream(300, 0);
+    wait_cycles(200);
+    progress("both_resets_mid_traffic");
+    core_reset_assert_now();
+    access = new(next_gen + 3000, 2);
+    access.reset_access = 1;
+    access.fate = FATE_NEVER;
+    core_reset_access[2] = access;
+    @(posedge hclk);
+    #0.1 hresetn = 0;
+    fork
+      begin
+        wait_hclk(HRESET_HCLK_CYCLES);
+        #0.1 hresetn = 1;
+        ahb_start(0, ADDR_STATUS);
+        ahb_finish(0, rdata, error);
+        expect_ignored(rdata, error, "both_resets_mid_traffic");
+      end
+      core_reset_release_after_minimum();
+    join
+    reg_pool = 128;
+    reg_start = 0;
+    wait_transfer();
+    wait_cycles(200);
+    expect_defaults("both_resets_mid_traffic");
+    for (int l = 0; l < 8; l++) begin
+      tx[l].stop = 0;
+    end
+    setup(128, 0, 2100);
+    send_stream(300, 0);
+    settle("both_resets_mid_traffic");
+    expect_gaps_discards(0, 0, "both_resets_mid_traffic");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // random_reset: random start state, random traffic, resets of either or both domains
+
+  task automatic test_random_reset();
+    int kind;
+    longint start;
+    power_up();
+    for (int round = 0; round < 4; round++) begin
+      start = longint'($urandom % 4096);
+      stripe_all();
+      for (int l = 0; l < 8; l++) begin
+        tx[l].stop = 0;
+        tx[l].bubble_percent = $urandom % 4;
+      end
+      setup(16 + $urandom % 113, 0, start);
+      rdy_mode = 3;
+      rdy_percent = 50 + $urandom % 50;
+      send_stream(200 + $urandom % 200, cycle + $urandom % 8);
+      wait_cycles(100 + $urandom % 400);
+      kind = $urandom % 3;
+      progress($sformatf("round %0d: %s reset", round, kind == 0 ? "core" : kind == 1 ? "fabric" : "both"));
+      if (kind == 1) begin
+        logic [31:0] rdata;
+        bit error;
+        for (int l = 0; l < 8; l++) begin
+          tx[l].stop = 1;
+          tx[l].queue.delete();
+        end
+        foreach (model.plan[a]) begin
+          if (!model.plan[a].accepted && model.plan[a].start_cycle == 0) begin
+            model.plan[a].fate = FATE_NEVER;
+          end
+        end
+        hreset_pulse(0, ADDR_CTRL, 0, rdata, error);
+        expect_ignored(rdata, error, "random_fabric_reset");
+        wait_transfer();
+        wait_cycles(8);
+        for (int l = 0; l < 8; l++) begin
+          model.disable_link(l);
+        end
+        rdy_mode = 0;
+        settle("random_fabric_reset");
+        expect_defaults("random_fabric_reset");
+        need_start = 0;
+      end else begin
+        core_reset_assert_now();
+        if (kind == 2) begin
+          #0.1 hresetn = 0;
+          wait_hclk(HRESET_HCLK_CYCLES);
+          #0.1 hresetn = 1;
+          reg_pool = 128;
+          reg_start = 0;
+        end
+        core_reset_release_after_minimum();
+        wait_transfer();
+        wait_cycles(200);
+        expect_read(ADDR_CTRL, 32'hFF, 32'h0, "random core reset");
+        ahb_write(ADDR_STATUS, 1);
+        rdy_mode = 0;
+      end
+    end
+    stripe_all();
+    for (int l = 0; l < 8; l++) begin
+      tx[l].stop = 0;
+    end
+    setup(128, 0, 77);
+    send_stream(200, 0);
+    settle("random_reset_final");
+  endtask
+
+  // ----------------------------------------------------------------------
+
+  initial begin
+    core_rst_n = 0;
+    hresetn = 0;
+    noc_rdy = 1;
+    hsel = 0;
+    haddr = 0;
+    htrans = 0;
+    hwrite = 0;
+    hsize = 3'd2;
+    hwdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    lnk_vld = 0;
+    lnk_sof = 0;
+    for (int l = 0; l < 8; l++) begin
+      lnk_data[l] = 0;
+    end
+    cycle = 0;
+    handshakes = 0;
+    core_assert_request = 0;
+    core_release_request = 0;
+    core_assert_cycle = 0;
+    hreset_seen_low = 0;
+    reg_enable = 0;
+    reg_stripe = 8'hFF;
+    reg_pool = 128;
+    reg_start = 0;
+    need_start = 1;
+    next_gen = 0;
+    stripe_base = 0;
+    last_vld = 0;
+    last_rdy = 1;
+    last_data = 0;
+    last_side = 0;
+    last_hresp = 0;
+    last_hreadyout = 1;
+    data_phase_cycles = 0;
+    hreset_low_edges = 0;
+    for (int l = 0; l < 8; l++) begin
+      core_reset_access[l] = null;
+      hreset_access[l] = null;
+    end
+    rdy_mode = 0;
+    rdy_period = 100;
+    rdy_percent = 100;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    model = new();
+    for (int l = 0; l < 8; l++) begin
+      tx[l] = new(l, model);
+    end
+    stripe_all();
+    $display("[0] %s: seed %0d, core clock period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "flow": test_flow();
+      "errors": test_errors();
+      "gaps": test_gaps();
+      "disable": test_disable();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "handshake_reset": test_handshake_reset();
+      "random_reset": test_random_reset();
+      default: model.fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
