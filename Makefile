@@ -1,0 +1,34 @@
+# Goslarite-RSQ build
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+.DEFAULT_GOAL := help
+
+include flow/rsq_link/flow.mk
+include flow/rsq_top/flow.mk
+
+.PHONY: help ci bench lock-design early floorplan-check
+
+help:
+	@echo "make ci              the checks that run on every landing"
+	@echo "make bench           signoff's bench and design checks on both levels"
+	@echo "make link-place      partition flow through placement"
+	@echo "make top-place       top-level flow through placement"
+	@echo "make model           the Murphi protocol models (outside CI)"
+
+# signoff's function checks on both levels
+bench:
+	signoff run signoff/rsq_link.toml --only lock,design,bench --out build/signoff/ci_link_bench
+	signoff run signoff/rsq_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
+
+# constraints and taps before routing, on every level
+early: link-place top-synth
+	signoff run signoff/rsq_link.toml --early build/rsq_link/results/3_place.odb --out build/signoff/ci_link_early
+	signoff run signoff/rsq_top.toml --early build/rsq_top/results/1_2_yosys.v --out build/signoff/ci_top_early
+
+# the placed partition held to the floorplan and scan targets
+floorplan-check: link-check
+
+ci: bench floorplan-check early

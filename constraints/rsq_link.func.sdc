@@ -1,0 +1,89 @@
+# Link partition, functional mode
+
+# Units are ps and fF, as in the standard-cell Liberty.
+
+# core clock
+create_clock -name core_clk -period 889 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# Hold scan_en and test_mode low because this mode times the functional paths only.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the register file by 10% because its Liberty has a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drive and load
+# The hand-off timing views are written with LINK_HANDOFF_VIEWS set and no
+# driving cell, because write_timing_model would count the driver's delay
+# into every arc of the view.
+if {![info exists ::env(LINK_HANDOFF_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# port budgets
+# Every port is registered on both sides. A path across the boundary gets the
+# period less the setup uncertainty, split between the partition and the top.
+# The delays below are the top's share (with the link layer's for lnk_*).
+#
+#   ports                          dir  outside  top  partition  uncertainty  delay
+#   lnk_vld lnk_sof lnk_data       in       315   45        502           27    360
+#   lnk_crd                        out      355   45        462           27    400
+#   rst_n                          in         -  200        662           27    200
+#   cfg_en cfg_pool rel            in         -  662        200           27    662
+#   head_vld head_seq head_bad     out        -  712        150           27    712
+#   head_held                      out        -  712        150           27    712
+#   head_data head_stat            out        -  662        200           27    662
+#   evt_*                          out        -  662        200           27    662
+#   scan_in                        in         -  662        200           27    662
+#   scan_out                       out        -  662        200           27    662
+#
+# Every -min delay is 0, so the partition holds its own paths against the
+# hold uncertainty.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# link interface
+set link_inputs [get_ports {lnk_vld lnk_sof lnk_data[*]}]
+set_input_delay {*}$outside -max 360 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 400 [get_ports {lnk_crd[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {lnk_crd[*]}]
+
+# reset
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# configuration and release strobe
+set spine_inputs [get_ports {cfg_en cfg_pool[*] rel}]
+set_input_delay {*}$outside -max 662 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+
+# head window
+set window [get_ports {head_vld[*] head_seq[*] head_bad[*] head_held}]
+set_output_delay {*}$outside -max 712 $window
+set_output_delay {*}$outside -min 0 $window
+
+# released head and events
+set head [get_ports {head_data[*] head_stat[*] evt_*}]
+set_output_delay {*}$outside -max 662 $head
+set_output_delay {*}$outside -min 0 $head
+
+# scan chain
+set_input_delay {*}$outside -max 662 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 662 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,111 @@
+# Spine, functional mode
+
+# Units are ps and fF, as in the standard-cell Liberty.
+
+# core clock
+create_clock -name core_clk -period 889 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fabric clock
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 27 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# Hold scan_en and test_mode low because this mode times the functional paths only.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets
+# Every delay counts from the mean clock arrival at the spine's registers.
+# Scan ports have no budget of their own: they get 40% of the period, as in
+# the partition.
+#
+#   ports                                  clock     dir  delay
+#   lnk*_vld lnk*_sof lnk*_data            core_clk  in     315
+#   lnk*_crd                               core_clk  out    355
+#   noc_rdy                                core_clk  in     445
+#   noc_vld noc_data noc_side              core_clk  out    485
+#   scan_in[8:0] scan_out[8:0]             core_clk  both   356
+#   hsel haddr htrans hwrite hsize hwdata  hclk      in    1250
+#   hready                                 hclk      in    1250
+#   hrdata hreadyout hresp                 hclk      out   1250
+#   scan_in[9] scan_out[9]                 hclk      both  1000
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival hclk]
+
+# link interface
+set link_inputs [get_ports {lnk*_vld lnk*_sof lnk*_data[*]}]
+set_input_delay {*}$core_outside -max 315 $link_inputs
+set_input_delay {*}$core_outside -min 0 $link_inputs
+set credit_outputs [get_ports {lnk*_crd[*]}]
+set_output_delay {*}$core_outside -max 355 $credit_outputs
+set_output_delay {*}$core_outside -min 0 $credit_outputs
+
+# NoC stream
+set_input_delay {*}$core_outside -max 445 [get_ports noc_rdy]
+set_input_delay {*}$core_outside -min 0 [get_ports noc_rdy]
+set noc_outputs [get_ports {noc_vld noc_data[*] noc_side[*]}]
+set_output_delay {*}$core_outside -max 485 $noc_outputs
+set_output_delay {*}$core_outside -min 0 $noc_outputs
+
+# core scan chains
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_outside -max 356 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 356 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# AHB-Lite interface
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_input_delay {*}$fabric_outside -max 1250 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay {*}$fabric_outside -max 1250 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# fabric scan chain
+set_input_delay {*}$fabric_outside -max 1000 [get_ports {scan_in[9]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[9]}]
+
+# clock crossings
+# The configuration handshake, the counter snapshot and the core reset status
+# are the only paths between the two asynchronous clocks, and each is caught
+# by a two-flop synchroniser. Bound every one of them to one core_clk period,
+# so that held data settles before the synchronised request or toggle that
+# qualifies it. Their hold checks are removed because the clocks have no
+# phase relation.
+set crossing_bound 889
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# asynchronous resets
+# Each reset asserts asynchronously at its synchroniser and is released by
+# it, so the port has no clock. Bound the port to one period of its own clock
+# so that both synchroniser stages see the release in the same cycle, and
+# remove the hold check, which has no launching edge.
+set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]

@@ -1,0 +1,95 @@
+# Link partition flow targets
+
+LINK_BUILD := $(CURDIR)/build/rsq_link
+LINK_RESULTS := $(LINK_BUILD)/results
+LINK_DIR := $(CURDIR)/flow/rsq_link
+
+# Map without scan flops, which the scan swap brings in, and without SLVT,
+# so that only repair brings it in where a path needs it. Mapped freely, 44%
+# of the cells came out SLVT, against a limit of 32%.
+LINK_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* SDFH* *_ASAP7_75t_SL
+
+# After synthesis, scan flops may be resized and the HB delay cells serve
+# hold repair. Every scan input is a short hop from the previous flop, and
+# with buffers alone the hold repair of the chain stopped at its buffer limit.
+# The platform bars every cell named *xp*, so the others are listed here.
+LINK_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* \
+  HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* \
+  O2A1O1Ixp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* \
+  SDFL* ICG* DFFHQx4*
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+LINK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(LINK_DIR)/config.mk \
+  WORK_HOME=$(LINK_BUILD) \
+  RESULTS_DIR=$(LINK_RESULTS) \
+  LOG_DIR=$(LINK_BUILD)/logs \
+  REPORTS_DIR=$(LINK_BUILD)/reports \
+  OBJECTS_DIR=$(LINK_BUILD)/objects \
+  NUM_CORES=8 \
+  $(LINK_FLOW_ARGS)
+LINK_STAGE = $(LINK_FLOW) DONT_USE_CELLS="$(LINK_DONT_USE)"
+
+.PHONY: link-synth link-floorplan link-place link-check link-cts link-grt
+.PHONY: link-route link-final link-abstract link-clean link-force
+
+# Synthesis follows the platform flow's own dependencies on the RTL. Later
+# stages run by their do- targets, so that the synthesis list of cells to
+# avoid never starts synthesis again.
+link-force:
+
+$(LINK_RESULTS)/1_synth.odb: link-force
+	$(LINK_FLOW) DONT_USE_CELLS="$(LINK_SYNTH_DONT_USE)" synth
+
+$(LINK_RESULTS)/2_floorplan.odb: $(LINK_RESULTS)/1_synth.odb $(LINK_DIR)/config.mk \
+    $(LINK_DIR)/macros.tcl $(LINK_DIR)/pins.tcl $(LINK_DIR)/pdn.tcl \
+    $(LINK_DIR)/floorplan_post.tcl $(CURDIR)/flow/common/scan_swap.tcl
+	$(LINK_STAGE) do-floorplan
+
+$(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb \
+    $(CURDIR)/flow/common/scan_stitch.tcl $(LINK_DIR)/connect.tcl
+	$(LINK_STAGE) do-place
+
+$(LINK_RESULTS)/4_cts.odb: $(LINK_RESULTS)/3_place.odb \
+    $(LINK_DIR)/cts_pre.tcl $(LINK_DIR)/cts_post.tcl $(LINK_DIR)/flow.sdc
+	$(LINK_STAGE) do-cts
+
+$(LINK_RESULTS)/5_1_grt.odb: $(LINK_RESULTS)/4_cts.odb $(LINK_DIR)/fastroute.tcl
+	$(LINK_STAGE) do-5_1_grt
+
+# detailed route with antenna repair, then fill cells
+$(LINK_RESULTS)/5_route.odb: $(LINK_RESULTS)/5_1_grt.odb
+	$(LINK_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# metal fill, final database, parasitics and reports, then GDS
+$(LINK_RESULTS)/6_final.gds: $(LINK_RESULTS)/5_route.odb
+	$(LINK_STAGE) do-finish do-gds
+
+link-synth: $(LINK_RESULTS)/1_synth.odb
+link-floorplan: $(LINK_RESULTS)/2_floorplan.odb
+link-place: $(LINK_RESULTS)/3_place.odb
+link-cts: $(LINK_RESULTS)/4_cts.odb
+link-grt: $(LINK_RESULTS)/5_1_grt.odb
+link-route: $(LINK_RESULTS)/5_route.odb
+link-final: $(LINK_RESULTS)/6_final.gds
+
+link-check: link-place
+	openroad -no_init -threads 8 -exit scripts/check_link_floorplan.tcl
+
+# Write the hand-off views from the final database, one corner a session,
+# because with several corners loaded every view gets the slow corner's
+# clock to output.
+link_abstract_run = FLOW_HOME=$(FLOW_HOME) RSQ_ROOT=$(CURDIR) LINK_BUILD=$(LINK_BUILD) \
+  LINK_VIEW_CORNER=$(1) openroad -no_init -threads 8 -exit $(LINK_DIR)/abstract.tcl \
+  > $(LINK_BUILD)/abstract/$(1).log 2>&1 || (tail -20 $(LINK_BUILD)/abstract/$(1).log; false)
+
+link-abstract: link-final $(LINK_DIR)/abstract.tcl
+	mkdir -p $(LINK_BUILD)/abstract
+	$(call link_abstract_run,slow)
+	$(call link_abstract_run,fast)
+	$(call link_abstract_run,typ)
+	grep -h "^clock insertion" $(LINK_BUILD)/abstract/*.log
+
+link-clean:
+	rm -rf $(LINK_BUILD)

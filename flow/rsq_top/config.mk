@@ -1,0 +1,76 @@
+# Spine flow settings
+
+RSQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW_DIR := $(RSQ_ROOT)/flow/rsq_top
+
+export PLATFORM = asap7
+export DESIGN_NAME = rsq_top
+export DESIGN_NICKNAME = rsq_top
+
+# partition views
+# The partition is hardened, so the top reads its LEF and its Liberty at the
+# slow and fast corners. The views are written from the partition's placed or
+# final database by the flow's top-link-views target.
+export LINK_VIEWS ?= $(RSQ_ROOT)/build/rsq_top/link_views
+export LINK_LEF = $(LINK_VIEWS)/rsq_link.lef
+export LINK_SLOW_LIB = $(LINK_VIEWS)/rsq_link_slow.lib
+export LINK_FAST_LIB = $(LINK_VIEWS)/rsq_link_fast.lib
+export ADDITIONAL_LEFS = $(LINK_LEF)
+
+# synthesis
+# The partition's RTL is left out: the top instantiates rsq_link as the cell
+# of its Liberty, which keeps it a black box and has no parameters.
+export VERILOG_FILES ?= $(filter-out %/rsq_link.sv,$(sort $(wildcard $(RSQ_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ADDITIONAL_LIBS = $(LINK_SLOW_LIB)
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 889
+# Keep the units, so that every cell carries its unit's name.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SDC_FILE = $(RSQ_ROOT)/constraints/rsq_top.func.sdc
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LINK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LINK_FAST_LIB)
+
+# floorplan
+# The die holds two columns of four partitions beside the spine. The link
+# pins escape to the die edge through a strip of OUTER_CHANNEL um outside each
+# column, and the partitions of the north and south rows keep EDGE_CHANNEL um
+# to the die edge. Core and die follow from the partition's outline, with
+# ROW_SLACK um more height so that every row can start on the track grid.
+export SPINE_WIDTH = 50.0
+export OUTER_CHANNEL = 2.16
+export EDGE_CHANNEL = 2.16
+export ROW_SLACK = 0.27
+LINK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LINK_LEF) 2>/dev/null)
+LINK_WIDTH = $(word 1,$(LINK_SIZE))
+LINK_HEIGHT = $(word 2,$(LINK_SIZE))
+DIE_WIDTH = $(shell awk 'BEGIN { printf "%.3f", 2 * $(OUTER_CHANNEL) + 2 * $(LINK_WIDTH) + $(SPINE_WIDTH) }')
+DIE_HEIGHT = $(shell awk 'BEGIN { printf "%.3f", 2 * $(EDGE_CHANNEL) + 4 * $(LINK_HEIGHT) + $(ROW_SLACK) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(OUTER_CHANNEL) $(EDGE_CHANNEL) \
+  $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(OUTER_CHANNEL), $(DIE_HEIGHT) - $(EDGE_CHANNEL) }')
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# pins
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# routing layers
+# The partitions own M1 to M6, so the top routes up to M7 and crosses them on
+# M7 alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.50
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
