@@ -1,8 +1,6 @@
 // Behavioural model of the 128x64 two-port register file
 
-module fakeregfile_128x64
-  import rsq_sram_inject_pkg::*;
-(
+module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic        wen_in,
   input  logic [6:0]  waddr_in,
@@ -13,6 +11,8 @@ module fakeregfile_128x64
   input  logic [6:0]  raddr_in,
   output logic [63:0] rdata_out
 );
+
+  import rsq_sram_inject_pkg::*;
 
   logic [63:0] mem [128];
   logic        inject;

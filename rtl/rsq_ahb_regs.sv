@@ -36,7 +36,7 @@ module rsq_ahb_regs #(
   localparam logic [7:0] POOL_MAX = 8'd128;
 
   logic        access;
-  logic        size_ok;
+  logic        word_ok;
   logic [9:0]  word;
   logic        sel_cnt;
   logic [6:0]  addr_index;
@@ -81,7 +81,7 @@ module rsq_ahb_regs #(
 
   // decode the address phase
   assign access = hsel & htrans[1] & hready;
-  assign size_ok = (hsize == 3'd2);
+  assign word_ok = (hsize == 3'd2) & (haddr[1:0] == 2'b00);
   assign word = haddr[11:2];
   assign addr_sel[0] = (word == 10'h000);
   assign addr_sel[1] = (word == 10'h001);
@@ -145,7 +145,8 @@ module rsq_ahb_regs #(
       pool <= POOL_MAX;
       gap_timeout <= 16'h0400;
       start_seq <= '0;
-      reset_seen <= 1'b0;
+      // Set the sticky status, because a core reset that falls within the fabric reset goes unseen.
+      reset_seen <= 1'b1;
     end else begin
       ctrl_en <= en_next;
       ctrl_stripe <= stripe_next;
@@ -191,7 +192,7 @@ module rsq_ahb_regs #(
       end else begin
         hresp <= 1'b0;
         if (access) begin
-          if (!size_ok | (sel_cnt & !hwrite & core_in_reset)) begin
+          if (!word_ok | (sel_cnt & !hwrite & core_in_reset)) begin
             hreadyout <= 1'b0;
             hresp <= 1'b1;
           end else if (hwrite) begin

@@ -198,11 +198,28 @@ module rsq_link #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!rst_q_n) !credit_unpaid[3]);
+  // Arm the checks after twelve cycles with both the reset pin and its
+  // register low. Random start values in the reset pipeline give at most two
+  // such cycles before the real reset arrives, and a minimum reset gives
+  // fourteen, so the checks stay quiet until the spine has been reset too.
+  logic [11:0]                         reset_run;
+  logic                                check_off;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n && !rst_q_n) begin
+      reset_run <= {reset_run[10:0], 1'b1};
+    end else if (reset_run != '1) begin
+      reset_run <= '0;
+    end
+  end
+
+  assign check_off = !rst_n || !rst_q_n || (reset_run != '1);
+
+  assert property (@(posedge core_clk) disable iff (check_off) !credit_unpaid[3]);
 
   // the spine releases only a valid oldest head
-  assert property (@(posedge core_clk) disable iff (!rst_q_n) !(rel && !head_vld[0]));
-  assert property (@(posedge core_clk) disable iff (!rst_q_n) !(rel_q && !head_vld[0]));
+  assert property (@(posedge core_clk) disable iff (check_off) !(rel && !head_vld[0]));
+  assert property (@(posedge core_clk) disable iff (check_off) !(rel_q && !head_vld[0]));
 
   // prefetch depth accepted by the plan
   assert property (@(posedge core_clk) (PREFETCH_DEPTH >= 2) && (PREFETCH_DEPTH <= 4));

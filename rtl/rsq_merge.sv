@@ -385,9 +385,25 @@ module rsq_merge
     end
   end
 
+  // Arm the check after twelve cycles of reset. Random start values in the
+  // reset pipeline give at most two such cycles before the real reset
+  // arrives, and a minimum reset gives fifteen.
+  logic [11:0]                   reset_run;
+  logic                          check_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_run <= {reset_run[10:0], 1'b1};
+    end else if (reset_run != '1) begin
+      reset_run <= '0;
+    end
+  end
+
+  assign check_off = !rst_n || (reset_run != '1);
+
   // a strobe always finds a valid head
   for (genvar l = 0; l < LINKS; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(strobe[l] && !ind_vld[l]));
+    assert property (@(posedge clk) disable iff (check_off) !(strobe[l] && !ind_vld[l]));
   end
 
 endmodule

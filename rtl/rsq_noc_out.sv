@@ -127,8 +127,24 @@ module rsq_noc_out #(
     end
   end
 
+  // Arm the checks after twelve cycles of reset. Random start values in the
+  // reset pipeline give at most two such cycles before the real reset
+  // arrives, and a minimum reset gives fifteen.
+  logic [11:0]           reset_run;
+  logic                  check_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_run <= {reset_run[10:0], 1'b1};
+    end else if (reset_run != '1) begin
+      reset_run <= '0;
+    end
+  end
+
+  assign check_off = !rst_n || (reset_run != '1);
+
   // the merge never reserves more slots than the queue has
-  assert property (@(posedge clk) disable iff (!rst_n) !(fifo_write && !fifo_read && fifo_count == CNT_W'(FIFO_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(reserve && !handshake && free_count == '0));
+  assert property (@(posedge clk) disable iff (check_off) !(fifo_write && !fifo_read && fifo_count == CNT_W'(FIFO_DEPTH)));
+  assert property (@(posedge clk) disable iff (check_off) !(reserve && !handshake && free_count == '0));
 
 endmodule
