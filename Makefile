@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 
 include flow/rsq_link/flow.mk
 include flow/rsq_top/flow.mk
+include model/model.mk
 
 .PHONY: help ci bench lock-design early floorplan-check
 
