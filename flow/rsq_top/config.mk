@@ -9,9 +9,9 @@ export DESIGN_NICKNAME = rsq_top
 
 # partition views
 # The partition is hardened, so the top reads its LEF and its Liberty at the
-# slow and fast corners. The views are written from the partition's placed or
-# final database by the flow's top-link-views target.
-export LINK_VIEWS ?= $(RSQ_ROOT)/build/rsq_top/link_views
+# slow and fast corners. By default they are the hand-off views written from
+# the partition's routed database, which carry its clock insertion delay.
+export LINK_VIEWS ?= $(RSQ_ROOT)/build/rsq_link/abstract
 export LINK_LEF = $(LINK_VIEWS)/rsq_link.lef
 export LINK_SLOW_LIB = $(LINK_VIEWS)/rsq_link_slow.lib
 export LINK_FAST_LIB = $(LINK_VIEWS)/rsq_link_fast.lib
@@ -60,6 +60,17 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # pins
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# scan
+# Flops are swapped for scan flops after the floorplan and stitched by
+# location after global placement. The spine has one chain for each clock,
+# and each partition's chain passes straight from its scan ports.
+export POST_FLOORPLAN_TCL = $(RSQ_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(RSQ_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 8 core_clk 9 hclk
+export SCAN_BLOCK_CHAINS = 0 u_link0 core_clk 1 u_link1 core_clk 2 u_link2 core_clk \
+  3 u_link3 core_clk 4 u_link4 core_clk 5 u_link5 core_clk 6 u_link6 core_clk \
+  7 u_link7 core_clk
 
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl

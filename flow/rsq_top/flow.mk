@@ -1,12 +1,25 @@
 # Spine flow targets
 
 TOP_BUILD ?= $(CURDIR)/build/rsq_top
-TOP_LINK_VIEWS ?= $(TOP_BUILD)/link_views
 TOP_LINK_ODB ?= $(CURDIR)/build/rsq_link/results/3_place.odb
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Map without SLVT, so that only repair brings it in where a path needs it.
-TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL
+# The partition's hand-off views from its routed database are the default.
+# Views of its placed database serve before it is routed:
+#   make top-place TOP_LINK_VIEWS=build/rsq_top/link_views
+TOP_ROUTED_VIEWS := $(CURDIR)/build/rsq_link/abstract
+TOP_LINK_VIEWS ?= $(TOP_ROUTED_VIEWS)
+
+# Map without scan flops, which the scan swap brings in, and without SLVT, so
+# that only repair brings it in where a path needs it.
+TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+
+# After synthesis, scan flops may be resized and the HB delay cells serve hold
+# repair of the scan paths. The platform bars every cell named *xp*, so the
+# others are listed here.
+TOP_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* \
+  HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* \
+  O2A1O1Ixp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* \
+  SDFL* ICG* DFFHQx4*
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -17,15 +30,20 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
-  LINK_VIEWS=$(TOP_LINK_VIEWS) \
+  LINK_VIEWS=$(abspath $(TOP_LINK_VIEWS)) \
   NUM_CORES=4 \
   $(TOP_FLOW_ARGS)
 
 .PHONY: top-link-views top-synth top-floorplan top-place top-clean
 
-# write the partition's views from its database, one corner per openroad run
 top-link-views: $(TOP_LINK_VIEWS)/rsq_link.lef
 
+ifeq ($(abspath $(TOP_LINK_VIEWS)),$(TOP_ROUTED_VIEWS))
+# build the partition to its hand-off views
+$(TOP_LINK_VIEWS)/rsq_link.lef:
+	$(MAKE) link-abstract
+else
+# write the placed partition's views, one corner per openroad run
 $(TOP_LINK_VIEWS)/rsq_link.lef: $(TOP_LINK_ODB) flow/rsq_top/link_views.tcl constraints/rsq_link.func.sdc
 	mkdir -p $(TOP_LINK_VIEWS)
 	for corner in slow fast; do \
@@ -33,6 +51,7 @@ $(TOP_LINK_VIEWS)/rsq_link.lef: $(TOP_LINK_ODB) flow/rsq_top/link_views.tcl cons
 	    openroad -no_init -threads 4 -exit flow/rsq_top/link_views.tcl \
 	    > $(TOP_LINK_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+endif
 
 top-synth: top-link-views
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" synth
