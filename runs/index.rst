@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Each run that decided something has a record here. Figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty
+unless a record says otherwise. Setup and hold are in ps, area in um2 of
+standard cells. A dash means the stage was not reached or the figure was not
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (fast)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - L1
+     - rsq_link
+     - placed (depth 3, 75 x 150 um)
+     - +18.1
+     - 0
+     - -9.6 (ideal clocks)
+     - -
+     - -
+     - 1,798
+     - :doc:`l1_link_first_place`
+   * - L2
+     - rsq_link
+     - GDS (depth 4, 71.712 x 143.37 um)
+     - -34.0
+     - -461
+     - -16.3
+     - 0
+     - 0
+     - 2,891
+     - :doc:`l2_link_first_route`
+   * - T1
+     - rsq_top
+     - placed (partition views from placement)
+     - +1.6
+     - 0
+     - not taken
+     - -
+     - -
+     - 3,252
+     - :doc:`t1_top_first_place`
+   * - B1
+     - both
+     - bench and mutants on RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b1_bench_mutants`
+   * - P1
+     - both
+     - Murphi protocol models
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`p1_protocol_models`
