@@ -25,7 +25,10 @@ bench:
 	signoff run signoff/rsq_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
 
 # constraints and taps before routing, on every level
-early: link-place top-synth
+# The top is synthesised against the placed partition's views, so that CI
+# need not route the partition.
+early: link-place
+	$(MAKE) top-synth TOP_LINK_VIEWS=build/rsq_top/link_views
 	signoff run signoff/rsq_link.toml --early build/rsq_link/results/3_place.odb --out build/signoff/ci_link_early
 	signoff run signoff/rsq_top.toml --early build/rsq_top/results/1_2_yosys.v --out build/signoff/ci_top_early
 

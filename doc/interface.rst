@@ -98,7 +98,7 @@ Partition ports
 ===============
 
 One partition design is placed eight times as ``u_link0`` to ``u_link7`` and
-carries no link number. P is the parameter ``PREFETCH_DEPTH`` (3). Window
+carries no link number. P is the parameter ``PREFETCH_DEPTH`` (4). Window
 entry 0 is the oldest. The link and credit pins are on the outer edge and
 every other pin is on the spine edge.
 
@@ -490,7 +490,8 @@ Sideband
      - a gap was skipped immediately before this flit
 
 ``noc_data``, ``noc_side`` and ``noc_vld`` hold while ``noc_vld`` is high and
-``noc_rdy`` is low.
+``noc_rdy`` is low. Header bits 19:12 (the link sequence) do not leave the
+block.
 
 Registers
 =========
@@ -588,6 +589,22 @@ values within 8 ns of the write, and within 40 ns when the write comes during
 another transfer. The partitions see ``cfg_en`` and ``cfg_pool`` from the core
 copy. A change of POOL takes effect at the next enable of each link.
 
+Link and software rules
+=======================
+
+The block keeps global order only while the transmitter and software keep
+these rules:
+
+* The transmitter keeps every sequence in flight within 2,048 of the oldest
+  flit that the block has not yet released or discarded.
+* You take the transmitter's link down with or before clearing its enable in
+  CTRL, and retrain it before you set the enable again.
+* You remove a link from the stripe mask only when the transmitter has no
+  flit left for it.
+
+If a rule is broken, the merge may skip flits that still arrive later and
+then discard them as stale, and GAPS and DISCARDS count them.
+
 Requests that meet
 ==================
 
@@ -617,8 +634,11 @@ Requests that meet
      - Cannot happen. A link gets at most one strobe a cycle. A head that
        matches next is never stale, and a stale verdict taken from an older
        sample is dropped when the link is released.
-   * - A release on one link and discards on others in one cycle
-     - All are sent. The queue takes only the released head.
+   * - Several links qualify for a release or a discard in one cycle
+     - At most one release and one discard are sent in a cycle, each to
+       the lowest-numbered link that qualifies, and never both to one
+       link. The others wait for later cycles. The queue takes only the
+       released head.
    * - Two links show the same sequence, equal to next
      - The lower-numbered link is released. The other head is then older
        than next, so it is discarded as stale and counted in DISCARDS.
@@ -630,15 +650,31 @@ Requests that meet
    * - A POOL write while the link is enabled
      - The partition keeps granting against the old pool. The new pool
        applies from the next enable of the link.
-   * - A stale verdict after a strobe on that link since its sample, or a
-       gap jump after next or a window entry changed since its sample
-     - The verdict or jump is dropped, and the comparison runs again on a
-       new sample.
+   * - A stale verdict after a strobe on that link since its sample
+     - The verdict is dropped, and the comparison runs again on a new
+       sample.
    * - The gap timeout expires in the cycle in which a head matches
      - The match is released and the timeout restarts, with no skip.
    * - ``noc_rdy`` low
-     - Releases stop when the queue has no free slot. Discards and gap
-       skips go on.
+     - Releases stop when the queue has no free slot. Discards and
+       immediate gap skips go on. The gap timer holds, so backpressure
+       alone never causes a skip.
+   * - A head with an uncorrectable header equals next, or the sequence
+       of another head
+     - It never matches. It is discarded and counted in DISCARDS and in
+       the link's uncorrectable count, and only that flit is lost.
+   * - Stale or bad heads wait while a gap could be skipped
+     - Every discard comes before the skip, and the skip then goes to the
+       oldest head ahead of next.
+   * - The gap timeout expires while no link shows a head
+     - Nothing is skipped. The merge waits for a head.
+   * - A link in the stripe mask shows no head
+     - No immediate skip. Only the gap timeout can skip the missing
+       sequence.
+   * - A head arrives, or a link is released or discarded, during the
+       comparison that decided a jump
+     - The jump is dropped and the comparison runs again, so a flit that
+       arrives in time is released and not discarded.
    * - An AHB write during a configuration transfer
      - The write is stored in the register at once. A new transfer follows
        the current one, so the core ends with the latest values. Several
@@ -649,7 +685,7 @@ Requests that meet
    * - A counter read while STATUS[1] is 1
      - The two-cycle ERROR response, at once.
    * - A counter read when the core reset asserts during it
-     - The fabric sees the core in reset within 4 ``hclk`` cycles of the
+     - The fabric sees the core in reset within 5 ``hclk`` cycles of the
        assertion, and the read then ends with the two-cycle ERROR response.
    * - A counter read while that counter increments
      - The snapshot holds the count at the start of the ``core_clk`` cycle
@@ -663,7 +699,7 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. Both
 clocks must run while either reset is asserted, and each reset must stay
-asserted for at least its minimum length, 13 ``core_clk`` cycles for
+asserted for at least its minimum length, 14 ``core_clk`` cycles for
 ``core_rst_n`` and 4 ``hclk`` cycles for ``hresetn`` (derived in the
 specification).
 
@@ -671,13 +707,12 @@ A core reset alone (``core_rst_n``) drops every flit in the block, clears the
 error counters, GAPS and DISCARDS, and clears every link enable in the core
 copy and, once the fabric sees the reset, in CTRL. STATUS[0] is set and
 STATUS[1] reads 1 while the fabric sees the core in reset. From the fourth
-``core_clk`` edge after ``core_rst_n`` falls until the reset ends,
-``noc_vld`` and every ``lnkN_crd`` are 0 and link beats are ignored, and
-while STATUS[1] is 1 a counter read gets ERROR. The other registers keep
-their values and reach the core through a transfer that the fabric starts
-when the reset has ended. A transmitter's credits are void after a core
-reset. You retrain each link and
-then enable it, and the first enable loads START_SEQ into the merge.
+``core_clk`` edge after ``core_rst_n`` falls until the reset ends, ``noc_vld``
+and every ``lnkN_crd`` are 0 and link beats are ignored, and while STATUS[1]
+is 1 a counter read gets ERROR. The other registers keep their values and
+reach the core through a transfer that the fabric starts when the reset has
+ended. A transmitter's credits are void after a core reset. You retrain each
+link and then enable it, and the first enable loads START_SEQ into the merge.
 
 A fabric reset alone (``hresetn``) returns CTRL, POOL, GAP_TIMEOUT and
 START_SEQ to their reset values and sets STATUS[0], because the fabric cannot

@@ -44,9 +44,9 @@ macro belongs to slot N. Macros 0 to 7 hold payload words 0 to 7, macro 8
 holds their eight check bytes, and macro 9 holds the header, its seven check
 bits and the link sequence mismatch flag. A slot is committed when the CRC of
 its flit is good and is freed when the prefetch reads it. The prefetch keeps
-``PREFETCH_DEPTH`` (3) decoded heads and shows their sequence numbers to the
+``PREFETCH_DEPTH`` (4) decoded heads and shows their sequence numbers to the
 spine as a window. The sizing parameter may lie between 2 and 4, and the
-first synthesis sets it.
+first synthesis set it (see Size).
 
 Latency
 =======
@@ -91,7 +91,8 @@ contention. Every figure runs from port to port.
      -
    * - 8
      - head on ``head_data``, credit on ``lnk_crd`` and ``lnkN_crd``
-     - AND-OR chain, head captured by the queue's output register
+     - AND-OR chain from row 4 to row 1, head captured by the output
+       register (or by the FIFO while it holds flits)
    * - 9
      -
      - ``noc_vld`` high, handshake at the end of the cycle
@@ -116,16 +117,15 @@ Release loop
 
 The merge holds next, the global sequence that it expects. In every cycle it
 looks, for each link, at the window entry that follows the releases still in
-flight to that link. If that entry is valid, its header is not uncorrectable
-and its sequence equals next, and the output queue has a free slot, the merge
-releases the link and next moves on by one. At most one link is released per
-cycle, and when two links match, the lower-numbered one is released. Equality
-is enough in this loop, because the transmitter keeps fewer than 2,048
-sequences outstanding, so the next one in order is always the oldest. The
-wraparound comparison of the heads runs beside the loop and is used only for
-stale heads and gaps.
+flight to that link (the front). If a front is valid, its header is not
+uncorrectable and its sequence equals next, and the output queue has a free
+slot, the merge releases that link and next moves on by one. Equality is
+enough in this loop, because the transmitter's window (see the rules at the
+end of this section) makes the next one in order always the oldest. The
+wraparound comparison of the fronts runs beside the loop and is used only
+for stale heads and gaps.
 
-The merge compares every link that shows a head, enabled or not, so a
+The merge compares every link that shows a front, enabled or not, so a
 disabled link's buffered flits are still released in order. After a core
 reset it loads next from START_SEQ when the first link enable rises.
 
@@ -136,30 +136,35 @@ A decision registered at the end of cycle t is on the ``rel`` pin in t+1,
 pops the head at the end of t+2 and shows in the window in t+3. The merge
 therefore decides in t+1 and t+2 without seeing the effect of t. It counts,
 per link, the strobes of the two previous cycles (0, 1 or 2) and uses that
-count as the index into the window. The in-flight count never exceeds 2,
-because a strobe older than two cycles already shows in the window.
+count as the index into the window, so it reads only entries 0 to 2. The
+in-flight count never exceeds 2, because a strobe older than two cycles
+already shows in the window.
 
-With the index at most 2, a window of three entries lets one link be strobed
-in three consecutive cycles. The prefetch issues the read for a freed entry in
-the cycle of the pop, so the refilled entry is on the pins in t+5. A link
-therefore gives at most ``PREFETCH_DEPTH`` releases in any five consecutive
-cycles. Striped traffic needs one release from a link in every eight, so the
-bound matters only when one link drains a backlog alone. A depth of 2 would
-limit one link to two strobes back to back.
+The prefetch issues the read for a freed entry in the cycle of the pop, so the
+refilled entry is on the pins in t+5. With four entries, one link can be
+strobed in four consecutive cycles (the fourth strobe reads, at index 2, the
+entry that was entry 3 before the first pop), and gives at most
+``PREFETCH_DEPTH`` releases in any five consecutive cycles. Striped traffic
+needs one release from a link in every eight, so the bound matters only when
+one link drains a backlog alone.
 
 Output queue
 ------------
 
-``noc_rdy`` drives the queue's output register, its read pointer and its
-free-slot count, all at the north end and outside the merge loop. A decision
-takes a queue slot at once. The flit is handshaken at the end of cycle d+4
-for a decision in cycle d, the free-slot count at the queue shows the slot
-again in d+5, and the merge's registered copy of it in d+6. A slot is
-therefore held for the six decision cycles d to d+5, and the queue has 6
-entries so that the merge can decide in every cycle while ``noc_rdy`` is high.
-This is the decision-to-handshake distance of 4 cycles plus the two
-registers of the free-slot count. Each pipeline stage added on the spine's
-head path adds one to the distance and one entry to the queue.
+The queue is the output register and a five-entry FIFO behind it. A flit
+goes straight into the output register when the FIFO is empty and the
+register is free. ``noc_rdy`` drives the output register, the FIFO's read
+pointer and the free-slot count, all at the north end and outside the merge
+loop. A decision takes a queue slot at once. The flit is handshaken at the
+end of cycle d+4 for a decision in cycle d, the free-slot count at the queue
+shows the slot again in d+5, and the merge's registered copy of it in d+6.
+The merge subtracts its own decisions of the two previous cycles, which that
+copy has not seen yet. A slot is therefore held for the six decision cycles d
+to d+5, and the queue has 6 entries so that the merge can decide in every
+cycle while ``noc_rdy`` is high. This is the decision-to-handshake distance
+of 4 cycles plus the two registers of the free-slot count. Each pipeline
+stage added on the spine's head path (``SPINE_STAGES``) adds one to the
+distance and one entry to the queue.
 
 After a long stall all 6 entries are full. When ``noc_rdy`` rises, the queue
 drains one flit per cycle, the merge sees the first freed slot two cycles
@@ -172,49 +177,82 @@ deliver one flit every nine cycles offer 8/9 of a flit per cycle. The
 sustained rate is therefore 888.9 flits per 1,000 cycles, 512 Gb/s of
 payload.
 
-Stale heads, discards and gaps
-------------------------------
+Discards and gaps
+-----------------
 
-A head is stale when its wraparound distance from next, (head − next) mod
-4096, is 2,048 or more, which means it is older than next (a late flit after
-a skip, or a duplicate). A stale head and a head with ``head_bad`` are
-discarded by a release strobe whose head the queue does not take. The
+A front is stale when its wraparound distance from next, (front − next) mod
+4096, is 2,048 or more, which means that it is older than next (a late flit
+after a skip, or a duplicate). A stale front and a front with ``head_bad``
+are discarded by a release strobe whose head the queue does not take. The
 partition frees the flit and returns its credit, and DISCARDS counts it. A
 head with ``head_bad`` is also counted by the partition as uncorrectable.
-Discards need no queue slot, and in one cycle the merge may release one link
-and discard on any others, with at most one strobe per link.
+Discards need no queue slot.
 
-A gap is skipped in two cases:
+In each cycle the merge sends at most one strobe to a link, and at most one
+release and one discard in all, each to the lowest-numbered link that
+qualifies. A front with ``head_bad`` is discarded on the indexed
+``head_bad`` bit in the cycle loop, and a stale front on a verdict of the
+comparison. A front that matches next is never discarded, and a jump over a
+gap acts only in a cycle in which no front matches.
+
+A gap is skipped when the comparison finds no stale, bad or matching front,
+at least one front ahead of next, and either of these:
 
 * every link in the stripe mask, and every link that is enabled or still
-  holds flits, shows a valid head that is neither stale nor bad, and none of
-  them equals next,
-* the gap timeout expires.
+  holds flits, shows a front ahead of next,
+* the gap timeout has expired.
+
+Discards therefore always come before a skip, and a skip needs a front. With
+no front anywhere the merge waits, however long the timeout has run. The
+skip moves next to the oldest front ahead of it (the smallest distance, the
+lower-numbered link on a tie). GAPS counts one per skip, and the next
+released flit carries ``noc_side[31]``. Since stale fronts are discarded
+first, a skip never goes back.
+
+The gap timer counts ``core_clk`` cycles in which some front is valid, the
+queue has a free slot and no front matches next. A release, a skip or a
+cycle with no front restarts it, so backpressure never causes a skip. A
+GAP_TIMEOUT of 0 turns it off.
 
 The stripe mask (CTRL[15:8]) lists the links over which the transmitter
-stripes. A link in the mask that shows no head blocks the first case, so a
-link that is still waiting for its enable, or is being retrained, never lets
-the merge skip its flits. You take a link out of the mask only after the
-transmitter has restriped. The gap timeout counts ``core_clk`` cycles in
-which at least one link shows a valid head that is neither stale nor bad and
-none equals next. Any release or skip restarts it, so backpressure alone never
-causes a skip. A GAP_TIMEOUT of 0 turns it off.
+stripes. A link in the mask that shows no front blocks the immediate skip,
+so a link that is still waiting for its enable, or is being retrained, never
+lets the merge skip its flits.
 
-A skip moves next to the oldest head ahead of it, the head with the smallest
-distance from next. GAPS counts one per skip, and the next released flit
-carries ``noc_side[31]``. Stale heads are discarded before any skip, and a
-link whose head is stale counts as showing none, so a skip never goes back.
+The comparison is pipelined over three cycles. It samples the fronts and
+next, computes the distances, and registers its verdicts, which act in the
+third cycle after the sample. To avoid acting on an old sample, a stale
+verdict acts only if that link has had no strobe since the sample. A jump
+acts only if no link has had a release or a discard, no front has become
+valid since the sample, and next has not moved (by a release, a jump or the
+load of START_SEQ). A verdict that fails this test is dropped, and a later
+sample decides again. Without the interlock, a stale front seen in three
+successive samples would discard the two good heads behind it, and a missing
+flit that reached an empty window during the comparison would be discarded
+by the jump that followed.
 
-The wraparound comparison is pipelined. It samples the windows, the
-in-flight counts and next, and its verdicts act up to three cycles later. To
-avoid acting on an old sample, a stale verdict acts only if that link has had
-no strobe since the sample, and a jump acts only if next and every window
-entry that it used (at the in-flight index) are unchanged since the sample. A
-head that became valid counts as a change. A verdict that fails this test is
-dropped, and the next sample decides again. Without the interlock, a stale
-head seen in three successive samples would discard the two good heads
-behind it, and a missing flit that arrived during the comparison would be
-skipped.
+The merge relies on three rules of the link layer and of software:
+
+* the transmitter keeps every sequence in flight within 2,048 of the oldest
+  flit not yet released or discarded,
+* software takes the transmitter's link down with or before a disable, and
+  retrains it before the next enable,
+* a link leaves the stripe mask only when the transmitter has nothing left
+  for it.
+
+The two Murphi models check the merge under these rules (``make model``). The
+message model has two links, pools of two flits, a window of two, a 3-bit
+sequence space, one fault and one disturbance (a disable, a stripe mask
+removal or a core reset) in each run. It leaves out a disable in the middle of
+a flit, credits in flight at a link reset and a change of the pool. The merge
+pipeline model has two links, a prefetch depth of 3, a 3-bit sequence space
+and every link in the stripe mask, and takes the gap timer as an input. At
+that size the queue-rate invariant holds without being exercised, so the
+workload run carries it. The models found that the timer must stop while a
+front matches (a timeout during backpressure jumped over a flit waiting for a
+slot), that a skip must wait for pending discards (a timeout lost the good
+replay behind a bad header), and that a new front must cancel every comparison
+in flight.
 
 Credits
 =======
@@ -324,10 +362,9 @@ first samples during a change).
 
 A transfer therefore takes at most 9 × 2.5 + 8 × 0.889 = 29.6 ns. The core
 copy takes the new values after 1 ``hclk`` and 4 ``core_clk`` cycles (6.1 ns),
-and the partitions two ``core_clk`` cycles later, after the spine register and
-their own input register (7.8 ns, so within 8 ns). A write during a transfer
-waits for the transfer to end, which gives 29.6 + 7.8 = 37.4 ns, so within
-40 ns.
+and the partitions one ``core_clk`` cycle later, after their own input
+register (7.0 ns, so within 8 ns). A write during a transfer waits for the
+transfer to end, which gives 29.6 + 7.0 = 36.6 ns, so within 40 ns.
 
 For a counter read, the fabric toggles the request at the edge that ends the
 address phase. The core sees the toggle, loads the snapshot and toggles the
@@ -343,23 +380,26 @@ Resets
 ``core_rst_n`` and ``hresetn`` each assert asynchronously at a two-flop
 ``rsq_reset_sync`` in their own domain and are released through it. The core
 reset then runs through a pipeline of two synchronous reset stages, one copy
-for each row and one each for the spine's north and south ends, which feeds
-every core flop of the top. Each partition registers its ``rst_n`` once more
-at the boundary. Every core and fabric flop has a synchronous reset or none,
-so each can become a scan flop. In ``test_mode`` the reset synchronisers pass
-their ports straight through, so scan controls the resets.
+for each row of partitions and one for the spine's own logic, and a flop
+after the spine copy drives the core reset status to the fabric. Each
+partition registers its ``rst_n`` once more at the boundary. Every core and
+fabric flop has a synchronous reset or none, so each can become a scan flop.
+In ``test_mode`` the reset synchronisers pass their ports straight through,
+so scan controls the resets.
 
 While the fabric sees the core reset status, it withdraws the configuration
-request, clears the counter request toggle, clears the link enables in CTRL
-and in the transfer register, and ends a pending counter read with ERROR.
-After the status falls it starts a new transfer. Without this, a request that
-was open when the core reset arrived would be captured when the core came out
-of reset, and links that had not been retrained would be enabled with full
-pools. After a fabric reset ends, the fabric waits for the acknowledge to be
-low, loads the transfer register with the reset values and starts a
-transfer. The transfer register changes only between handshakes and has no
-reset, so the core captures either the old or the new configuration, never a
-mix of the two.
+request, clears the link enables in CTRL and in the transfer register, and
+ends a pending counter read with ERROR. After the status falls it starts a
+new transfer. Without this, a request that was open when the core reset
+arrived would be captured when the core came out of reset, and links that had
+not been retrained would be enabled with full pools. The counter request
+toggle is left as it is, and the core answers it after its reset, so a
+counter read that follows the reset waits for that answer before it sends
+its own toggle. After a fabric reset ends, the fabric waits for the
+acknowledge to be low, loads the transfer register with the reset values and
+starts a transfer. The transfer register changes only between handshakes and
+has no reset, so the core captures either the old or the new configuration,
+never a mix of the two.
 
 Each reset must stay asserted long enough that, by the time the logic behind
 it runs again, the other domain has answered and the answer has come through
@@ -372,15 +412,14 @@ its synchroniser. Both clocks must run during the reset.
    * - Step
      - ``hclk``
      - ``core_clk``
-   * - the synchroniser asserts at once, the reset pipeline passes it to
-       the copy that drives the status
+   * - the synchroniser asserts at once, the two pipeline stages and the
+       status flop pass it to the fabric
      -
-     - 2
+     - 3
    * - the fabric synchroniser passes the status
      - 3
      -
-   * - the fabric withdraws the request and clears the toggle and the
-       enables
+   * - the fabric withdraws the request and clears the enables
      - 1
      -
    * - the core synchroniser passes the low request
@@ -388,13 +427,13 @@ its synchroniser. Both clocks must run during the reset.
      - 3
    * - total
      - 4
-     - 5
+     - 6
 
 After ``core_rst_n`` rises, the synchroniser and the pipeline take four
 ``core_clk`` edges, and the handshake's core side runs from the fifth, at
 least 4 cycles after the rise. The reset must therefore last at least
-4 × 2.5 + 5 × 0.889 − 4 × 0.889 = 10.9 ns. The minimum length of
-``core_rst_n`` is 13 ``core_clk`` cycles (11.6 ns). The status stays asserted
+4 × 2.5 + 6 × 0.889 − 4 × 0.889 = 11.8 ns. The minimum length of
+``core_rst_n`` is 14 ``core_clk`` cycles (12.4 ns). The status stays asserted
 for longer than two ``hclk`` cycles, so the fabric always sees it.
 
 .. list-table:: Fabric reset alone, from the fall of ``hresetn``
@@ -431,59 +470,120 @@ When both resets are asserted together, each must meet its own minimum. The
 fabric then starts its transfer when its own reset has ended, the core status
 has fallen and the acknowledge is low, in whichever order the resets end.
 
+Size
+====
+
+The plan estimated 25,000 cells per partition and 14,000 at the top. The
+first synthesis (ASAP7, slow corner) gave far fewer, so the planned size is
+corrected to the measured count. No function was added or cut to meet the
+estimate.
+
+.. list-table:: One partition after synthesis
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - ``PREFETCH_DEPTH``
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Flops
+   * - 2
+     - about 9,700
+     -
+     -
+   * - 3
+     - 10,835
+     - 1,798
+     - 3,082
+   * - 4
+     - 12,206
+     - 2,089
+     - 3,647
+
+``PREFETCH_DEPTH`` is 4, the depth nearest to the estimate. A partition has
+about 12,200 cells at synthesis and 16,300 after clock tree, hold repair and
+routing. The top's own logic has 19,389 cells at synthesis and 22,291 placed.
+The block is therefore 8 × 12,206 + 19,389 = about 117,000 cells at
+synthesis, not 8 × 25,000 + 14,000 = 214,000 as planned, with 80 macros.
+
 Floorplan
 =========
 
 Partition
 ---------
 
-The outline comes from the first estimate of 25,000 cells and ten macros of
-8.36 x 33.6 um (2,809 um\ :sup:`2`), at the specification's utilization of
-52% counted over cells and macros. With an assumed mean cell area of
-0.12 um\ :sup:`2` the cells take 3,000 um\ :sup:`2`, so the partition needs
-(3,000 + 2,809) / 0.52 = 11,171 um\ :sup:`2`. A 2:1 rectangle of that area is
-74.7 x 149.5 um. It is rounded to 75 x 150 um and then to whole sites of
-0.054 um and rows of 0.27 um, which gives 75.006 x 150.12 um. The first
-synthesis fixes the cell count, and the outline is derived again from it.
+The macros stand in two rows of five along the north and south edges,
+starting at the outer edge, with their pin edges facing the spine (MY in the
+south row, R180 in the north row). Each macro (8.36 x 33.6 um) has a 5.032 um
+channel beside its pin edge, which makes the column pitch 8.36 + 5.032 =
+13.392 um, a whole number of M3 (0.036 um) and M5 (0.048 um) tracks, so the
+M5 straps over one column fall alike over every column. A row needs
+5 × 13.392 = 66.96 um of width. Each channel escapes the 146 nets of its
+macro (64 write data, 64 read data, two 7-bit addresses, two enables and two
+clocks) on 139 M3 and 104 M5 tracks, 243 in all, so 60% of them are used. A
+channel of 3 um would offer only 145 tracks. No M5 strap and no cell stands
+inside a channel.
 
-The long edge lies on the spine. The macros stand in two rows of five along
-the north and south edges, starting at the outer edge, with their pin edges
-facing the spine (MY in the south row, R180 in the north row). Each macro has
-a 5.032 um channel beside its pin edge, which makes the column pitch
-8.36 + 5.032 = 13.392 um, a whole number of M3 (0.036 um) and M5 (0.048 um)
-tracks, so the M5 straps over one column fall alike over every column. A row
-is 66.96 um wide and leaves 8.05 um along the spine edge. Each channel
-escapes the 146 nets of its macro (64 write data, 64 read data, two 7-bit
-addresses, two enables and two clocks) on 139 M3 and 104 M5 tracks, 243 in
-all, so 60% of them are used. A channel of 3 um would offer only 145 tracks,
-and no M5 strap runs inside a channel. The channels hold no cells.
+The outline follows from the first synthesis at the specification's
+utilization of 52%, counted over the core's cells, tap cells and macros. At
+placement, with scan flops, tap cells and buffers in, the cells take 1.18
+times their synthesised 2,089 um\ :sup:`2`, which is 2,465 um\ :sup:`2`. With
+the ten macros (2,809 um\ :sup:`2`) the core needs (2,465 + 2,809) / 0.52 =
+10,142 um\ :sup:`2`. A 2:1 core of that area is 71.21 x 142.42 um, wider than
+the macro rows. The core is inset by four sites (0.216 um) and one row
+(0.27 um) on each side, so that no rail reaches the partition's edge. The
+outline's width 71.21 + 2 × 0.216 is rounded up to 71.712 um, a whole number
+of sites and of M3 and M5 tracks (166 × 0.432 um), and its height is
+2 × 71.712 rounded down to whole rows, 143.37 um (531 rows).
 
-The band between the macro rows is 150.12 − 2 × 33.6 = 82.92 um high. It holds
-the link strip along the outer edge (input register, framing and CRC), the
-encoders, decoders and prefetch in the middle, and the head data register and
-window registers in the strip along the spine edge, next to their pins.
-Without macros and channels, 6,760 um\ :sup:`2` is left for the 3,000
-um\ :sup:`2` of cells, 44% locally.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - outline
+     - 71.712 x 143.37 um
+   * - core
+     - 71.28 x 142.83 um (10,181 um\ :sup:`2`)
+   * - strip beside the spine edge of the macro rows
+     - 71.28 − 66.96 = 4.32 um
+   * - band between the macro rows
+     - 142.83 − 2 × 33.6 = 75.63 um
+   * - utilization at synthesis
+     - (2,089 + 2,809) / 10,181 = 48.1%
+   * - utilization placed
+     - 51.8%
+   * - utilization routed (16,327 cells)
+     - 56.4%
+
+The band between the macro rows holds the link strip along the outer edge
+(input register, framing and CRC), the encoders, decoders and prefetch in the
+middle, and the head data register and window registers along the spine
+edge, next to their pins.
 
 The 74 link and credit pins stand on M4 on the outer edge, between the macro
-rows. The 612 other pins (head data and status 548, window 43, ``rel``, the
+rows. The 626 other pins (head data and status 548, window 57, ``rel``, the
 configuration 9, events 5, scan and test 4, ``rst_n`` and ``core_clk``) stand
-on the spine edge, about 0.25 um apart along its 150 um. Mirroring about the y
-axis keeps their heights, so both partitions of a row present each bus at the
-same height.
+on the spine edge, about 0.23 um apart along its 143.37 um. Mirroring about
+the y axis keeps their heights, so both partitions of a row present each bus
+at the same height.
 
 Top
 ---
 
-Eight partitions stand in two columns of four beside a vertical spine 50 um
-wide. The even links form the west column in R0 and the odd links the east
-column, mirrored about the y axis. The partitions of a column abut, and a
-plain channel of 2.16 um (eight rows) separates them from the die edge on
-every side, within the specification's limit of 10 um. Each link port of the
-top stands on the die edge level with the partition pin that it joins. The
-die is 2 × 2.16 + 2 × 75.006 + 50 = 204.33 um wide and 2 × 2.16 + 4 × 150.12 =
-604.80 um high. The spine holds the top's estimated 14,000 cells, which with
-the eight partitions makes the 214,000 cells of the first estimate.
+Eight partitions stand in two columns of four beside a vertical spine. The
+even links form the west column in R0 and the odd links the east column,
+mirrored about the y axis. A plain channel of 2.16 um (eight rows) separates
+the partitions from the die edge on every side, within the specification's
+limit of 10 um. The rows are stacked from the north on the M4 track pitch
+(0.048 um), so the partitions of a column abut to within 6 nm. Each link port
+of the top stands on the die edge level with the partition pin that it joins.
+
+The die is 2 × 2.16 + 2 × 71.712 + 50 = 197.74 um wide and
+2 × 2.16 + 4 × 143.37 + 0.27 = 578.07 um high, where the last 0.27 um lets
+every row start on the track grid. The core is cut to whole sites, so the
+east column starts at 123.822 um and the spine between the columns is
+49.95 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -496,22 +596,26 @@ the eight partitions makes the 214,000 cells of the first estimate.
    * - ``u_link0``, ``u_link1``
      - 1 (north)
      - R0, MY
-     - (2.16, 452.52), (127.166, 452.52)
+     - (2.16, 432.528), (123.822, 432.528)
    * - ``u_link2``, ``u_link3``
      - 2
      - R0, MY
-     - (2.16, 302.40), (127.166, 302.40)
+     - (2.16, 289.152), (123.822, 289.152)
    * - ``u_link4``, ``u_link5``
      - 3
      - R0, MY
-     - (2.16, 152.28), (127.166, 152.28)
+     - (2.16, 145.776), (123.822, 145.776)
    * - ``u_link6``, ``u_link7``
      - 4 (south)
      - R0, MY
-     - (2.16, 2.16), (127.166, 2.16)
+     - (2.16, 2.40), (123.822, 2.40)
 
-The spine's busiest cut lies between rows 1 and 2, where these nets run
-north and south:
+The head bus is a chain of row AND-OR stages from row 4 in the south to row 1
+in the north. Each row's stage ORs the selected head of its two partitions
+into the chain. The chain carries 540 bits, the payload, the status, and
+header bits 31:20 and 11:0. Header bits 19:12 (the link sequence) stay in the
+partition. The spine's busiest cut lies between rows 1 and 2, where these
+nets run north and south with the merge at the north end:
 
 .. list-table::
    :header-rows: 1
@@ -519,10 +623,10 @@ north and south:
 
    * - Nets across the cut
      - Count
-   * - head data and status chain from rows 2 to 4
-     - 548
-   * - windows of six partitions, 43 each
-     - 258
+   * - head bus chain from rows 2 to 4
+     - 540
+   * - windows of six partitions, 57 each
+     - 342
    * - configuration core copy to the merge and row 1
      - 52
    * - strobes and AND-OR selects of rows 2 to 4
@@ -532,17 +636,18 @@ north and south:
    * - scan chains, reset copy
      - 7
    * - total
-     - 889
+     - 965
 
-A 50 um spine offers 1,388 M3, 1,041 M5 and 781 M7 vertical tracks, 3,210 in
-all, so the cut uses 28% of them and leaves the rest to the spine's own cells,
-the clock trunk and the M7 straps. The 546 NoC pins leave the north end on M5
-and M7 in turn, 273 on each. At two tracks apart they need 26.2 um of M5 and
-34.9 um of M7, so the north edge could hold them in a spine as narrow as
-35 um. The output queue and the merge sit at the north end, the AND-OR stage
-of each row sits between that row's two partitions, and the AHB-Lite slave,
-the crossings, the counters, the reset synchronisers, the scan ports and the
-clock entry sit at the south end with their 112 pins.
+A 49.95 um spine offers 1,387 M3, 1,040 M5 and 780 M7 vertical tracks, 3,207
+in all, so the cut uses 30% of them and leaves the rest to the spine's own
+cells, the clock trunk and the M7 straps. The 546 NoC pins leave the north end
+on M5 and M7 in turn, 273 on each, at 0.144 um on M5 (three tracks) and
+0.128 um on M7 (two tracks). They span 39.2 um of M5 and 34.8 um of M7, within
+the spine. The AHB-Lite slave, the crossings, the counters, the reset
+synchronisers, the scan ports and the clock entry sit at the south end with
+their 112 pins. Placement puts the output queue at the north end and the
+merge between rows 2 and 3, which shortens the window paths of the south
+rows.
 
 Port budgets
 ============
@@ -553,7 +658,7 @@ end, so a path across the boundary has the period less the setup uncertainty,
 mean clock arrival at the registers, and every minimum delay is 0, so each
 level holds its own paths against the hold uncertainty. The split gives the
 long side the larger share. The spine ports cross up to three rows of spine
-(about 450 um) and the AND-OR chain, so the top takes most of the period and
+(about 430 um) and the AND-OR chain, so the top takes most of the period and
 the partition keeps its boundary flops next to its pins. The window pins
 leave 50 ps more to the top, because the merge compares them with next
 before its release flop. The link and credit pins reach the die edge across
@@ -614,6 +719,12 @@ row. The SDC delay is the share outside the partition.
      - 662
      - 200
      - 662
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - 200
+     - 662
+     - 200
 
 At the top ports the specification's delays leave 889 − 315 − 27 = 547 ps
 from a link port to the partition's input register, 889 − 355 − 27 = 507 ps
@@ -623,6 +734,11 @@ and 889 − 485 − 27 = 377 ps from the queue's output register to the NoC pins
 The AHB-Lite ports have 1.25 ns outside, which leaves 2,500 − 1,250 − 27 =
 1,223 ps inside. In ``shift`` mode every data port of the partition gets a
 delay of 4,000 ps of the 10,000 ps period.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both sign-off
+modes (0 in ``func``, 1 in ``shift``). The flow frees them with the budget in
+the table, so that ``scan_en`` gets a buffer tree to every scan flop and
+clock gate and the scan inputs get hold repair.
 
 Clock tree
 ==========
@@ -640,7 +756,31 @@ gives it, and L\ :sub:`t` the mean arrival at the top's own registers. The
 top's tree reaches each partition's clock pin at L\ :sub:`t` − L\ :sub:`p`, so
 the registers on both sides of every boundary see the same mean arrival, in
 both orientations. The root clock gate's delay lies within the top's part.
-The 100 ps are split as follows:
+
+.. list-table:: Partition insertion delay, routed, no driving cell
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Registers
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - flops, mean
+     - 215
+     - 165
+     - 137
+   * - flops, range
+     - 187 to 254
+     -
+     -
+   * - register files, mean
+     - 233
+     -
+     -
+
+The top therefore reaches each partition's clock pin 215 ps earlier at slow
+(137 ps at fast) than the mean arrival at its own registers. The 100 ps are
+split as follows:
 
 .. list-table::
    :header-rows: 1
@@ -658,13 +798,18 @@ The 100 ps are split as follows:
    * - total
      - 100
 
+The partition's flops spread over 67 ps, more than their share of 40 ps, and
+its register files are clocked later than its flops, where earlier was
+intended. Both are open in the partition's clock tree. The top's tree is not
+built yet.
+
 Since the budgets count from the mean arrival, insertion delay is not part of
-them. The NoC outputs have 377 ps for clock-to-output, the output buffer and
-at most 25 um of wire to the pins, and their registers must not be clocked
-later than the mean. The sign-off holds every register on a port path within
-30 ps of the mean, so the tree may clock the NoC output registers up to 30 ps
-early. The top's total insertion delay is handed to chip integration with the
-views.
+them, and it is not spent from the NoC output budget. The NoC outputs have 377
+ps for clock-to-output, the output buffer and at most 25 um of wire to the
+pins, so their registers must be clocked no later than the mean. The sign-off
+holds every register on a port path within 30 ps of the mean, so the tree may
+clock the NoC output registers up to 30 ps early. The top's total insertion
+delay is handed to chip integration with the views.
 
 Power
 =====
@@ -689,18 +834,20 @@ are low whenever nothing moves. With no traffic the only clocked flops are the
 pointers, the credit counts, the state machines, the timers and the
 synchronisers.
 
-A partition's root clock gate is open while the core domain is in reset, or
-the link is enabled, in the stripe mask or still holds a flit. The enable
-term is held for four cycles after ``cfg_en`` falls, so the partition samples
-the disable before its clock stops. A link that is disabled, drained and out
-of the stripe mask is stopped, and beats at its port are ignored without a
-count.
+A partition's root clock gate is open while the core domain is in reset,
+and for 15 cycles after the link was last enabled, held a flit, was strobed
+or had a beat on its port. The hold time lets the partition sample a disable
+and return its last credit before its clock stops. A beat on ``lnkN_vld``
+opens the gate in the same cycle, so a stopped partition still takes the
+beat, and counts it as an overflow or a stray beat. The stripe mask does not
+keep the gate open.
 
 Test
 ====
 
-Scan uses only flops with a synchronous reset or none. Each partition has one
-chain, and the top has one chain on ``core_clk`` and one on ``hclk``, so no
-chain mixes clocks and no chain ends on a synchroniser's first stage.
-``test_mode`` makes the reset synchronisers transparent, and ``scan_en``
-drives the test enable of every clock gate.
+Scan uses only flops with a synchronous reset or none. Flops are swapped for
+scan flops after the floorplan and stitched by location after global
+placement. Each partition has one chain, and the top has one chain on
+``core_clk`` and one on ``hclk``, so no chain mixes clocks and no chain ends
+on a synchroniser's first stage. ``test_mode`` makes the reset synchronisers
+transparent, and ``scan_en`` drives the test enable of every clock gate.

@@ -25,7 +25,7 @@ mirrored rows.
      - 3,082
    * - 4
      - 12,206
-     - 2,086
+     - 2,089
      - 3,647
 
 The depth-2 count was mapped with SLVT allowed and is not comparable to the
