@@ -24,3 +24,20 @@ sdc = ["constraints/rsq_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rsq_top.shift.sdc"]
+
+# port budgets that the specification leaves to the implementation
+# Scan ports carry no functional data: in the functional mode they keep 40% of
+# the period, as the partition's scan ports do.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+# In scan shift both clocks run at 100 MHz, and every port keeps 4 ns of the
+# 10 ns period outside.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
