@@ -436,6 +436,9 @@ stored data and check bit.
      - 0
      - uncorrectable (two bits flipped)
 
+An uncorrectable payload word is released exactly as it was stored, with no
+bit flipped, and ``noc_side[28]`` set.
+
 .. list-table:: Encoded examples
    :header-rows: 1
    :widths: 14 26 12 48

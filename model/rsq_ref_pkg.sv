@@ -47,6 +47,75 @@ package rsq_ref_pkg;
     return int'(difference);
   endfunction
 
+  // SEC-DED positions: data bit j takes the j-th codeword position that is not a power of two
+  function automatic int secded_position(input int bit_index);
+    int position;
+    int seen;
+    position = 0;
+    seen = -1;
+    while (seen < bit_index) begin
+      position++;
+      if ((position & (position - 1)) != 0) begin
+        seen++;
+      end
+    end
+    return position;
+  endfunction
+
+  // Check field {c[r], c[r-1:0]} of a 64-bit or 32-bit word
+  function automatic logic [7:0] secded_check(input logic [63:0] data, input int width);
+    int hamming;
+    logic [6:0] position_xor;
+    logic [7:0] check;
+    hamming = (width == 64) ? 7 : 6;
+    position_xor = '0;
+    for (int j = 0; j < width; j++) begin
+      if (data[j]) begin
+        position_xor = position_xor ^ 7'(secded_position(j));
+      end
+    end
+    check = '0;
+    for (int i = 0; i < hamming; i++) begin
+      check[i] = position_xor[i];
+    end
+    check[hamming] = ^(data & ((width == 64) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_0000_FFFF_FFFF)) ^ ^position_xor[5:0] ^ ((width == 64) ? position_xor[6] : 1'b0);
+    return check;
+  endfunction
+
+  // Decode a stored word by the syndrome table
+  function automatic void secded_decode(input logic [63:0] data, input logic [7:0] check, input int width,
+                                        output logic [63:0] data_out, output bit corrected, output bit uncorrectable);
+    int hamming;
+    int syndrome;
+    bit parity;
+    logic [7:0] recomputed;
+    logic [63:0] data_mask;
+    logic [7:0] check_mask;
+    hamming = (width == 64) ? 7 : 6;
+    data_mask = (width == 64) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0000_0000_FFFF_FFFF;
+    check_mask = (width == 64) ? 8'hFF : 8'h7F;
+    recomputed = secded_check(data & data_mask, width);
+    syndrome = int'((recomputed ^ check) & (check_mask >> 1));
+    parity = ^(data & data_mask) ^ ^(check & check_mask);
+    data_out = data & data_mask;
+    corrected = 0;
+    uncorrectable = 0;
+    if (!parity) begin
+      uncorrectable = syndrome != 0;
+    end else if (syndrome == 0 || (syndrome & (syndrome - 1)) == 0) begin
+      corrected = 1;
+    end else begin
+      uncorrectable = 1;
+      for (int j = 0; j < width; j++) begin
+        if (secded_position(j) == syndrome) begin
+          data_out[j] = ~data_out[j];
+          corrected = 1;
+          uncorrectable = 0;
+        end
+      end
+    end
+  endfunction
+
   class rsq_flit;
     longint       abs_seq;
     logic [11:0]  tag;
@@ -70,6 +139,8 @@ package rsq_ref_pkg;
     bit           hdr_cor;
     bit           hdr_unc;
     int           unc_word;
+    bit           expect_set;
+    logic [511:0] expect_payload;
 
     // filled in while the flit moves
     logic [63:0]  beats[9];
@@ -102,6 +173,8 @@ package rsq_ref_pkg;
       hdr_cor = 0;
       hdr_unc = 0;
       unc_word = -1;
+      expect_set = 0;
+      expect_payload = '0;
       lseq = 0;
       had_credit = 0;
       accepted = 0;
@@ -197,6 +270,44 @@ package rsq_ref_pkg;
       last_rdy_low = -1;
       credit_report_after = 0;
       clear_core();
+      check_secded_tables();
+    endfunction
+
+    // Hold the code to the mask table and the encoded examples of the interface
+    function void check_secded_tables();
+      logic [63:0] masks64[7];
+      logic [31:0] masks32[6];
+      logic [63:0] mask;
+      logic [63:0] decoded;
+      bit corrected;
+      bit uncorrectable;
+      masks64 = '{64'hAB55555556AAAD5B, 64'hCD9999999B33366D, 64'hF1E1E1E1E3C3C78E, 64'h01FE01FE03FC07F0,
+                  64'h01FFFE0003FFF800, 64'h01FFFFFFFC000000, 64'hFE00000000000000};
+      masks32 = '{32'h56AAAD5B, 32'h9B33366D, 32'hE3C3C78E, 32'h03FC07F0, 32'h03FFF800, 32'hFC000000};
+      for (int i = 0; i < 7; i++) begin
+        mask = '0;
+        for (int j = 0; j < 64; j++) begin
+          mask[j] = (secded_position(j) >> i) & 1;
+        end
+        if (mask != masks64[i]) begin
+          fail($sformatf("SEC-DED model: (72,64) mask %0d is %016h, table %016h", i, mask, masks64[i]));
+        end
+        if (i < 6 && mask[31:0] != masks32[i]) begin
+          fail($sformatf("SEC-DED model: (39,32) mask %0d is %08h, table %08h", i, mask[31:0], masks32[i]));
+        end
+      end
+      if (secded_check(64'h0123456789ABCDEF, 64) != 8'h9C || secded_check(64'hABC5A123, 32) != 8'h29 ||
+          secded_check('1, 64) != 8'hFF || secded_check(64'hFFFF_FFFF, 32) != 8'h18 || secded_check('0, 64) != 8'h00) begin
+        fail("SEC-DED model: an encoded example of the interface differs");
+      end
+      secded_decode(64'h0123456789ABCDEF ^ 64'h8000_0000_0000_0000, 8'h9C, 64, decoded, corrected, uncorrectable);
+      if (decoded != 64'h0123456789ABCDEF || !corrected || uncorrectable) begin
+        fail("SEC-DED model: d[63] flipped is not corrected");
+      end
+      secded_decode(64'h0123456789ABCDEF ^ 64'h3, 8'h9C, 64, decoded, corrected, uncorrectable);
+      if (corrected || !uncorrectable) begin
+        fail("SEC-DED model: d[0] and d[1] flipped are not uncorrectable");
+      end
     endfunction
 
     function void fail(string message);
@@ -454,7 +565,11 @@ package rsq_ref_pkg;
       if (found.pay_unc && found.unc_word >= 0) begin
         compare_mask[64*found.unc_word +: 64] = '0;
       end
-      if ((data & compare_mask) != (found.payload & compare_mask)) begin
+      if (found.expect_set) begin
+        if (data != found.expect_payload) begin
+          fail($sformatf("flit %0d from link %0d: payload differs from the decode of the stored words", side[11:0], l));
+        end
+      end else if ((data & compare_mask) != (found.payload & compare_mask)) begin
         fail($sformatf("flit %0d from link %0d: payload differs", side[11:0], l));
       end
       expected_side = {1'b0, found.lseq_err, found.hdr_cor, found.pay_unc, found.pay_cor, found.tag, 3'(found.link), found.abs_seq[11:0]};

@@ -15,10 +15,15 @@ module rsq_tb;
 
   // Minimum reset lengths of the specification
   localparam int HRESET_HCLK_CYCLES = 4;
-  localparam int CORE_RESET_CORE_CYCLES = 13;
+  localparam int CORE_RESET_CORE_CYCLES = 14;
   localparam int COUNTER_READ_HCLK_CYCLES = 6;
 
   localparam longint WATCHDOG_CYCLES = 400000;
+
+  // Injection marks: payload words carry PAYLOAD_MARK in bits 63:40, marked headers carry HEADER_MARK as tag.
+  // Neither can match a check byte write, whose eight bytes are equal, or an unmarked write.
+  localparam logic [23:0] PAYLOAD_MARK = 24'hC3A55A;
+  localparam logic [11:0] HEADER_MARK = 12'h5A3;
 
   // clocks, resets and ports
   logic         core_clk;
@@ -151,6 +156,10 @@ module rsq_tb;
   int           hreset_low_edges;
   bit           last_hreadyout;
 
+  // handshake cycles per source link, while recording
+  bit           record_links;
+  longint       link_handshakes[8][$];
+
   // Clock generation
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -211,6 +220,9 @@ module rsq_tb;
     // judge no flit before the power-up reset has acted
     if (noc_vld && noc_rdy && !(model.in_reset && !model.started)) begin
       handshakes++;
+      if (record_links) begin
+        link_handshakes[noc_side[14:12]].push_back(cycle);
+      end
       model.release_seen(noc_side, noc_data, 1);
     end
 
@@ -735,6 +747,37 @@ module rsq_tb;
   // ----------------------------------------------------------------------
   // flow: backpressure, drain after a stall, full link with a pool change
 
+  // One link alone keeps at least three releases in every five cycles (three consecutive strobes, the
+  // refill five cycles after the first). The bound of at most three is only reported.
+  localparam int BACKLOG_FLITS = 30;
+
+  function void check_backlog_rate();
+    int span;
+    int slow;
+    int fast;
+    slow = 0;
+    fast = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (link_handshakes[l].size() != BACKLOG_FLITS) begin
+        model.fail($sformatf("single_link_backlog: link %0d gave %0d handshakes, expected %0d", l, link_handshakes[l].size(), BACKLOG_FLITS));
+        continue;
+      end
+      for (int i = 0; i + 3 < BACKLOG_FLITS; i++) begin
+        span = int'(link_handshakes[l][i + 3] - link_handshakes[l][i]);
+        if (span > 5) begin
+          slow++;
+          if (slow <= 8) begin
+            model.fail($sformatf("single_link_backlog: link %0d handshakes %0d to %0d span %0d cycles, at most 5 expected", l, i, i + 3, span));
+          end
+        end
+        if (i >= 16 && span < 5) begin
+          fast++;
+        end
+      end
+    end
+    progress($sformatf("single_link_backlog: %0d spans below three in five, %0d steady spans above it", slow, fast));
+  endfunction
+
   task automatic test_flow();
     real rate;
     longint from_cycle;
@@ -788,6 +831,29 @@ module rsq_tb;
     end
     settle("drain_after_stall");
 
+    // single_link_backlog: each link in turn drains a backlog alone, three strobes in every five cycles
+    progress("single_link_backlog");
+    rdy_mode = 1;
+    for (int l = 0; l < 8; l++) begin
+      link_handshakes[l].delete();
+      for (int i = 0; i < BACKLOG_FLITS; i++) begin
+        rsq_flit flit;
+        flit = new(next_gen, l);
+        model.plan_add(flit);
+        send(flit);
+        next_gen++;
+      end
+    end
+    while (!links_idle() && cycle < WATCHDOG_CYCLES) begin
+      wait_cycles(8);
+    end
+    wait_cycles(40);
+    record_links = 1;
+    rdy_mode = 0;
+    settle("single_link_backlog");
+    record_links = 0;
+    check_backlog_rate();
+
     // full_link_pool_change: fill link 3, disable, shrink the pool, enable
     progress("full_link_pool_change");
     rdy_mode = 1;
@@ -835,9 +901,148 @@ module rsq_tb;
     end
   endtask
 
+  // Build a marked flit on the next sequence and predict its decode from the syndrome table
+  function rsq_flit ecc_flit(logic [63:0] flip, bit header);
+    rsq_flit flit;
+    logic [63:0] word;
+    logic [63:0] decoded;
+    logic [7:0] check;
+    bit corrected;
+    bit uncorrectable;
+    flit = new_flit(next_gen);
+    next_gen++;
+    while (flit.tag == HEADER_MARK) begin
+      flit.tag = 12'($urandom);
+    end
+    for (int k = 0; k < 8; k++) begin
+      word = flit.payload[64*k +: 64];
+      if (header) begin
+        while (word[31:20] == HEADER_MARK) begin
+          word[31:20] = 12'($urandom);
+        end
+      end else begin
+        word[63:40] = PAYLOAD_MARK;
+      end
+      flit.payload[64*k +: 64] = word;
+    end
+    flit.expect_set = 1;
+    flit.expect_payload = flit.payload;
+    if (header) begin
+      // The outcome of a linear code depends on the error pattern alone
+      flit.tag = HEADER_MARK;
+      secded_decode({32'h0, flip[31:0]}, {1'b0, flip[38:32]}, 32, decoded, corrected, uncorrectable);
+      if (decoded != 0 && !uncorrectable) begin
+        model.fail($sformatf("ecc_sweep: header flip %010h is miscorrected, not a useful case", flip));
+      end
+      flit.hdr_cor = corrected;
+      flit.hdr_unc = uncorrectable;
+      if (uncorrectable) begin
+        flit.fate = FATE_NEVER;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        word = flit.payload[64*k +: 64];
+        check = secded_check(word, 64);
+        secded_decode(word ^ flip, check, 64, decoded, corrected, uncorrectable);
+        flit.expect_payload[64*k +: 64] = decoded;
+        flit.pay_cor |= corrected;
+        flit.pay_unc |= uncorrectable;
+      end
+    end
+    return flit;
+  endfunction
+
+  // One flit on each link with the same stored error in every marked word
+  task automatic ecc_round(logic [63:0] flip, bit header);
+    int hits_before;
+    int expected;
+    longint start;
+    hits_before = rsq_sram_inject_pkg::hits;
+    expected = header ? 8 : 64;
+    rsq_sram_inject_pkg::match_mask = header ? 64'h0000_0000_FFF0_0000 : 64'hFFFF_FF00_0000_0000;
+    rsq_sram_inject_pkg::match_value = header ? {32'h0, HEADER_MARK, 20'h0} : {PAYLOAD_MARK, 40'h0};
+    rsq_sram_inject_pkg::flip = flip;
+    for (int l = 0; l < 8; l++) begin
+      send(ecc_flit(flip, header));
+    end
+    start = cycle;
+    while (rsq_sram_inject_pkg::hits < hits_before + expected && cycle - start < 600) begin
+      wait_cycles(1);
+    end
+    wait_cycles(2);
+    rsq_sram_inject_pkg::match_mask = '0;
+    rsq_sram_inject_pkg::flip = '0;
+    if (rsq_sram_inject_pkg::hits != hits_before + expected) begin
+      model.fail($sformatf("ecc_sweep %s flip %016h: %0d injected writes, expected %0d", header ? "header" : "payload", flip, rsq_sram_inject_pkg::hits - hits_before, expected));
+    end
+  endtask
+
+  // Three payload bits whose syndrome is out of range (0), a data position (1) or a check position (2)
+  function logic [63:0] triple_flip(int kind);
+    int a;
+    int b;
+    int c;
+    int syndrome;
+    bit found;
+    found = 0;
+    while (!found) begin
+      a = $urandom % 64;
+      b = $urandom % 64;
+      c = $urandom % 64;
+      syndrome = secded_position(a) ^ secded_position(b) ^ secded_position(c);
+      if (a != b && b != c && a != c) begin
+        case (kind)
+          0: found = syndrome > 71;
+          1: found = syndrome <= 71 && (syndrome & (syndrome - 1)) != 0;
+          default: found = syndrome != 0 && (syndrome & (syndrome - 1)) == 0;
+        endcase
+      end
+    end
+    return (64'h1 << a) | (64'h1 << b) | (64'h1 << c);
+  endfunction
+
+  task automatic ecc_sweep();
+    wait_drained(20000);
+    stripe_all();
+    stripe_base = next_gen;
+
+    progress("ecc_sweep: single payload bit, every position of every word on every link");
+    for (int b = 0; b < 64; b++) begin
+      ecc_round(64'h1 << b, 0);
+    end
+
+    progress("ecc_sweep: double and triple payload bits");
+    ecc_round(64'h3, 0);
+    ecc_round((64'h1 << 5) | (64'h1 << 63), 0);
+    ecc_round((64'h1 << 62) | (64'h1 << 63), 0);
+    ecc_round((64'h1 << 31) | (64'h1 << 32), 0);
+    ecc_round((64'h1 << 7) | (64'h1 << 40), 0);
+    for (int r = 0; r < 3; r++) begin
+      ecc_round(triple_flip(r), 0);
+      ecc_round(triple_flip(r), 0);
+    end
+
+    progress("ecc_sweep: single header bit, every data and check position on every link");
+    for (int b = 0; b < 39; b++) begin
+      ecc_round(64'h1 << b, 1);
+    end
+
+    // a double header upset loses the flit on every link, and the stream skips the gap
+    progress("ecc_sweep: double header bits");
+    ecc_round(64'h3, 1);
+    send_stream(8, 0);
+    ecc_round((64'h1 << 32) | (64'h1 << 38), 1);
+    send_stream(8, 0);
+    ecc_round((64'h1 << 5) | (64'h1 << 36), 1);
+    send_stream(8, 0);
+  endtask
+
   task automatic test_errors();
     rsq_flit flit;
     rsq_flit attempt;
+    rsq_flit attempts[8];
+    int gaps_before;
+    int discards_before;
     power_up();
     setup(128, 0, 0);
     send_stream(40, 0);
@@ -894,31 +1099,33 @@ module rsq_tb;
     send_stream(20, 0);
     settle("crc_lseq_framing");
 
-    // overflow: link 5 with a pool of one, a flit started without a credit
-    progress("overflow");
+    // overflow: every link with a pool of one, a flit started without a credit
+    progress("overflow on every link");
     cfg_write(ADDR_POOL, 1);
-    set_ctrl(8'hDF, 8'hFF);
+    set_ctrl(8'h00, 8'hFF);
     set_ctrl(8'hFF, 8'hFF);
     cfg_write(ADDR_POOL, 128);
-    while (link_of(next_gen) != 5) begin
-      send_stream(1, 0);
-    end
-    send_stream(1, 0);
-    flit = new_flit(next_gen + 8);
-    attempt = flit.copy();
-    attempt.force_start = 1;
-    attempt.fate = FATE_NEVER;
+    stripe_all();
+    stripe_base = next_gen;
     send_stream(8, 0);
-    tx[5].queue.push_back(attempt);
-    flit.lseq_mode = 1;
-    tx[5].queue.push_back(flit);
-    next_gen++;
+    for (int l = 0; l < 8; l++) begin
+      flit = new_flit(next_gen + l);
+      attempts[l] = flit.copy();
+      attempts[l].force_start = 1;
+      attempts[l].fate = FATE_NEVER;
+      tx[l].queue.push_back(attempts[l]);
+      flit.lseq_mode = 1;
+      tx[l].queue.push_back(flit);
+    end
+    next_gen += 8;
     send_stream(30, 0);
     settle("overflow");
-    if (attempt.had_credit) begin
-      model.fail("overflow: the extra flit found a credit, so no overflow was provoked");
+    for (int l = 0; l < 8; l++) begin
+      if (attempts[l].had_credit) begin
+        model.fail($sformatf("overflow: the extra flit on link %0d found a credit, so no overflow was provoked", l));
+      end
     end
-    set_ctrl(8'hDF, 8'hFF);
+    set_ctrl(8'h00, 8'hFF);
     set_ctrl(8'hFF, 8'hFF);
 
     // ecc_payload_single, ecc_payload_double, ecc_header_single
@@ -955,6 +1162,13 @@ module rsq_tb;
     send_stream(20, 0);
     settle("ecc");
     expect_gaps_discards(2, 1, "errors");
+
+    // ecc_sweep: every bit of every payload word and header on every link
+    gaps_before = model.gap_marks;
+    discards_before = model.discards;
+    ecc_sweep();
+    settle("ecc_sweep");
+    expect_gaps_discards(gaps_before + 3, discards_before + 24, "ecc_sweep");
   endtask
 
   // ----------------------------------------------------------------------
@@ -967,6 +1181,10 @@ module rsq_tb;
     longint hold;
     int gaps_before;
     int discards_before;
+    int jumps[$];
+    int behind[$];
+    jumps = '{1, 2, 3, 5, 9, 17, 33, 65, 129, 257, 513, 1025, 1537, 2046, 2047};
+    behind = '{1, 2, 5, 100, 1000, 1500, 2047, 2048};
     power_up();
     setup(128, 0, 4000);
     send_stream(40, 0);
@@ -1026,6 +1244,39 @@ module rsq_tb;
     end
     expect_gaps_discards(3, 3, "same_sequence_two_links");
 
+    // gap_order_pairs: every ordered pair of links as the oldest and second oldest head after a gap
+    progress("gap_order_pairs");
+    gaps_before = model.gap_marks;
+    discards_before = model.discards;
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        int missing;
+        if (a == b) begin
+          continue;
+        end
+        missing = 0;
+        while (missing == a || missing == b) begin
+          missing++;
+        end
+        stripe_links.delete();
+        stripe_links.push_back(missing);
+        stripe_links.push_back(a);
+        stripe_links.push_back(b);
+        for (int l = 0; l < 8; l++) begin
+          if (l != missing && l != a && l != b) begin
+            stripe_links.push_back(l);
+          end
+        end
+        stripe_base = next_gen;
+        next_gen++;
+        send_stream(15, 0);
+      end
+    end
+    settle("gap_order_pairs");
+    expect_gaps_discards(gaps_before + 56, discards_before, "gap_order_pairs");
+    stripe_all();
+    stripe_base = next_gen;
+
     // late_after_skip: timeout skip, then the late flit followed by good flits on its link
     cfg_write(ADDR_TIMEOUT, 64);
     for (int round = 0; round < 3; round++) begin
@@ -1069,6 +1320,62 @@ module rsq_tb;
     send_stream(7, 0);
     settle("missing_tail");
     expect_gaps_discards(gaps_before + 1, discards_before, "missing_tail");
+
+    // gap_range: one head at distances up to 2047 ahead, skipped to by the timeout
+    gaps_before = model.gap_marks;
+    discards_before = model.discards;
+    foreach (jumps[i]) begin
+      progress($sformatf("gap_range: a single head %0d ahead", jumps[i]));
+      flit = new(next_gen + jumps[i], $urandom % 8);
+      model.plan_add(flit);
+      send(flit);
+      next_gen += jumps[i] + 1;
+      wait_drained(20000);
+    end
+    settle("gap_range");
+    expect_gaps_discards(gaps_before + jumps.size(), discards_before, "gap_range");
+
+    // gap_range_pairs: two heads far apart on two links, the nearer one first
+    gaps_before = model.gap_marks;
+    for (int round = 0; round < 8; round++) begin
+      int near_link;
+      int far_link;
+      int near_distance;
+      int far_distance;
+      near_link = $urandom % 8;
+      far_link = (near_link + 1 + $urandom % 7) % 8;
+      near_distance = 1 + $urandom % 2000;
+      far_distance = near_distance + 1 + $urandom % (2047 - near_distance);
+      progress($sformatf("gap_range_pairs: link %0d at %0d ahead, link %0d at %0d ahead", near_link, near_distance, far_link, far_distance));
+      flit = new(next_gen + near_distance, near_link);
+      model.plan_add(flit);
+      late = new(next_gen + far_distance, far_link);
+      model.plan_add(late);
+      if (round % 2 == 0) begin
+        send(late);
+        send(flit);
+      end else begin
+        send(flit);
+        send(late);
+      end
+      next_gen += far_distance + 1;
+      wait_drained(20000);
+    end
+    settle("gap_range_pairs");
+    expect_gaps_discards(gaps_before + 16, discards_before, "gap_range_pairs");
+
+    // stale_range: a head from 1 to 2048 behind next is discarded, never released or skipped to
+    foreach (behind[i]) begin
+      progress($sformatf("stale_range: a head %0d behind next", behind[i]));
+      wait_drained(20000);
+      dup = new(next_gen - behind[i], $urandom % 8);
+      dup.fate = FATE_NEVER;
+      send(dup);
+      wait_cycles(150);
+      send_stream(8, 0);
+    end
+    settle("stale_range");
+    expect_gaps_discards(gaps_before + 16, discards_before + behind.size(), "stale_range");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1304,6 +1611,59 @@ module rsq_tb;
     core_reset_mid_traffic(900, "core_reset_near_3000");
     core_reset_mid_traffic(4000, "core_reset_near_1000");
     core_reset_mid_traffic(300, "core_reset_across_wrap");
+    counter_read_core_reset();
+  endtask
+
+  // counter_read_core_reset: the core reset asserts in each cycle of a counter read, then reads follow at once
+  task automatic counter_read_core_reset();
+    logic [31:0] rdata;
+    bit error;
+    int errors_seen;
+    int polls;
+    realtime release_ns;
+    errors_seen = 0;
+    for (int k = 0; k < 6; k++) begin
+      progress($sformatf("counter_read_core_reset: reset %0d core cycles before the address phase", k));
+      fork
+        begin
+          wait_cycles(k);
+          @(posedge hclk);
+          ahb_start(0, 12'h100 + 12'(32 * k) + 12'(4 * (k % 5)));
+          ahb_finish(0, rdata, error);
+        end
+        core_reset_assert_now();
+      join
+      if (data_phase_cycles > COUNTER_READ_HCLK_CYCLES + 4) begin
+        model.fail($sformatf("counter_read_core_reset offset %0d: data phase took %0d hclk cycles", k, data_phase_cycles));
+      end
+      if (!error && int'(rdata[15:0]) > model.count_high[k][k % 5]) begin
+        model.fail($sformatf("counter_read_core_reset offset %0d: read %0d, at most %0d expected", k, rdata[15:0], model.count_high[k][k % 5]));
+      end
+      if (error) begin
+        errors_seen++;
+      end
+      core_reset_release_after_minimum();
+      release_ns = $realtime;
+
+      // poll a counter from the first cycle after the reset until it answers
+      polls = 0;
+      do begin
+        ahb_access(0, 12'h100 + 12'(32 * k) + 12'(4 * (k % 5)), 0, rdata, error);
+        polls++;
+      end while (error && polls < 40);
+      if (error || rdata[15:0] != 0) begin
+        model.fail($sformatf("counter_read_core_reset offset %0d: counter read after the reset gave %s %0d", k, error ? "ERROR" : "OKAY", rdata[15:0]));
+      end
+      if (polls == 1) begin
+        model.fail($sformatf("counter_read_core_reset offset %0d: counter read in the first cycle after the reset got OKAY (reset released at %0.2f ns, read ended at %0.2f ns)", k, release_ns, $realtime));
+      end
+      ahb_write(ADDR_STATUS, 1);
+    end
+    progress($sformatf("counter_read_core_reset: %0d of 6 reads ended with ERROR", errors_seen));
+    if (errors_seen == 0) begin
+      model.fail("counter_read_core_reset: no read was cut off by the core reset");
+    end
+    check_counters("counter_read_core_reset");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1333,6 +1693,17 @@ module rsq_tb;
     // an unlisted address reads 0 and ignores writes
     ahb_write(12'h040, 32'hFFFF_FFFF);
     expect_read(12'h040, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+
+    // counter types 5 to 7 and the word after DISCARDS are unlisted
+    for (int l = 0; l < 8; l += 7) begin
+      for (int t = 5; t < 8; t++) begin
+        expect_read(12'h100 + 12'(32 * l) + 12'(4 * t), 32'hFFFF_FFFF, 32'h0, "unlisted counter type");
+        if (data_phase_cycles != 1) begin
+          model.fail($sformatf("unlisted counter type %0d: data phase took %0d hclk cycles", t, data_phase_cycles));
+        end
+      end
+    end
+    expect_read(12'h208, 32'hFFFF_FFFF, 32'h0, "address after DISCARDS");
 
     // read back, and the POOL clamp
     cfg_write(ADDR_POOL, 0);
@@ -1694,6 +2065,7 @@ module rsq_tb;
     last_side = 0;
     last_hresp = 0;
     last_hreadyout = 1;
+    record_links = 0;
     data_phase_cycles = 0;
     hreset_low_edges = 0;
     for (int l = 0; l < 8; l++) begin
