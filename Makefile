@@ -19,10 +19,11 @@ help:
 	@echo "make top-place       top-level flow through placement"
 	@echo "make model           the Murphi protocol models (outside CI)"
 
-# signoff's function checks on both levels
+# signoff's function checks on both levels; mutants and coverage run once, on
+# the top, whose RTL holds both levels
 bench:
 	signoff run signoff/rsq_link.toml --only lock,design,bench --out build/signoff/ci_link_bench
-	signoff run signoff/rsq_top.toml --only lock,design,bench --out build/signoff/ci_top_bench
+	signoff run signoff/rsq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench
 
 # constraints and taps before routing, on every level
 # The top is synthesised against the placed partition's views, so that CI
@@ -34,5 +35,7 @@ early: link-place
 
 # the placed partition held to the floorplan and scan targets
 floorplan-check: link-check
+	SCAN_ODB=build/rsq_link/results/3_place.odb SCAN_CHAINS="scan_in:scan_out" \
+	  openroad -no_init -exit scripts/check_scan_chains.tcl
 
 ci: bench floorplan-check early
