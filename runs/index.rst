@@ -61,6 +61,16 @@ taken.
      - -
      - -
      - :doc:`b1_bench_mutants`
+   * - B2
+     - both
+     - bench, mutants and coverage on RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b2_bench_sweeps`
    * - P1
      - both
      - Murphi protocol models
