@@ -50,7 +50,7 @@ module rsq_link #(
   logic                                hdr_lseq_err;
   logic [rsq_pkg::ECC32_W-1:0]         hdr_check;
   logic                                word_wr;
-  logic [2:0]                          word_idx;
+  logic [rsq_pkg::WORDS-1:0]           word_sel;
   logic [rsq_pkg::BEAT_W-1:0]          word_data;
   logic [rsq_pkg::ECC64_W-1:0]         word_check;
   logic                                commit;
@@ -94,7 +94,7 @@ module rsq_link #(
     .hdr_data     (hdr_data),
     .hdr_lseq_err (hdr_lseq_err),
     .word_wr      (word_wr),
-    .word_idx     (word_idx),
+    .word_sel     (word_sel),
     .word_data    (word_data),
     .commit       (commit),
     .evt_crc      (evt_crc),
@@ -124,7 +124,7 @@ module rsq_link #(
     .hdr_wr     (hdr_wr),
     .hdr_entry  ({hdr_lseq_err, hdr_check, hdr_data}),
     .word_wr    (word_wr),
-    .word_idx   (word_idx),
+    .word_sel   (word_sel),
     .word_data  (word_data),
     .word_check (word_check),
     .commit     (commit),

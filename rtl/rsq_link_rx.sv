@@ -21,7 +21,7 @@ module rsq_link_rx
   output logic [HDR_W-1:0]  hdr_data,
   output logic              hdr_lseq_err,
   output logic              word_wr,
-  output logic [2:0]        word_idx,
+  output logic [WORDS-1:0]  word_sel,
   output logic [BEAT_W-1:0] word_data,
   output logic              commit,
 
@@ -39,6 +39,7 @@ module rsq_link_rx
   logic              in_flit;
   logic              keep;
   logic [3:0]        beat_cnt;
+  logic [WORDS-1:0]  word_onehot;
   logic [31:0]       upper_half;
   logic [LSEQ_W-1:0] lseq;
   logic              lseq_err;
@@ -113,6 +114,20 @@ module rsq_link_rx
     end
   end
 
+  // Keep the word that the next beat completes as a one-hot register beside
+  // the beat count. The check-byte write mask of its macro then comes straight
+  // from flops, because a decode of the count could not reach the mask pins
+  // within the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_onehot <= '0;
+    end else if (start_beat) begin
+      word_onehot <= WORDS'(1);
+    end else if (next_beat) begin
+      word_onehot <= {word_onehot[WORDS-2:0], word_onehot[WORDS-1]};
+    end
+  end
+
   // hold the upper half of each beat for the next payload word
   rsq_clock_gate u_beat_gate (
     .clk     (clk),
@@ -130,7 +145,7 @@ module rsq_link_rx
   assign hdr_data = beat_data[HDR_W-1:0];
   assign hdr_lseq_err = lseq_armed & (beat_lseq != lseq_expect);
   assign word_wr = next_beat & keep;
-  assign word_idx = 3'(beat_cnt - 4'd1);
+  assign word_sel = word_onehot;
   assign word_data = {beat_data[31:0], upper_half};
 
   // check the link sequence against the expected value

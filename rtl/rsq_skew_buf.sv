@@ -9,7 +9,7 @@ module rsq_skew_buf
   input  logic                   hdr_wr,
   input  logic [HDR_ENTRY_W-1:0] hdr_entry,
   input  logic                   word_wr,
-  input  logic [2:0]             word_idx,
+  input  logic [WORDS-1:0]       word_sel,
   input  logic [BEAT_W-1:0]      word_data,
   input  logic [ECC64_W-1:0]     word_check,
   input  logic                   commit,
@@ -49,12 +49,12 @@ module rsq_skew_buf
 
   // route each payload word to its macro and its check byte to macro 8
   for (genvar k = 0; k < WORDS; k++) begin : g_word
-    assign macro_wr[k] = word_wr & (word_idx == 3'(k));
+    assign macro_wr[k] = word_wr & word_sel[k];
     assign macro_wdata[k] = word_data;
     assign macro_wmask[k] = '1;
+    assign check_mask[k*ECC64_W +: ECC64_W] = {ECC64_W{word_sel[k]}};
   end
 
-  assign check_mask = MACRO_W'({ECC64_W{1'b1}}) << {word_idx, 3'b000};
   assign macro_wr[WORDS] = word_wr;
   assign macro_wdata[WORDS] = {WORDS{word_check}};
   assign macro_wmask[WORDS] = check_mask;
