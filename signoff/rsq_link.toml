@@ -18,3 +18,70 @@ sdc = ["constraints/rsq_link.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rsq_link.shift.sdc"]
+
+# scan added in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location and clock leaf in layout, so the synthesised netlist has no chain"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchroniser or asynchronous reset for test mode to bypass; the port keeps the partition's test controls equal to the top's in every row"
+
+# port budgets, as derived in flow/rsq_link/port_budget.md, against the mean
+# clock arrival at the partition's registers
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "lnk_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "head_vld*"
+modes = ["func"]
+output_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "head_seq*"
+modes = ["func"]
+output_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "head_bad*"
+modes = ["func"]
+output_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "head_held"
+modes = ["func"]
+output_ns = [0.0, 0.712]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.662]
+output_ns = [0.0, 0.662]
+
+[[retimed]]
+registers = ["u_prefetch.win_seq*"]
+reason = "synthesis keeps the window's sequence array as two 24-bit words (win_seq[0][23:0], win_seq[1][23:0]), so its register names do not match the RTL's entries of 12 bits"

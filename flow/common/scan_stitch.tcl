@@ -137,8 +137,114 @@ proc rsq_scan_block_source { iterm } {
   return ""
 }
 
+# Order the scan units of one chain by clock leaf, so that consecutive
+# flops share a clock net and see no skew on their shift path. Leaves are
+# visited in serpentine bands by their centre, and the flops of a leaf by
+# nearest neighbour from where the chain left the previous leaf.
+proc rsq_scan_leaf_order { units die from_top from_right port_box } {
+  set leaves [dict create]
+  foreach unit $units {
+    set net [[[lindex $unit 0] findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $unit
+  }
+  set core_width [expr { [$die xMax] - [$die xMin] }]
+  set core_height [expr { [$die yMax] - [$die yMin] }]
+  set band [expr { sqrt(2.0 * $core_width * $core_height / max([dict size $leaves], 1)) }]
+
+  set keyed {}
+  dict for {name members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $members {
+      lassign [[lindex $unit 0] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { $sum_x / [llength $members] }]
+    set y [expr { $sum_y / [llength $members] }]
+    set row [expr { int(($y - [$die yMin]) / $band) }]
+    if { $from_top } {
+      set row [expr { -$row }]
+    }
+    set leftward [expr { ((abs($row) % 2) == 1) != $from_right }]
+    lappend keyed [list $row [expr { $leftward ? -$x : $x }] $members]
+  }
+
+  set order {}
+  if { $port_box != "NULL" } {
+    set at_x [$port_box xCenter]
+    set at_y [$port_box yCenter]
+  } else {
+    set at_x [$die xMin]
+    set at_y [$die yMin]
+  }
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    set left [lindex $entry 2]
+    while { [llength $left] > 0 } {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach unit $left {
+        lassign [[lindex $unit 0] getLocation] x y
+        set distance [expr { abs($x - $at_x) + abs($y - $at_y) }]
+        if { $best_distance < 0 || $distance < $best_distance } {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set unit [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order {*}$unit
+      lassign [[lindex $unit end] getLocation] at_x at_y
+    }
+  }
+  return $order
+}
+
+# Return the net that a scan input buffer drives from a port, or ""
+proc rsq_scan_buffered { net } {
+  set loads {}
+  foreach term [$net getITerms] {
+    if { [$term isInputSignal] } {
+      lappend loads $term
+    }
+  }
+  if { [llength $loads] != 1 } {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if { ![string match scan_in_buffer_* [$inst getName]] } {
+    return ""
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+# Put a buffer between a port and the chain, at the port
+proc rsq_scan_port_buffer { block name port input_net output_net } {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  if { $box != "NULL" && [$port getFirstPinPlacementStatus] != "NONE" } {
+    $buffer setLocation [$box xCenter] [$box yCenter]
+    $buffer setPlacementStatus PLACED
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
 proc rsq_scan_stitch {} {
   set block [ord::get_db_block]
+
+  # Order by location after placement, or by clock leaf once the tree is built
+  set order_by location
+  if { [info exists ::env(SCAN_ORDER)] } {
+    set order_by $::env(SCAN_ORDER)
+  }
+  if { $order_by ni {location leaves} } {
+    error "scan_stitch: SCAN_ORDER is $order_by, not location or leaves"
+  }
 
   # Read the chain map
   if { ![info exists ::env(SCAN_CHAINS)] } {
@@ -265,6 +371,11 @@ proc rsq_scan_stitch {} {
       set from_right [expr { [$port_box xCenter] > [$die xMin] + $core_width / 2 }]
     }
 
+    if { $order_by == "leaves" } {
+      dict set orders $bit [rsq_scan_leaf_order $units $die $from_top $from_right $port_box]
+      continue
+    }
+
     set keyed {}
     foreach unit $units {
       lassign [[lindex $unit 0] getLocation] x y
@@ -288,18 +399,30 @@ proc rsq_scan_stitch {} {
   set lines [list "# chain position instance clock"]
   dict for {bit order} $orders {
     set clock [dict get $chain_clock $bit]
+    # Drive the chain from a buffer at scan_in, so that the port meets no logic
     set in_port [rsq_scan_port $block scan_in $bit]
-    set net [$in_port getNet]
-    if { $net == "NULL" } {
-      set net [odb::dbNet_create $block [$in_port getName]]
-      $in_port connect $net
+    set port_net [$in_port getNet]
+    if { $port_net == "NULL" } {
+      set port_net [odb::dbNet_create $block [$in_port getName]]
+      $in_port connect $port_net
     }
+    set net [rsq_scan_buffered $port_net]
+    if { $net == "" } {
+      set net [odb::dbNet_create $block scan_in_chain_$bit]
+      rsq_scan_port_buffer $block scan_in_buffer_$bit $in_port $port_net $net
+    }
+
     set length 0
     set wire 0
     set previous ""
+    set old_nets {}
     foreach inst $order {
       set si [$inst findITerm SI]
+      set old [$si getNet]
       $si disconnect
+      if { $old != "NULL" } {
+        lappend old_nets $old
+      }
       $si connect $net
       set net [[$inst findITerm QN] getNet]
       lappend lines "$bit $length [string map {\\ {}} [$inst getName]] $clock"
@@ -311,13 +434,30 @@ proc rsq_scan_stitch {} {
       set previous $inst
       incr length
     }
+
+    # Drive scan_out from a buffer too, kept across a second stitch
     set out_port [rsq_scan_port $block scan_out $bit]
     set old [$out_port getNet]
-    if { $old != "NULL" } {
-      $out_port disconnect
+    set out_buffer [$block findInst scan_out_buffer_$bit]
+    if { $out_buffer != "NULL" && $old != "NULL" && [[$out_buffer findITerm Y] getNet] == $old } {
+      set feed [[$out_buffer findITerm A] getNet]
+      [$out_buffer findITerm A] disconnect
+      lappend old_nets $feed
+      [$out_buffer findITerm A] connect $net
+    } else {
+      if { $old != "NULL" } {
+        $out_port disconnect
+        rsq_scan_release_net $old
+      }
+      set port_net [odb::dbNet_create $block scan_out_port_$bit]
+      $out_port connect $port_net
+      rsq_scan_port_buffer $block scan_out_buffer_$bit $out_port $net $port_net
+    }
+
+    # Remove the buffers of the previous stitch that now drive nothing
+    foreach old [lsort -unique $old_nets] {
       rsq_scan_release_net $old
     }
-    $out_port connect $net
     set last [lindex $order end]
     if { [dict exists $successor [$last getName]] } {
       error "scan_stitch: chain $bit ends on synchroniser stage [$last getName]"

@@ -20,9 +20,10 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# read the routed partition and its parasitics
-read_db $build/results/6_final.odb
-read_spef $build/results/6_final.spef
+# read the routed partition and its parasitics, after the ECO where one ran
+set results $::env(LINK_VIEW_RESULTS)
+read_db $results/6_final.odb
+read_spef $results/6_final.spef
 
 # Read the functional constraints without the ports' driving cell, because
 # write_timing_model would count its delay into every arc of the view.

@@ -19,20 +19,21 @@ LINK_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* 
   SDFL* ICG* DFFHQx4*
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
-LINK_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+link_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(LINK_DIR)/config.mk \
-  WORK_HOME=$(LINK_BUILD) \
-  RESULTS_DIR=$(LINK_RESULTS) \
-  LOG_DIR=$(LINK_BUILD)/logs \
-  REPORTS_DIR=$(LINK_BUILD)/reports \
-  OBJECTS_DIR=$(LINK_BUILD)/objects \
+  WORK_HOME=$(1) \
+  RESULTS_DIR=$(1)/results \
+  LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports \
+  OBJECTS_DIR=$(1)/objects \
   NUM_CORES=8 \
   $(LINK_FLOW_ARGS)
+LINK_FLOW = $(call link_flow,$(LINK_BUILD))
 LINK_STAGE = $(LINK_FLOW) DONT_USE_CELLS="$(LINK_DONT_USE)"
 
 .PHONY: link-synth link-floorplan link-place link-check link-cts link-grt
-.PHONY: link-route link-final link-abstract link-clean link-force
+.PHONY: link-route link-final link-eco link-abstract link-clean link-force
 
 # Synthesis follows the platform flow's own dependencies on the RTL. Later
 # stages run by their do- targets, so that the synthesis list of cells to
@@ -52,7 +53,8 @@ $(LINK_RESULTS)/3_place.odb: $(LINK_RESULTS)/2_floorplan.odb \
 	$(LINK_STAGE) do-place
 
 $(LINK_RESULTS)/4_cts.odb: $(LINK_RESULTS)/3_place.odb \
-    $(LINK_DIR)/cts_pre.tcl $(LINK_DIR)/cts_post.tcl $(LINK_DIR)/flow.sdc
+    $(LINK_DIR)/cts_pre.tcl $(LINK_DIR)/cts_post.tcl $(LINK_DIR)/hold_delay.tcl \
+    $(LINK_DIR)/flow.sdc
 	$(LINK_STAGE) do-cts
 
 $(LINK_RESULTS)/5_1_grt.odb: $(LINK_RESULTS)/4_cts.odb $(LINK_DIR)/fastroute.tcl
@@ -74,6 +76,25 @@ link-grt: $(LINK_RESULTS)/5_1_grt.odb
 link-route: $(LINK_RESULTS)/5_route.odb
 link-final: $(LINK_RESULTS)/6_final.gds
 
+# Timing ECO on the routed database: repair against the extracted
+# parasitics (or sign-off's, from LINK_ECO_SPEF_DIR), route the touched nets
+# again, then write the final database, parasitics and GDS of its own.
+LINK_ECO := $(LINK_BUILD)/eco
+LINK_ECO_STAGE = $(call link_flow,$(LINK_ECO)) DONT_USE_CELLS="$(LINK_DONT_USE)"
+
+$(LINK_ECO)/results/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_DIR)/eco.tcl \
+    $(LINK_DIR)/hold_delay.tcl
+	mkdir -p $(LINK_ECO)/results $(LINK_ECO)/logs $(LINK_ECO)/reports $(LINK_ECO)/objects
+	cp $(LINK_RESULTS)/6_final.odb $(LINK_ECO)/results/6_eco_base.odb
+	cp $(LINK_RESULTS)/6_final.sdc $(LINK_ECO)/results/6_eco_base.sdc
+	cp $(LINK_BUILD)/reports/5_route_drc.rpt $(LINK_ECO)/results/6_eco_base_drc.rpt
+	$(LINK_ECO_STAGE) LINK_ECO_SPEF_DIR=$(LINK_ECO_SPEF_DIR) RUN_SCRIPT=$(LINK_DIR)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(LINK_ECO)/results/6_1_fill.odb
+	$(LINK_ECO_STAGE) do-6_report do-gds
+
+link-eco: $(LINK_ECO)/results/6_final.gds
+
 link-check: link-place
 	openroad -no_init -threads 8 -exit scripts/check_link_floorplan.tcl
 
@@ -81,6 +102,7 @@ link-check: link-place
 # because with several corners loaded every view gets the slow corner's
 # clock to output.
 link_abstract_run = FLOW_HOME=$(FLOW_HOME) RSQ_ROOT=$(CURDIR) LINK_BUILD=$(LINK_BUILD) \
+  LINK_VIEW_RESULTS=$(LINK_RESULTS) \
   LINK_VIEW_CORNER=$(1) openroad -no_init -threads 8 -exit $(LINK_DIR)/abstract.tcl \
   > $(LINK_BUILD)/abstract/$(1).log 2>&1 || (tail -20 $(LINK_BUILD)/abstract/$(1).log; false)
 
