@@ -29,7 +29,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # Keep the units, so that every cell carries its unit's name.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SDC_FILE = $(RSQ_ROOT)/constraints/rsq_top.func.sdc
+# The flow's constraints are the functional ones with the test controls free.
+export TOP_FUNC_SDC = $(RSQ_ROOT)/constraints/rsq_top.func.sdc
+export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
 
 # timing corners
 export CORNERS = slow fast
@@ -80,8 +82,32 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # M7 alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# GDS
+# The partition's GDS is merged once it exists. The register files inside it
+# have no layout.
+LINK_GDS ?= $(RSQ_ROOT)/build/rsq_link/results/6_final.gds
+export ADDITIONAL_GDS = $(wildcard $(LINK_GDS))
+export GDS_ALLOW_EMPTY = fake.*
+
+# wire parasitics
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# clock tree
+# The trunk, H-tree, row taps and delay lines are built before the tree
+# builder runs on the row and gated nets. Timing is repaired in POST_CTS_TCL,
+# after the constraints are read again against the built tree, so that the
+# port budgets count from its mean arrival.
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)

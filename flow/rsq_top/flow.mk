@@ -34,7 +34,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=4 \
   $(TOP_FLOW_ARGS)
 
-.PHONY: top-link-views top-synth top-floorplan top-place top-clean
+.PHONY: top-link-views top-synth top-floorplan top-place top-cts top-route top-final top-clean
 
 top-link-views: $(TOP_LINK_VIEWS)/rsq_link.lef
 
@@ -61,6 +61,18 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" place
+
+# clock tree with its balance against the partitions and timing repair
+top-cts: top-place
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" cts
+
+# global and detailed route, then fill cells
+top-route: top-cts
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" route
+
+# metal fill, final database, parasitics, reports and GDS
+top-final: top-route
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" finish
 
 top-clean:
 	rm -rf $(TOP_BUILD)

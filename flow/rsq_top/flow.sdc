@@ -1,0 +1,23 @@
+# Spine flow constraints
+
+source $::env(TOP_FUNC_SDC)
+
+# Free the test controls in the flow, so that scan_en gets a buffer tree to
+# every scan flop and clock gate, and the scan paths get hold repair. Both
+# sign-off modes hold them constant by case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# The enable settles long before a shift or capture edge, and the shift
+# clock runs at 100 MHz, so the flow repairs only its hold and its slew.
+# Timed at the core period, its tree to 4,800 scan flops set the flow's
+# worst paths.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 200 $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
+set_false_path -setup -from $test_controls
+
+# Limit the fanout in the flow, so that the repair after placement gives the
+# scan enable a buffer tree. Repair by slew and capacitance alone left 4
+# buffers on its 4,800 pins.
+set_max_fanout 24 [current_design]
