@@ -41,6 +41,16 @@ taken.
      - 0
      - 2,891
      - :doc:`l2_link_first_route`
+   * - L3
+     - rsq_link
+     - GDS and whole sign-off (one-hot mask, chain by clock leaf)
+     - -3.0
+     - -0.006
+     - -12.4
+     - 0
+     - 3
+     - 2,641
+     - :doc:`l3_link_signoff`
    * - T1
      - rsq_top
      - placed (partition views from placement)

@@ -11,7 +11,7 @@ the link for each flit that leaves, and exposes enables, the credit pool and
 error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
-![The routed link partition, 71.7 x 143.4 um: ten register files in two rows with their pin channels, the link edge on the west and the spine edge on the east (run L2)](runs/img/rsq_link_routed.png)
+![The routed link partition, 71.7 x 143.4 um: ten register files in two rows with their pin channels, the link edge on the west and the spine edge on the east (run L3)](runs/img/rsq_link_l3.png)
 
 ## Targets and results
 
@@ -21,16 +21,16 @@ still open, and the top is placed but not routed.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition routed: WNS -34.0 ps; top placed: +1.6 ps (no scan yet) | L2 deeee77; T1 58dd1be | open |
-| hold at FF | partition routed: -14.7 ps (scan_in to a prefetch flop) | L2 deeee77 | open |
+| core clock 889 ps at SS with OCV, setup | partition routed: -3.0 ps at one output port, register paths met; top placed: +1.6 ps (no scan yet) | L3 48a7bd1; T1 58dd1be | open |
+| hold at FF | partition routed: -12.4 ps (cfg_pool port to its flop) | L3 48a7bd1 | open |
 | 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | B1 746e5dd | met on RTL |
 | last beat to release, at most 12 cycles | 9 | B1 746e5dd | met on RTL |
 | release to credit, at most 5 cycles | 2 at the partition port; -1 at the top ports | B1 746e5dd | met on RTL |
-| SLVT at most 32% of cells | 1.0% (partition routed), 0.3% (top placed) | L2, T1 | met so far |
-| partition utilization 52% at RTL freeze | 51.8% placed, 56.4% routed | L2 deeee77 | met at placement |
+| SLVT at most 32% of cells | 1.1% (partition routed), 0.3% (top placed) | L3, T1 | met so far |
+| partition utilization 52% at RTL freeze | 51.8% placed (L2), 53.9% routed (L3) | L2 deeee77; L3 48a7bd1 | met at placement |
 | plain channels at most 10 um | 2.16 um to the die edge; partitions abut | T1 58dd1be | met |
-| core clock skew 100 ps across both levels | not measured; the partition's flops alone spread 67.7 ps | L2 | open |
-| static IR drop 3% (1.5% a level) | partition 2.11% on VSS, 1.91% on VDD | L2 sign-off | open |
+| core clock skew 100 ps across both levels | not measured across levels; signoff reads 32 ps inside the partition | L3 48a7bd1 | open |
+| static IR drop 3% (1.5% a level) | partition 1.35%; top not routed | L3 48a7bd1 | open at the top |
 | idle power at most 15% of full load | not measured | | open |
 | mutants 85% / 70% | 27 of 30 and 18 of 20 (top draw, seed 1) | B2 06b50fb | met |
 | coverage 90% of lines and branches | 98.9% lines, 98.0% branches | B2 06b50fb | met |
@@ -43,8 +43,9 @@ levels with PREFETCH_DEPTH 4, the testbench whose twelve runs pass on the RTL of
 both levels, mutants and coverage on the top, the partition's flow to GDS, and
 the top's flow to placement.
 
-Open, each with its figure in signoff/pending: the partition's routed setup
-and hold, its IR drop and the whole sign-off of both levels; the top's scan,
+Open, each with its figure in signoff/pending: the partition's last setup and
+hold misses, three routing markers and its mutants draw (run L3), and the
+whole sign-off of the top; the top's scan,
 clock tree, routing and GDS; flat timing, clock skew across both levels, the
 idle power ratio, the four-state reset run and the top's scan shift run. The
 planned size of 214,000 cells was corrected to the measured one: 12,206 cells
