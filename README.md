@@ -57,9 +57,13 @@ The test command, run by CI on every landing:
 
     make ci
 
-It runs signoff's lock, design and bench checks on both levels, the
-partition's flow through placement with the floorplan check, and signoff's
-early constraint check on both levels. Other targets:
+It runs signoff's lock, design and bench checks on both levels with mutants
+and coverage on the top, the partition's flow through placement with its
+floorplan and scan chain checks, the top's synthesis, and signoff's early
+constraint check on both levels. The whole sign-off of a level is
+`signoff run signoff/rsq_link.toml` (or `rsq_top.toml`) after its flow has
+reached GDS (`make link-final link-abstract`); no single `make signoff` target
+rebuilds both levels and runs every project check yet. Other targets:
 
 | Command | What it does |
 |---|---|
