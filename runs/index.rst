@@ -61,6 +61,16 @@ taken.
      - -
      - 3,252
      - :doc:`t1_top_first_place`
+   * - T2
+     - rsq_top
+     - clock tree; global route failed (scan in, routed partition views)
+     - -1.3 placed; -192 after the tree
+     - -147,000 after the tree
+     - -4.5
+     - 107,776
+     - -
+     - -
+     - :doc:`t2_top_scan_cts`
    * - B1
      - both
      - bench and mutants on RTL

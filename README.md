@@ -21,12 +21,12 @@ still open, and the top is placed but not routed.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition routed: -3.0 ps at one output port, register paths met; top placed: +1.6 ps (no scan yet) | L3 48a7bd1; T1 58dd1be | open |
+| core clock 889 ps at SS with OCV, setup | partition routed: -3.0 ps at one output port, register paths met; top placed with scan: -1.3 ps, after its clock tree -192 ps | L3 48a7bd1; T2 eddbb79 | open |
 | hold at FF | partition routed: -12.4 ps (cfg_pool port to its flop) | L3 48a7bd1 | open |
 | 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | B1 746e5dd | met on RTL |
 | last beat to release, at most 12 cycles | 9 | B1 746e5dd | met on RTL |
 | release to credit, at most 5 cycles | 2 at the partition port; -1 at the top ports | B1 746e5dd | met on RTL |
-| SLVT at most 32% of cells | 1.1% (partition routed), 0.3% (top placed) | L3, T1 | met so far |
+| SLVT at most 32% of cells | 1.1% (partition routed), 2.5% (top placed) | L3, T2 | met so far |
 | partition utilization 52% at RTL freeze | 51.8% placed (L2), 53.9% routed (L3) | L2 deeee77; L3 48a7bd1 | met at placement |
 | plain channels at most 10 um | 2.16 um to the die edge; partitions abut | T1 58dd1be | met |
 | core clock skew 100 ps across both levels | not measured across levels; signoff reads 32 ps inside the partition | L3 48a7bd1 | open |
@@ -44,9 +44,9 @@ both levels, mutants and coverage on the top, the partition's flow to GDS, and
 the top's flow to placement.
 
 Open, each with its figure in signoff/pending: the partition's last setup and
-hold misses, three routing markers and its mutants draw (run L3), and the
-whole sign-off of the top; the top's scan,
-clock tree, routing and GDS; flat timing, clock skew across both levels, the
+hold misses, three routing markers and its mutants draw (run L3); the top's
+timing after its clock tree and its global route (107,776 overflow, run T2),
+its GDS and whole sign-off; flat timing, clock skew across both levels, the
 idle power ratio, the four-state reset run and the top's scan shift run. The
 planned size of 214,000 cells was corrected to the measured one: 12,206 cells
 a partition and 19,389 at the top at synthesis, about 117,000 in all.
