@@ -25,7 +25,7 @@ still open, and the top is placed but not routed.
 | hold at FF | partition routed: -12.4 ps (cfg_pool port to its flop) | L3 48a7bd1 | open |
 | 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | B1 746e5dd | met on RTL |
 | last beat to release, at most 12 cycles | 9 | B1 746e5dd | met on RTL |
-| release to credit, at most 5 cycles | 2 at the partition port; -1 at the top ports | B1 746e5dd | met on RTL |
+| release to credit, at most 5 cycles | -1 at the top ports; the partition asserts at most 5 at its own port in every run | B1 746e5dd | met on RTL |
 | SLVT at most 32% of cells | 1.1% (partition routed), 2.5% (top placed) | L3, T2 | met so far |
 | partition utilization 52% at RTL freeze | 51.8% placed (L2), 53.9% routed (L3) | L2 deeee77; L3 48a7bd1 | met at placement |
 | plain channels at most 10 um | 2.16 um to the die edge; partitions abut | T1 58dd1be | met |
