@@ -25,6 +25,9 @@ module rsq_tb;
   localparam logic [23:0] PAYLOAD_MARK = 24'hC3A55A;
   localparam logic [11:0] HEADER_MARK = 12'h5A3;
 
+  // Every payload word of a flit that starts without a credit. No header or check byte write can carry it.
+  localparam logic [63:0] OVERFLOW_WORD = 64'h96E1_0F78_C3A5_5A3C;
+
   // clocks, resets and ports
   logic         core_clk;
   logic         hclk;
@@ -902,7 +905,7 @@ module rsq_tb;
   endtask
 
   // Build a marked flit on the next sequence and predict its decode from the syndrome table
-  function rsq_flit ecc_flit(logic [63:0] flip, bit header);
+  function rsq_flit ecc_flit(logic [63:0] flip, bit header, logic [7:0] words);
     rsq_flit flit;
     logic [63:0] word;
     logic [63:0] decoded;
@@ -920,8 +923,12 @@ module rsq_tb;
         while (word[31:20] == HEADER_MARK) begin
           word[31:20] = 12'($urandom);
         end
-      end else begin
+      end else if (words[k]) begin
         word[63:40] = PAYLOAD_MARK;
+      end else begin
+        while (word[63:40] == PAYLOAD_MARK) begin
+          word[63:40] = 24'($urandom);
+        end
       end
       flit.payload[64*k +: 64] = word;
     end
@@ -943,7 +950,7 @@ module rsq_tb;
       for (int k = 0; k < 8; k++) begin
         word = flit.payload[64*k +: 64];
         check = secded_check(word, 64);
-        secded_decode(word ^ flip, check, 64, decoded, corrected, uncorrectable);
+        secded_decode(words[k] ? word ^ flip : word, check, 64, decoded, corrected, uncorrectable);
         flit.expect_payload[64*k +: 64] = decoded;
         flit.pay_cor |= corrected;
         flit.pay_unc |= uncorrectable;
@@ -953,17 +960,17 @@ module rsq_tb;
   endfunction
 
   // One flit on each link with the same stored error in every marked word
-  task automatic ecc_round(logic [63:0] flip, bit header);
+  task automatic ecc_round(logic [63:0] flip, bit header, logic [7:0] words = 8'hFF);
     int hits_before;
     int expected;
     longint start;
     hits_before = rsq_sram_inject_pkg::hits;
-    expected = header ? 8 : 64;
+    expected = header ? 8 : 8 * $countones(words);
     rsq_sram_inject_pkg::match_mask = header ? 64'h0000_0000_FFF0_0000 : 64'hFFFF_FF00_0000_0000;
     rsq_sram_inject_pkg::match_value = header ? {32'h0, HEADER_MARK, 20'h0} : {PAYLOAD_MARK, 40'h0};
     rsq_sram_inject_pkg::flip = flip;
     for (int l = 0; l < 8; l++) begin
-      send(ecc_flit(flip, header));
+      send(ecc_flit(flip, header, words));
     end
     start = cycle;
     while (rsq_sram_inject_pkg::hits < hits_before + expected && cycle - start < 600) begin
@@ -973,7 +980,7 @@ module rsq_tb;
     rsq_sram_inject_pkg::match_mask = '0;
     rsq_sram_inject_pkg::flip = '0;
     if (rsq_sram_inject_pkg::hits != hits_before + expected) begin
-      model.fail($sformatf("ecc_sweep %s flip %016h: %0d injected writes, expected %0d", header ? "header" : "payload", flip, rsq_sram_inject_pkg::hits - hits_before, expected));
+      model.fail($sformatf("ecc_sweep %s flip %016h in words %02h: %0d injected writes, expected %0d", header ? "header" : "payload", flip, words, rsq_sram_inject_pkg::hits - hits_before, expected));
     end
   endtask
 
@@ -1035,6 +1042,13 @@ module rsq_tb;
     send_stream(8, 0);
     ecc_round((64'h1 << 5) | (64'h1 << 36), 1);
     send_stream(8, 0);
+
+    // each head counts once on its own link, whichever single word holds the error
+    progress("ecc_sweep: single and double payload bits in one word alone");
+    for (int k = 0; k < 8; k++) begin
+      ecc_round(64'h1 << (8 * k + 3), 0, 8'h1 << k);
+      ecc_round(64'h3 << (8 * k + 1), 0, 8'h1 << k);
+    end
   endtask
 
   task automatic test_errors();
@@ -1043,6 +1057,7 @@ module rsq_tb;
     rsq_flit attempts[8];
     int gaps_before;
     int discards_before;
+    int hits_before;
     power_up();
     setup(128, 0, 0);
     send_stream(40, 0);
@@ -1099,7 +1114,7 @@ module rsq_tb;
     send_stream(20, 0);
     settle("crc_lseq_framing");
 
-    // overflow: every link with a pool of one, a flit started without a credit
+    // overflow: every link with a pool of one, a flit started without a credit and dropped without any write
     progress("overflow on every link");
     cfg_write(ADDR_POOL, 1);
     set_ctrl(8'h00, 8'hFF);
@@ -1111,6 +1126,7 @@ module rsq_tb;
     for (int l = 0; l < 8; l++) begin
       flit = new_flit(next_gen + l);
       attempts[l] = flit.copy();
+      attempts[l].payload = {8{OVERFLOW_WORD}};
       attempts[l].force_start = 1;
       attempts[l].fate = FATE_NEVER;
       tx[l].queue.push_back(attempts[l]);
@@ -1118,8 +1134,16 @@ module rsq_tb;
       tx[l].queue.push_back(flit);
     end
     next_gen += 8;
+    hits_before = rsq_sram_inject_pkg::hits;
+    rsq_sram_inject_pkg::match_mask = '1;
+    rsq_sram_inject_pkg::match_value = OVERFLOW_WORD;
+    rsq_sram_inject_pkg::flip = '0;
     send_stream(30, 0);
     settle("overflow");
+    rsq_sram_inject_pkg::match_mask = '0;
+    if (rsq_sram_inject_pkg::hits != hits_before) begin
+      model.fail($sformatf("overflow: %0d macro writes carried a word of a flit that started without a credit", rsq_sram_inject_pkg::hits - hits_before));
+    end
     for (int l = 0; l < 8; l++) begin
       if (attempts[l].had_credit) begin
         model.fail($sformatf("overflow: the extra flit on link %0d found a credit, so no overflow was provoked", l));
@@ -1482,10 +1506,14 @@ module rsq_tb;
       end
     end
 
-    // disable_unstriped: link leaves the stripe while it holds the next flit, rejoins with a new pool
+    // disable_unstriped: link leaves the stripe while it holds the next flit, rejoins with a new pool.
+    // Once it has drained it no longer counts for the gap rule, so a missing flit on the other
+    // links is skipped with the timeout off.
     for (int k = 0; k < 3; k++) begin
       link = 2 * k + 1;
       progress($sformatf("disable_unstriped link %0d", link));
+      gaps_before = model.gap_marks;
+      discards_before = model.discards;
       send_stream(16, 0);
       while (link_of(next_gen) != link) begin
         send_stream(1, 0);
@@ -1516,8 +1544,11 @@ module rsq_tb;
         end
       end
       stripe_base = next_gen;
-      send_stream(40, 0);
+      send_stream(20, 0);
+      next_gen++;
+      send_stream(20, 0);
       wait_drained(20000);
+      expect_gaps_discards(gaps_before + 1, discards_before, "disable_unstriped");
       cfg_write(ADDR_POOL, 96 - 16 * k);
       set_ctrl(8'hFF, 8'hFF);
       stripe_all();
