@@ -75,6 +75,8 @@ export FASTROUTE_TCL = $(LINK_FLOW_DIR)/fastroute.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 10
+# Output ports missed setup by 3 ps at sign-off with no setup margin (run L3).
+export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(LINK_FLOW_DIR)/connect.tcl
 
@@ -86,3 +88,10 @@ export PRE_CTS_TCL = $(LINK_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LINK_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LINK_SDC_FILE = $(SDC_FILE)
+
+# global route
+# Paths from the input ports are mended for hold once more with global route
+# parasitics, to a margin that covers the 12 ps that they lost between the
+# tree stage and sign-off in run L3.
+export POST_GLOBAL_ROUTE_TCL = $(LINK_FLOW_DIR)/grt_post.tcl
+export LINK_PORT_HOLD_MARGIN = 25

@@ -32,14 +32,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# repair setup and hold, then the inputs that repair_timing leaves short
+# Put delay cells in front of the endpoints still short of hold. Only these
+# cells and their nets change. A full repair_timing here resized cells all
+# over the block, and the detailed route of that stopped with 455,000
+# violations (run L3).
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing_helper -max_buffer_percent 10
 source $::env(LINK_FLOW_DIR)/hold_delay.tcl
-set inserted [link_hold_delay_cells eco {}]
-puts "eco: $inserted delay cells put in front of inputs short of hold"
+set inserted [link_hold_delay_cells eco {} $::env(LINK_ECO_HOLD_MARGIN)]
+puts "eco: $inserted delay cells put in front of endpoints short of hold"
 
 # Legalise with the old cells locked, so that only new and resized cells move
 set locked {}

@@ -57,7 +57,8 @@ $(LINK_RESULTS)/4_cts.odb: $(LINK_RESULTS)/3_place.odb \
     $(LINK_DIR)/flow.sdc
 	$(LINK_STAGE) do-cts
 
-$(LINK_RESULTS)/5_1_grt.odb: $(LINK_RESULTS)/4_cts.odb $(LINK_DIR)/fastroute.tcl
+$(LINK_RESULTS)/5_1_grt.odb: $(LINK_RESULTS)/4_cts.odb $(LINK_DIR)/fastroute.tcl \
+    $(LINK_DIR)/grt_post.tcl $(LINK_DIR)/hold_delay.tcl
 	$(LINK_STAGE) do-5_1_grt
 
 # detailed route with antenna repair, then fill cells
@@ -80,15 +81,19 @@ link-final: $(LINK_RESULTS)/6_final.gds
 # parasitics (or sign-off's, from LINK_ECO_SPEF_DIR), route the touched nets
 # again, then write the final database, parasitics and GDS of its own.
 LINK_ECO := $(LINK_BUILD)/eco
+# Endpoints short of this hold slack at the fast corner get a delay cell.
+LINK_ECO_HOLD_MARGIN := 5
 LINK_ECO_STAGE = $(call link_flow,$(LINK_ECO)) DONT_USE_CELLS="$(LINK_DONT_USE)"
 
 $(LINK_ECO)/results/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_DIR)/eco.tcl \
     $(LINK_DIR)/hold_delay.tcl
+	rm -rf $(LINK_ECO)
 	mkdir -p $(LINK_ECO)/results $(LINK_ECO)/logs $(LINK_ECO)/reports $(LINK_ECO)/objects
 	cp $(LINK_RESULTS)/6_final.odb $(LINK_ECO)/results/6_eco_base.odb
 	cp $(LINK_RESULTS)/6_final.sdc $(LINK_ECO)/results/6_eco_base.sdc
 	cp $(LINK_BUILD)/reports/5_route_drc.rpt $(LINK_ECO)/results/6_eco_base_drc.rpt
-	$(LINK_ECO_STAGE) LINK_ECO_SPEF_DIR=$(LINK_ECO_SPEF_DIR) RUN_SCRIPT=$(LINK_DIR)/eco.tcl \
+	$(LINK_ECO_STAGE) LINK_ECO_SPEF_DIR=$(LINK_ECO_SPEF_DIR) LINK_ECO_HOLD_MARGIN=$(LINK_ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(LINK_DIR)/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	test -f $(LINK_ECO)/results/6_1_fill.odb
 	$(LINK_ECO_STAGE) do-6_report do-gds

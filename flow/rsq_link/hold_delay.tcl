@@ -4,9 +4,16 @@
 # counts from the reference register, though they have setup slack to
 # spare. Each cell is the smallest that covers the shortfall at the fast
 # corner (delays in ps, fast and slow), and the largest that the setup slack
-# allows. Returns the number of cells put in.
-proc link_hold_delay_cells { prefix refresh } {
-  set hold_margin $::env(HOLD_SLACK_MARGIN)
+# allows. Returns the number of cells put in. With a list of ports in
+# from, only the paths that start there are mended, to their own margin.
+proc link_hold_delay_cells { prefix refresh {hold_margin ""} {from {}} } {
+  if {$hold_margin eq ""} {
+    set hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  set start {}
+  if {[llength $from]} {
+    set start [list -from $from]
+  }
   set delay_cells {
     HB1xp67_ASAP7_75t_R 12 35
     HB2xp67_ASAP7_75t_R 19 55
@@ -16,7 +23,7 @@ proc link_hold_delay_cells { prefix refresh } {
   set inserted 0
   for {set pass 0} {$pass < 3} {incr pass} {
     set found {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach path [find_timing_paths {*}$start -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
       lappend found [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
     }
     set chosen {}
