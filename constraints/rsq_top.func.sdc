@@ -33,15 +33,17 @@ set_load 5 [all_outputs]
 
 # port budgets
 # Every delay counts from the mean clock arrival at the spine's registers.
-# Scan ports have no budget of their own: they get 40% of the period, as in
-# the partition.
+# Scan ports carry no functional data. The partition keeps 75% of the period
+# outside its own scan ports, and the top needs most of the rest for the wire
+# from the farthest row to the south edge, so the top's core scan ports keep
+# 100 ps outside.
 #
 #   ports                                  clock     dir  delay
 #   lnk*_vld lnk*_sof lnk*_data            core_clk  in     315
 #   lnk*_crd                               core_clk  out    355
 #   noc_rdy                                core_clk  in     445
 #   noc_vld noc_data noc_side              core_clk  out    485
-#   scan_in[8:0] scan_out[8:0]             core_clk  both   356
+#   scan_in[8:0] scan_out[8:0]             core_clk  both   100
 #   hsel haddr htrans hwrite hsize hwdata  hclk      in    1250
 #   hready                                 hclk      in    1250
 #   hrdata hreadyout hresp                 hclk      out   1250
@@ -68,9 +70,9 @@ set_output_delay {*}$core_outside -min 0 $noc_outputs
 # core scan chains
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay {*}$core_outside -max 356 $core_scan_inputs
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 356 $core_scan_outputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # AHB-Lite interface

@@ -835,12 +835,15 @@ pointers, the credit counts, the state machines, the timers and the
 synchronisers.
 
 A partition's root clock gate is open while the core domain is in reset,
-and for 15 cycles after the link was last enabled, held a flit, was strobed
-or had a beat on its port. The hold time lets the partition sample a disable
-and return its last credit before its clock stops. A beat on ``lnkN_vld``
-opens the gate in the same cycle, so a stopped partition still takes the
-beat, and counts it as an overflow or a stray beat. The stripe mask does not
-keep the gate open.
+and for 15 cycles after the link was last enabled, held a flit or was
+strobed. The hold time lets the partition sample a disable and return its
+last credit before its clock stops. The link ports do not reach the spine,
+because over a partition the top routes on vertical M7 alone, and a beat
+could not open the gate in its own cycle in time (run T3). A stopped
+partition therefore ignores beats on its link. Only a transmitter that keeps
+sending after its link is disabled, against the rule of the link layer above,
+can send them, and such a flit would be dropped as an overflow in any case.
+The stripe mask does not keep the gate open.
 
 Test
 ====

@@ -4,9 +4,11 @@ module rsq_noc_out #(
   parameter int DEPTH = 6,
   parameter int DATA_W = 512,
   parameter int SIDE_W = 32,
+  parameter int OUT_SLICES = 8,
   localparam int CNT_W = $clog2(DEPTH + 1),
   localparam int ENTRY_W = DATA_W + SIDE_W,
-  localparam int FIFO_DEPTH = DEPTH - 1
+  localparam int FIFO_DEPTH = DEPTH - 1,
+  localparam int SLICE_W = (ENTRY_W + OUT_SLICES - 1) / OUT_SLICES
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -31,13 +33,16 @@ module rsq_noc_out #(
   logic                  fifo_write;
   logic                  fifo_read;
   logic                  out_load;
+  logic                  out_avail;
   logic [CNT_W-1:0]      fifo_count;
   logic [FIFO_DEPTH-1:0] wr_ptr;
   logic [FIFO_DEPTH-1:0] rd_ptr;
   logic [ENTRY_W-1:0]    push_entry;
   logic [ENTRY_W-1:0]    fifo_head;
   logic [ENTRY_W-1:0]    out_entry;
-  logic                  out_clk;
+  logic [OUT_SLICES-1:0] out_clk;
+  logic [OUT_SLICES*SLICE_W-1:0] out_wide;
+  logic [OUT_SLICES*SLICE_W-1:0] out_reg;
 
   logic [FIFO_DEPTH-1:0][ENTRY_W-1:0] fifo_entry;
   logic [FIFO_DEPTH-1:0][ENTRY_W-1:0] fifo_pick;
@@ -55,10 +60,13 @@ module rsq_noc_out #(
   assign out_load = fifo_read | bypass;
 
   // write the FIFO entries, each behind its own clock gate
+  // The entry at the write pointer is free on every push, so it is written
+  // on every push and the bypass only decides whether the pointer moves. This
+  // keeps noc_rdy off the gate enables, which are clocked early (run T2).
   for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
     rsq_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      (fifo_write & wr_ptr[k]),
+      .en      (push & wr_ptr[k]),
       .test_en (scan_en),
       .gclk    (entry_clk[k])
     );
@@ -98,17 +106,34 @@ module rsq_noc_out #(
   // load the output register from the FIFO, or straight from the head bus when it is empty
   assign out_entry = fifo_empty ? push_entry : fifo_head;
 
-  rsq_clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (out_load),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
+  // Gate the output register by whether it may load, which comes from
+  // registers only, and take noc_rdy at its D input. With noc_rdy in the
+  // gate enable, the gates were clocked 200 ps before the register and the
+  // port missed setup by 134 ps (run T3). Slices keep each gate's tree short.
+  assign out_avail = push | ~fifo_empty;
+  assign out_wide = (OUT_SLICES*SLICE_W)'(out_entry);
 
-  always_ff @(posedge out_clk) begin
-    noc_side <= out_entry[ENTRY_W-1:DATA_W];
-    noc_data <= out_entry[DATA_W-1:0];
+  for (genvar s = 0; s < OUT_SLICES; s++) begin : g_out
+    rsq_clock_gate u_out_gate (
+      .clk     (clk),
+      .en      (out_avail),
+      .test_en (scan_en),
+      .gclk    (out_clk[s])
+    );
+
+    logic [SLICE_W-1:0] value;
+
+    always_ff @(posedge out_clk[s]) begin
+      if (out_load) begin
+        value <= out_wide[s*SLICE_W +: SLICE_W];
+      end
+    end
+
+    assign out_reg[s*SLICE_W +: SLICE_W] = value;
   end
+
+  assign noc_side = out_reg[ENTRY_W-1:DATA_W];
+  assign noc_data = out_reg[DATA_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -229,10 +229,15 @@ module rsq_top
     core_status <= ~spine_rst_n;
   end
 
-  // gate each partition clock once its link is disabled and idle; link beats open the gate at once
+  // gate each partition clock once its link is disabled and idle
+  // The link ports do not reach the spine. Over a partition the top has only
+  // vertical M7, so lnkN_vld could not cross it to the gate, and its path to
+  // the gate's enable missed setup by 86 ps (run T3). A stopped partition
+  // therefore ignores its link, which only a transmitter that breaks the
+  // disable rule can drive.
   for (genvar l = 0; l < LINKS; l++) begin : g_link_clock
-    assign link_active[l] = cfg_en[l] | head_held[l] | rel[l] | lnk_vld[l];
-    assign link_clk_en[l] = (idle_count[l] != '0) | lnk_vld[l];
+    assign link_active[l] = cfg_en[l] | head_held[l] | rel[l];
+    assign link_clk_en[l] = (idle_count[l] != '0);
 
     always_ff @(posedge core_clk) begin
       if (!row_rst_n[l / 2]) begin

@@ -26,13 +26,22 @@ name = "shift"
 sdc = ["constraints/rsq_top.shift.sdc"]
 
 # port budgets that the specification leaves to the implementation
-# Scan ports carry no functional data: in the functional mode they keep 40% of
-# the period, as the partition's scan ports do.
+# Scan ports carry no functional data. In the functional mode the core chains'
+# ports keep 100 ps outside, because the wire from the north partitions to the
+# south edge takes most of what the partition leaves, and the fabric chain's
+# keep 1 ns of the hclk period.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]",
+        "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]"]
 modes = ["func"]
-input_ns = [0.0, 0.356]
-output_ns = [0.0, 0.356]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_in[9]", "scan_out[9]"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 # In scan shift both clocks run at 100 MHz, and every port keeps 4 ns of the
 # 10 ns period outside.

@@ -26,6 +26,9 @@ export CORNER = WC
 export ADDITIONAL_LIBS = $(LINK_SLOW_LIB)
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 889
+# The stock half-adder map put HAxp5 cells on the merge's release loop.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
 # Keep the units, so that every cell carries its unit's name.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -62,6 +65,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # pins
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+# The outer strips have no rows, so the flow's port buffers of the link ports
+# were placed in the spine and every link net crossed a partition (run T2).
+# The link ports face their partition pins, and the NoC outputs come straight
+# from registers, so no port gets a buffer.
+export DONT_BUFFER_PORTS = 1
 
 # scan
 # Flops are swapped for scan flops after the floorplan and stitched by

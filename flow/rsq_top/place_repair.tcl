@@ -1,5 +1,21 @@
 # Setup repair after placement
 
+# Give each partition's root clock gate the drive of a clock buffer. It
+# drives the partition's clock pin alone, and ICGx1 took 145 ps and gave the
+# pin a 190 ps slew (run T3), which delays the partition's own tree beyond the
+# insertion that its views give. Swapped during the tree step, the resizer's
+# parasitics went out of step (EST-0104).
+set root_gates 0
+foreach inst [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *] {
+  if {[string match g_link_clock* [get_full_name $inst]]} {
+    replace_cell $inst ICGx4_ASAP7_75t_L
+    incr root_gates
+  }
+}
+if {$root_gates != 8} {
+  error "place_repair: found $root_gates partition root clock gates, expected eight"
+}
+
 # Buffer long wires first. The scan outputs run the length of the spine
 # from the last flop of each chain to the south edge, and the repair of
 # slew and capacitance alone leaves them unbuffered.
