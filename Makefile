@@ -10,13 +10,16 @@ include flow/rsq_link/flow.mk
 include flow/rsq_top/flow.mk
 include model/model.mk
 
-.PHONY: help ci bench lock-design early floorplan-check
+.PHONY: help ci bench lock-design early floorplan-check four-state
 
 help:
 	@echo "make ci              the checks that run on every landing"
 	@echo "make bench           signoff's bench and design checks on both levels"
 	@echo "make link-place      partition flow through placement"
 	@echo "make top-place       top-level flow through placement"
+	@echo "make top-final       both levels to GDS"
+	@echo "make signoff         both levels to GDS, sign-off on each, the project's checks"
+	@echo "make checks          the project's checks on the final databases"
 	@echo "make model           the Murphi protocol models (outside CI)"
 
 # signoff's function checks on both levels; mutants and coverage run once, on
@@ -38,4 +41,59 @@ floorplan-check: link-check
 	SCAN_ODB=build/rsq_link/results/3_place.odb SCAN_CHAINS="scan_in:scan_out" \
 	  openroad -no_init -exit scripts/check_scan_chains.tcl
 
-ci: bench floorplan-check early
+ci: bench four-state floorplan-check early
+
+# the four-state reset run on the RTL, a few seconds
+four-state: check-four-state
+
+# every level from its sources to GDS, then sign-off and the project's checks
+# Each step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+.PHONY: signoff signoff-link signoff-top checks
+SIGNOFF_OUT := build/signoff
+
+signoff-link: link-abstract
+	signoff run signoff/rsq_link.toml --out $(SIGNOFF_OUT)/rsq_link
+
+signoff-top: top-final
+	signoff run signoff/rsq_top.toml --out $(SIGNOFF_OUT)/rsq_top
+
+signoff:
+	$(MAKE) link-abstract
+	$(MAKE) top-final
+	$(MAKE) -k signoff-link signoff-top checks
+
+# the project's own checks on the final databases and netlists
+LINK_FINAL := build/rsq_link/results
+TOP_FINAL := build/rsq_top/results
+CHECKS := check-slvt check-utilization check-four-state check-scan-shift check-flat
+.PHONY: $(CHECKS)
+
+checks: $(CHECKS)
+
+check-slvt:
+	LINK_ODB=$(LINK_FINAL)/6_final.odb TOP_ODB=$(TOP_FINAL)/6_final.odb \
+	  openroad -no_init -exit scripts/check_slvt_share.tcl
+
+check-utilization:
+	LINK_ODB=$(LINK_FINAL)/6_final.odb TOP_ODB=$(TOP_FINAL)/6_final.odb \
+	  openroad -no_init -exit scripts/check_utilization.tcl
+
+check-four-state:
+	scripts/four_state_reset.sh -w build/checks/four_state
+
+check-scan-shift:
+	SHIFT_TOP=rsq_top SHIFT_NETLISTS="$(TOP_FINAL)/6_final.v $(LINK_FINAL)/6_final.v" \
+	  SHIFT_CHAIN_FILE=$(TOP_FINAL)/scan_chains.txt SHIFT_BLOCK_CHAINS=rsq_link=build/rsq_link/results/scan_chains.txt \
+	  SHIFT_WORK=build/checks/scan_shift scripts/scan_shift_sim.sh
+
+# flat timing and core clock skew across both levels, on the netlists and
+# parasitics that sign-off extracted at each corner
+check-flat:
+	FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/rsq_top/layout/final.v \
+	  FLAT_TOP_SPEF_SS=$(SIGNOFF_OUT)/rsq_top/parasitics/SS.spef \
+	  FLAT_TOP_SPEF_FF=$(SIGNOFF_OUT)/rsq_top/parasitics/FF.spef \
+	  FLAT_LINK_NETLIST=$(SIGNOFF_OUT)/rsq_link/layout/final.v \
+	  FLAT_LINK_SPEF_SS=$(SIGNOFF_OUT)/rsq_link/parasitics/SS.spef \
+	  FLAT_LINK_SPEF_FF=$(SIGNOFF_OUT)/rsq_link/parasitics/FF.spef \
+	  scripts/flat_timing.sh -o build/checks/flat

@@ -2,33 +2,44 @@
 module scan_shift_tb;
   `include "scan_shift_chains.svh"
 
-  localparam int CYCLES = MAX_LENGTH + 256;
+  localparam int MARKER_WIDTH = 4;
+  localparam int MARGIN = 16;
+  localparam int TAIL = 128 + MARKER_WIDTH * WIDTH;
+  localparam int CYCLES = MAX_LENGTH + TAIL;
 
   logic clock = 1'b0;
   logic [WIDTH-1:0] scan_in = '0;
   wire [WIDTH-1:0] scan_out;
-  bit sent [CHAINS][CYCLES];
   bit seen [CHAINS][CYCLES];
-  logic [31:0] state = 32'h1d2c_3b4a;
   int failures = 0;
 
   `include "scan_shift_dut.svh"
 
-  // Advance the pattern generator (xorshift32)
-  function automatic logic [31:0] next_state(logic [31:0] value);
-    value = value ^ (value << 13);
-    value = value ^ (value >> 17);
-    value = value ^ (value << 5);
-    return value;
+  // Give each chain its own marker position, so that crossed chains differ
+  function automatic int marker_start(int chain);
+    return MARKER_WIDTH * (CHAIN_BIT[chain] + 1);
   endfunction
 
-  // Count mismatches for a given length and polarity
-  function automatic int mismatches(int chain, int length, bit invert);
+  // Send alternating bits with one 0011 marker
+  function automatic bit pattern(int chain, int cycle);
+    int offset;
+    offset = cycle - marker_start(chain);
+    if (offset >= 0 && offset < MARKER_WIDTH) begin
+      return offset >= MARKER_WIDTH / 2;
+    end
+    return cycle % 2 == 1;
+  endfunction
+
+  // Count the bits that differ from a chain of this length and polarity
+  function automatic int mismatches(int chain, int length, bit invert, bit first_only);
     int count;
     count = 0;
     for (int cycle = length - 1; cycle < CYCLES; cycle++) begin
-      if (seen[chain][cycle] != (sent[chain][cycle - length + 1] ^ invert)) begin
+      if (seen[chain][cycle] != (pattern(chain, cycle - length + 1) ^ invert)) begin
         count++;
+        if (first_only) begin
+          return count;
+        end
       end
     end
     return count;
@@ -37,54 +48,67 @@ module scan_shift_tb;
   initial begin
     $display("scan_shift_tb: %0d chains, longest %0d, %0d shift cycles", CHAINS, MAX_LENGTH, CYCLES);
 
-    // Shift the pattern, sampling each output after the edge
+    // Shift, sampling every output after the rising edge
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        state = next_state(state);
-        sent[chain][cycle] = state[7];
-        scan_in[CHAIN_BIT[chain]] = state[7];
+        scan_in[CHAIN_BIT[chain]] = pattern(chain, cycle);
       end
-      #20 clock = 1'b1;
-      #20;
+      #5 clock = 1'b1;
+      #4;
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][cycle] = scan_out[CHAIN_BIT[chain]];
       end
-      clock = 1'b0;
-      #10;
+      #1 clock = 1'b0;
       if (cycle % 1000 == 999) begin
         $display("scan_shift_tb: %0d cycles shifted", cycle + 1);
       end
     end
 
-    // Compare each chain, and measure it when it fails
+    // Measure each chain and check every bit that left it
     for (int chain = 0; chain < CHAINS; chain++) begin
       int length;
-      int count;
+      int wrong;
+      int compared;
+      int measured;
+      int ones;
+      bit measured_invert;
+      string polarity;
       length = CHAIN_LENGTH[chain];
-      count = mismatches(chain, length, length % 2 == 1);
-      if (count == 0) begin
-        $display("scan_shift_tb: chain %0d PASS: length %0d, %0d bits compared", CHAIN_BIT[chain], length, CYCLES - length + 1);
-      end else begin
-        int measured;
-        bit polarity;
-        measured = -1;
-        polarity = 1'b0;
-        failures++;
-        for (int candidate = 1; candidate < CYCLES - 64 && measured < 0; candidate++) begin
-          for (int invert = 0; invert < 2; invert++) begin
-            if (measured < 0 && mismatches(chain, candidate, invert[0]) == 0) begin
-              measured = candidate;
-              polarity = invert[0];
-            end
+      compared = CYCLES - length + 1;
+      wrong = mismatches(chain, length, CHAIN_INVERT[chain], 1'b0);
+      polarity = CHAIN_INVERT[chain] ? "inverting" : "non-inverting";
+
+      // The marker must leave the chain with a margin, or a length is not measurable
+      measured = -1;
+      measured_invert = 1'b0;
+      for (int candidate = 1; candidate <= CYCLES - marker_start(chain) - MARKER_WIDTH - MARGIN && measured < 0; candidate++) begin
+        for (int invert = 0; invert < 2 && measured < 0; invert++) begin
+          if (mismatches(chain, candidate, invert[0], 1'b1) == 0) begin
+            measured = candidate;
+            measured_invert = invert[0];
           end
         end
-        $display("scan_shift_tb: chain %0d FAIL: length %0d expected, %0d of %0d bits wrong", CHAIN_BIT[chain], length, count, CYCLES - length + 1);
-        if (measured > 0 && polarity) begin
-          $display("scan_shift_tb: chain %0d shifts as an inverting chain of %0d stages", CHAIN_BIT[chain], measured);
-        end else if (measured > 0) begin
-          $display("scan_shift_tb: chain %0d shifts as a non-inverting chain of %0d stages", CHAIN_BIT[chain], measured);
+      end
+
+      if (wrong == 0 && measured == length && measured_invert == CHAIN_INVERT[chain]) begin
+        $display("scan_shift_tb: chain %0d PASS: %0d stages measured, %s, %0d of %0d bits right",
+                 CHAIN_BIT[chain], measured, polarity, compared, compared);
+      end else begin
+        failures++;
+        $display("scan_shift_tb: chain %0d FAIL: %0d stages %s expected, %0d of %0d bits wrong",
+                 CHAIN_BIT[chain], length, polarity, wrong, compared);
+        ones = 0;
+        for (int cycle = length - 1; cycle < CYCLES; cycle++) begin
+          ones += int'(seen[chain][cycle]);
+        end
+        if (measured > 0) begin
+          polarity = measured_invert ? "inverting" : "non-inverting";
+          $display("scan_shift_tb: chain %0d shifts through %0d stages, %s", CHAIN_BIT[chain], measured, polarity);
+        end else if (ones == 0 || ones == compared) begin
+          $display("scan_shift_tb: chain %0d is stuck at %0d", CHAIN_BIT[chain], ones == 0 ? 0 : 1);
         end else begin
-          $display("scan_shift_tb: chain %0d does not shift as any chain up to %0d stages", CHAIN_BIT[chain], CYCLES - 65);
+          $display("scan_shift_tb: chain %0d does not shift as any chain of up to %0d stages",
+                   CHAIN_BIT[chain], CYCLES - marker_start(chain) - MARKER_WIDTH - MARGIN);
         end
       end
     end

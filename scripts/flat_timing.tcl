@@ -1,0 +1,192 @@
+# Flat timing across both levels
+
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set min_slack [flat_env FLAT_MIN_SLACK 0]
+set path_count [flat_env FLAT_PATHS 5]
+set unannotated_limit [flat_env FLAT_UNANNOTATED_LIMIT 0]
+set spef_warning_limit [flat_env FLAT_SPEF_WARNING_LIMIT 0]
+set timing_failures {}
+
+# Paths between core_clk and hclk are bounded by set_max_delay, so the
+# warning that the two clocks share no period says nothing.
+suppress_msg 1010
+
+proc level_of {name} {
+  if {[regexp {^(u_link[0-7])/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
+
+proc path_line {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  return [format "%9.2f  %s (%s) -> %s (%s)" [get_property $path_end slack] \
+    $start [level_of $start] $end [level_of $end]]
+}
+
+# Judge the parasitics
+if {$flat_no_top_spef} {
+  lappend timing_failures "no top parasitics (development run)"
+}
+if {$spef_warnings > $spef_warning_limit} {
+  lappend timing_failures "$spef_warnings read_spef warnings, limit $spef_warning_limit"
+}
+if {$unannotated_count > $unannotated_limit} {
+  lappend timing_failures "$unannotated_count loaded nets without full parasitics, limit $unannotated_limit"
+}
+
+# Check that every register sees its clock edge
+set untimed 0
+set clocked {}
+foreach {edge option} {rise -rise_clock fall -fall_clock} {
+  foreach pin [all_registers $option [all_clocks] -clock_pins] {
+    dict set clocked [get_full_name $pin] $edge
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      incr untimed
+    }
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    incr untimed
+  }
+}
+puts "flat_timing: [dict size $clocked] register clock pins, $untimed without their clock edge"
+if {$untimed > 0} {
+  lappend timing_failures "$untimed register clock pins see no clock edge, so their paths are untimed"
+}
+
+# Gather the partition pins
+# A path through one of them has its startpoint and endpoint in different
+# levels, or in two partitions.
+set boundary_pins {}
+foreach instance $flat_links {
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin lib_pin_name] ne "core_clk"} {
+      lappend boundary_pins $pin
+    }
+  }
+}
+puts "flat_timing: [llength $boundary_pins] partition pins mark the boundary"
+
+# Report setup and hold
+set report_dir $flat_out
+foreach {side check} {max setup min hold} {
+  set worst [worst_slack -$side]
+  if {![string is double -strict $worst] || abs($worst) > 1e6} {
+    lappend timing_failures "no $check path is timed"
+    puts "flat_timing: $check: no timed path"
+    continue
+  }
+  set tns [total_negative_slack -$side]
+  set violations [sta::endpoint_violation_count $side]
+
+  # count the endpoints under the limit
+  set under [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [expr {$min_slack - 0.001}]]
+  set under_count [llength $under]
+  puts [format "flat_timing: %s: worst %.2f ps, TNS %.2f ps, %d endpoints under %s ps (%d violations)" \
+    $check $worst $tns $under_count $min_slack $violations]
+  if {$under_count > 0} {
+    lappend timing_failures "$check: $under_count endpoints under $min_slack ps, worst [format %.2f $worst] ps"
+  }
+
+  # list the worst paths
+  set worst_paths [lrange [find_timing_paths -path_delay $side -group_path_count $path_count \
+    -endpoint_path_count 1 -sort_by_slack] 0 [expr {$path_count - 1}]]
+  puts "flat_timing: $check: worst paths (slack ps, startpoint -> endpoint)"
+  foreach path_end $worst_paths {
+    puts "flat_timing:   [path_line $path_end]"
+  }
+  report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap input_pin} -digits 2 > [file join $report_dir $check.rpt]
+
+  # split the worst endpoints by level
+  set inside {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [level_of [get_full_name [get_property $path_end startpoint]]]
+    set end [level_of [get_full_name [get_property $path_end endpoint]]]
+    if {$start ne $end} {
+      continue
+    }
+    set where [expr {$end eq "top" ? "the top" : "one partition"}]
+    if {![dict exists $inside $where]} {
+      dict set inside $where [get_property $path_end slack]
+      dict set inside "$where path" [path_line $path_end]
+    }
+  }
+  foreach where {"the top" "one partition"} {
+    if {[dict exists $inside $where]} {
+      puts "flat_timing: $check: worst within $where: [string trim [dict get $inside "$where path"]]"
+    } else {
+      puts "flat_timing: $check: no path within $where among the worst 2000 endpoints of each group"
+    }
+  }
+
+  # list the worst paths across the boundary
+  set crossing [find_timing_paths -path_delay $side -through $boundary_pins -group_path_count 1000000 \
+    -endpoint_path_count 1 -sort_by_slack -slack_max [expr {$min_slack - 0.001}]]
+  set crossing_under 0
+  foreach path_end $crossing {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[level_of $start] ne [level_of $end]} {
+      incr crossing_under
+    }
+  }
+  set crossing_worst [find_timing_paths -path_delay $side -through $boundary_pins \
+    -group_path_count [expr {4 * $path_count}] -endpoint_path_count 1 -sort_by_slack]
+  set shown 0
+  set boundary_worst ""
+  puts "flat_timing: $check: worst paths across the boundary"
+  foreach path_end $crossing_worst {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[level_of $start] eq [level_of $end]} {
+      continue
+    }
+    if {$boundary_worst eq ""} {
+      set boundary_worst [get_property $path_end slack]
+    }
+    if {$shown < $path_count} {
+      puts "flat_timing:   [path_line $path_end]"
+      incr shown
+    }
+  }
+  if {$boundary_worst eq ""} {
+    lappend timing_failures "$check: no timed path crosses the boundary"
+    set boundary_worst NA
+  } else {
+    set boundary_worst [format %.2f $boundary_worst]
+  }
+  puts "flat_timing: $check: $crossing_under boundary endpoints under $min_slack ps"
+  report_checks -path_delay $side -through $boundary_pins -group_path_count $path_count -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap input_pin} -digits 2 > [file join $report_dir boundary_$check.rpt]
+
+  puts "flat_timing: $check reported ([flat_elapsed])"
+  puts [format "flat_timing: RESULT %s %s %s worst %.2f tns %.2f under %d boundary_worst %s boundary_under %d" \
+    $flat_mode $flat_corner $check $worst $tns $under_count $boundary_worst $crossing_under]
+}
+
+# Measure the clock skew in the same session
+set skew_failures {}
+if {[flat_env FLAT_SKEW 0] eq "1"} {
+  set skew_in_session 1
+  source [file join [file dirname [info script]] clock_skew.tcl]
+}
+
+if {[llength $timing_failures] > 0} {
+  foreach failure $timing_failures {
+    puts "flat_timing: FAIL $failure"
+  }
+  puts "flat_timing: FAIL ($flat_mode $flat_corner)"
+} else {
+  puts "flat_timing: PASS ($flat_mode $flat_corner)"
+}
+if {[llength $timing_failures] > 0 || [llength $skew_failures] > 0} {
+  exit 1
+}
+exit 0
