@@ -97,7 +97,7 @@ contention. Every figure runs from port to port.
      -
      - ``noc_vld`` high, handshake at the end of the cycle
 
-The last link beat reaches ``noc_vld`` in 9 cycles, against the
+Without a spine stage the last link beat reaches ``noc_vld`` in 9 cycles, against the
 specification's limit of 12. The CRC compare must use the input register's
 output in cycle 1 with no stage between, because a stage there would cost a
 cycle of that margin. The release strobe at the partition's ``rel`` pin
@@ -107,7 +107,12 @@ testbench's release-to-credit figure is −1 for an uncontended flit and more
 negative under backpressure.
 
 Layout may add at most two pipeline stages on the spine's head path, which
-gives 11 cycles. Each stage also adds one entry to the output queue.
+gives 11 cycles. Each stage also adds one entry to the output queue. The
+layout uses one (``SPINE_STAGES`` = 1), because the AND-OR chain from row 4
+to the output queue's 3,264 entry and output register inputs missed setup by
+up to 55 ps in a single cycle (runs T3 and T4). The stage register takes the
+chain's output at the end of cycle 8, so ``noc_vld`` rises in cycle 10 and
+the queue has 7 entries.
 
 Merge
 =====

@@ -6,7 +6,7 @@ module rsq_top
          rsq_pkg::STAT_W, rsq_pkg::STAT_PAY_COR, rsq_pkg::STAT_PAY_UNC, rsq_pkg::STAT_HDR_COR,
          rsq_pkg::STAT_LSEQ;
 #(
-  parameter int SPINE_STAGES = 0
+  parameter int SPINE_STAGES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
