@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_cell BUFx4_ASAP7_75t_L
 
+# keep the database with the built tree, ahead of the balance
+orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
 # read the constraints again against the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
@@ -146,6 +149,9 @@ proc rsq_add_stage {terms name} {
   set box [[$first getInst] getBBox]
   set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   set pins [lmap term $terms {get_pins [[$term getInst] getName]/[[$term getMTerm] getName]}]
+  # Loads moved by connect_pin leave the estimate out of step, which
+  # insert_buffer refuses (EST-0104).
+  estimate_parasitics -placement
   insert_buffer -buffer_cell $::rsq_delay_cell -load_pins $pins -location $location \
     -buffer_name $name -net_name ${name}_out
   return [$first getNet]

@@ -66,13 +66,13 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" cts
 
-# global and detailed route, then fill cells
+# global and detailed route, then fill cells, on eight threads
 top-route: top-cts
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" route
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=8 route
 
 # metal fill, final database, parasitics, reports and GDS
 top-final: top-route
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" finish
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=8 finish
 
 top-clean:
 	rm -rf $(TOP_BUILD)
