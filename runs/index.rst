@@ -51,6 +51,16 @@ taken.
      - 3
      - 2,641
      - :doc:`l3_link_signoff`
+   * - L4
+     - rsq_link
+     - GDS and whole sign-off (port hold after global route, setup margin)
+     - +15.1
+     - 0
+     - -5.8
+     - 0
+     - 0
+     - 2,634
+     - :doc:`l4_link_port_hold`
    * - T1
      - rsq_top
      - placed (partition views from placement)
@@ -71,6 +81,16 @@ taken.
      - -
      - -
      - :doc:`t2_top_scan_cts`
+   * - T3
+     - rsq_top
+     - clock tree; global route without repair (no port buffers)
+     - +0.3 placed; -118 after the tree
+     - -39,171 after the tree
+     - -42.0 (placement parasitics)
+     - 252
+     - -
+     - -
+     - :doc:`t3_top_ports_gates`
    * - B1
      - both
      - bench and mutants on RTL
