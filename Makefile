@@ -66,7 +66,7 @@ signoff:
 # the project's own checks on the final databases and netlists
 LINK_FINAL := build/rsq_link/results
 TOP_FINAL := build/rsq_top/results
-CHECKS := check-slvt check-utilization check-four-state check-scan-shift check-flat
+CHECKS := check-slvt check-utilization check-four-state check-scan-shift check-flat check-idle-power
 .PHONY: $(CHECKS)
 
 checks: $(CHECKS)
@@ -97,3 +97,11 @@ check-flat:
 	  FLAT_LINK_SPEF_SS=$(SIGNOFF_OUT)/rsq_link/parasitics/SS.spef \
 	  FLAT_LINK_SPEF_FF=$(SIGNOFF_OUT)/rsq_link/parasitics/FF.spef \
 	  scripts/flat_timing.sh -o build/checks/flat
+
+# idle against full standard-cell power, from the bench's idle and workload
+# runs simulated on the final netlists
+check-idle-power:
+	IDLE_POWER_LINK_NETLIST=$(LINK_FINAL)/6_final.v IDLE_POWER_LINK_SPEF=$(LINK_FINAL)/6_final.spef \
+	  IDLE_POWER_LINK_LIB=build/rsq_link/abstract/rsq_link_typ.lib \
+	  IDLE_POWER_TOP_NETLIST=$(TOP_FINAL)/6_final.v IDLE_POWER_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+	  IDLE_POWER_WORK=build/checks/idle_power scripts/idle_power.sh
