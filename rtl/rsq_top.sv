@@ -592,8 +592,13 @@ module rsq_top
   assign stage_push[0] = push_q3;
   assign stage_entry[0] = {north_side, north_payload};
 
+  // Each stage keeps its register in its own block and drives the next
+  // element by a continuous assignment. Icarus refuses a packed array that
+  // is driven both ways, which the four-state reset run found.
   for (genvar s = 0; s < SPINE_STAGES; s++) begin : g_spine_stage
-    logic stage_clk;
+    logic               stage_clk;
+    logic               push;
+    logic [ENTRY_W-1:0] entry;
 
     rsq_clock_gate u_stage_gate (
       .clk     (core_clk),
@@ -603,16 +608,19 @@ module rsq_top
     );
 
     always_ff @(posedge stage_clk) begin
-      stage_entry[s + 1] <= stage_entry[s];
+      entry <= stage_entry[s];
     end
 
     always_ff @(posedge core_clk) begin
       if (!spine_rst_n) begin
-        stage_push[s + 1] <= 1'b0;
+        push <= 1'b0;
       end else begin
-        stage_push[s + 1] <= stage_push[s];
+        push <= stage_push[s];
       end
     end
+
+    assign stage_push[s + 1] = push;
+    assign stage_entry[s + 1] = entry;
   end
 
   // output queue
