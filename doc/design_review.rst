@@ -79,9 +79,9 @@ signoff's bench check at commit 746e5dd, and both Murphi models pass
      - serious
      - Every figure counts port to port. The CRC compare uses the input
        register's output, which gives 9 cycles, and layout may add at most
-       two spine stages.
-     - ``workload`` (``beat_to_release_cycles`` 9)
-     - bench passes on RTL, netlist not run
+       two spine stages. The layout uses one, which gives 10.
+     - ``workload`` (``beat_to_release_cycles`` 10 with one spine stage)
+     - bench passes on RTL with one spine stage
    * - 3
      - A disabled link's buffered flits were lost. The merge compared only
        enabled links, so disabling the link that held next skipped it and

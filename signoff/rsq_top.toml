@@ -1,6 +1,8 @@
 # Top-level sign-off configuration
 include = "signoff/rsq_top.limits.toml"
 design = "designs/rsq_top.json"
+# The top's runs read eight partitions' views and a 120,000-cell flat bench.
+patience = 3
 
 [files]
 synth = "build/rsq_top/results/1_2_yosys.v"
@@ -16,6 +18,46 @@ name = "rsq_link"
 lef = "build/rsq_link/abstract/rsq_link.lef"
 gds = "build/rsq_link/results/6_final.gds"
 lib = { slow = "build/rsq_link/abstract/rsq_link_slow.lib", fast = "build/rsq_link/abstract/rsq_link_fast.lib", typical = "build/rsq_link/abstract/rsq_link_typ.lib" }
+
+# scan added in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location in layout, so the synthesised netlist has no chain"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.req", "u_cfg_sync.ack", "u_ahb_regs.cnt_req", "u_err_count.ack", "core_status"]
+reason = "handshake request and acknowledge levels and the core reset status, each caught by a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.xfer_*"]
+reason = "the transfer register holds still between handshakes, and the core copies it behind a clock gate that only the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.cnt_index*"]
+reason = "the counter index holds still while its request is open, and the core samples it only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_err_count.snapshot*"]
+reason = "the snapshot holds still until the next request, and the fabric reads it only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset port asserts asynchronously into its own reset synchroniser, which releases it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode holds the reset synchronisers transparent, and the tester changes the reset ports only between shifts"
 
 [[mode]]
 name = "func"
