@@ -654,6 +654,43 @@ their 112 pins. Placement puts the output queue at the north end and the
 merge between rows 2 and 3, which shortens the window paths of the south
 rows.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 8739cab. The top of run T4 was
+laid out from commit 2742427, which differs from it only in where the spine
+stage's register is declared. After freeze, an RTL change needs a reason
+from a report, a review or a failing test, written in its commit message.
+
+At freeze the partition has 12,145 cells at synthesis. Placed with scan
+flops, taps and buffers it fills 51.8% of its core (run L4), against the
+specification's 52%, and 53.8% once routed. The outline therefore stays as
+derived above. The die follows from it, with two columns of four partitions
+beside a 50 um spine, 2.16 um channels to the die edge and 0.27 um of height
+so that every row starts on the M4 track grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - partition outline
+     - 71.712 x 143.37 um
+   * - die width
+     - 2 × 2.16 + 2 × 71.712 + 50 = 197.744 um
+   * - die height
+     - 2 × 2.16 + 4 × 143.37 + 0.27 = 578.07 um
+   * - die area
+     - 0.114 mm\ :sup:`2`
+
+The idle power ratio misses its target (0.204 against 0.15, see the README).
+With links enabled each partition's root gate stays open, and its clock tree,
+the ten register files' clock buffers and the ungated flops make 94% of the
+idle power. The fix, clock gates on the register files' clocks and nearer the
+root of the partition's tree, will be an RTL change after freeze, with that
+figure as its reason.
+
 Port budgets
 ============
 

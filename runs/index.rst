@@ -91,6 +91,16 @@ taken.
      - -
      - -
      - :doc:`t3_top_ports_gates`
+   * - T4
+     - rsq_top
+     - detailed route, 0 violations (not finished: rebuilt as T5)
+     - +0.1 placed; -119 after the tree; -8.2 at global route
+     - -4,973 after the tree
+     - -17.0 at global route
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`t4_top_first_route`
    * - B1
      - both
      - bench and mutants on RTL
