@@ -16,6 +16,14 @@ if {$root_gates != 8} {
   error "place_repair: found $root_gates partition root clock gates, expected eight"
 }
 
+# Keep repair off the link nets, which join a die-edge port to its
+# partition's pin across the 2.16 um outer channel. Hold repair after the
+# tree put delay cells on them in the spine, so each such net crossed its
+# partition where only vertical M7 is free (90,007 overflows, run T5).
+set link_nets [get_nets {lnk*_vld lnk*_sof lnk*_data[*] lnk*_crd[*]}]
+set_dont_touch $link_nets
+puts "place_repair: [llength $link_nets] link nets kept from repair"
+
 # Buffer long wires first. The scan outputs run the length of the spine
 # from the last flop of each chain to the south edge, and the repair of
 # slew and capacitance alone leaves them unbuffered.

@@ -11,45 +11,45 @@ the link for each flit that leaves, and exposes enables, the credit pool and
 error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
-![The routed link partition, 71.7 x 143.4 um: ten register files in two rows with their pin channels, the link edge on the west and the spine edge on the east (run L3)](runs/img/rsq_link_l3.png)
+![The routed link partition, 71.7 x 143.4 um: ten register files in two rows with their pin channels, the link edge on the west and the spine edge on the east (run L4)](runs/img/rsq_link_l4.png)
 
 ## Targets and results
 
 Figures name the run (runs/index.rst) and the commit that made them. The
-design is not signed off: the partition is routed with timing and IR drop
-still open, and the top is placed but not routed.
+design is not signed off. The RTL is frozen at commit 8739cab (see
+doc/plan.rst, RTL freeze).
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition routed: -3.0 ps at one output port, register paths met; top placed with scan: -1.3 ps, after its clock tree -192 ps | L3 48a7bd1; T2 eddbb79 | open |
-| hold at FF | partition routed: -12.4 ps (cfg_pool port to its flop) | L3 48a7bd1 | open |
-| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | B1 746e5dd | met on RTL |
-| last beat to release, at most 12 cycles | 9 | B1 746e5dd | met on RTL |
-| release to credit, at most 5 cycles | -1 at the top ports; the partition asserts at most 5 at its own port in every run | B1 746e5dd | met on RTL |
-| SLVT at most 32% of cells | 1.1% (partition routed), 2.5% (top placed) | L3, T2 | met so far |
-| partition utilization 52% at RTL freeze | 51.8% placed (L2), 53.9% routed (L3) | L2 deeee77; L3 48a7bd1 | met at placement |
-| plain channels at most 10 um | 2.16 um to the die edge; partitions abut | T1 58dd1be | met |
-| core clock skew 100 ps across both levels | not measured across levels; signoff reads 32 ps inside the partition | L3 48a7bd1 | open |
-| static IR drop 3% (1.5% a level) | partition 1.35%; top not routed | L3 48a7bd1 | open at the top |
-| idle power at most 15% of full load | not measured | | open |
-| mutants 85% / 70% | 27 of 30 and 18 of 20 (top draw, seed 1) | B2 06b50fb | met |
-| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | B2 06b50fb | met |
+| core clock 889 ps at SS with OCV, setup | partition: +15.1 ps (sign-off); top: TOP_SETUP | L4 fc7e5ba; T5 TOP_COMMIT | TOP_SETUP_STATE |
+| hold at FF | partition: -5.8 ps, scan_in to the chain's first flop (sign-off); top: TOP_HOLD | L4 fc7e5ba; T5 TOP_COMMIT | open |
+| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | bench, 8739cab | met on RTL |
+| last beat to release, at most 12 cycles | 10 with one spine stage | bench, 8739cab | met on RTL |
+| release to credit, at most 5 cycles | -2 at the top ports; the partition asserts at most 5 at its own port in every run | bench, 8739cab | met on RTL |
+| SLVT at most 32% of cells | SLVT_FIG | T5 | SLVT_STATE |
+| partition utilization 52% at RTL freeze | 51.8% placed, 53.8% routed | L4 fc7e5ba | met |
+| plain channels at most 10 um | CHAN_FIG | T5 | CHAN_STATE |
+| core clock skew 100 ps across both levels | SKEW_FIG | T5 | SKEW_STATE |
+| static IR drop 3% (1.5% a level) | partition 1.28%; top TOP_IR | L4; T5 | IR_STATE |
+| idle power at most 15% of full load | 0.204 (idle 10.4 mW, workload 51.1 mW of standard cells), on the routed partition and the synthesised top | idle_power, 98618b2 | open |
+| mutants 85% / 70% | partition draw 28 of 30 and 18 of 20; top draw 27 of 30 and 18 of 20 | L4; CI | met |
+| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | B2 06b50fb; in CI | met |
 
 ## Status
 
-Closed: the specification and interface (doc/), the review table with both
-reviews' cases, the two Murphi models (`make model`), the full-size RTL of both
-levels with PREFETCH_DEPTH 4, the testbench whose twelve runs pass on the RTL of
-both levels, mutants and coverage on the top, the partition's flow to GDS, and
-the top's flow to placement.
+Closed: the specification and interface (doc/), the review table, the two
+Murphi models (`make model`), the full-size RTL of both levels, frozen, the
+testbench whose twelve runs pass on the RTL of both levels, mutants and
+coverage in CI, and the partition from RTL to GDS with its whole sign-off
+open only on one hold path (run L4).
 
-Open, each with its figure in signoff/pending: the partition's last setup and
-hold misses, three routing markers and its mutants draw (run L3); the top's
-timing after its clock tree and its global route (107,776 overflow, run T2),
-its GDS and whole sign-off; flat timing, clock skew across both levels, the
-idle power ratio, the four-state reset run and the top's scan shift run. The
-planned size of 214,000 cells was corrected to the measured one: 12,206 cells
-a partition and 19,389 at the top at synthesis, about 117,000 in all.
+TOP_STATUS
+
+Open, each with its figure in signoff/pending: the partition's scan-in hold
+miss of 5.8 ps and a working ECO stage; the top's timing after its clock
+tree, where the spine's registers spread too widely on their delay lines;
+the idle power ratio, which needs clock gates inside the partition (an RTL
+change after freeze); and the items that the top's sign-off lists.
 
 ## Using the repository
 
@@ -58,18 +58,31 @@ The test command, run by CI on every landing:
     make ci
 
 It runs signoff's lock, design and bench checks on both levels with mutants
-and coverage on the top, the partition's flow through placement with its
-floorplan and scan chain checks, the top's synthesis, and signoff's early
-constraint check on both levels. The whole sign-off of a level is
-`signoff run signoff/rsq_link.toml` (or `rsq_top.toml`) after its flow has
-reached GDS (`make link-final link-abstract`); no single `make signoff` target
-rebuilds both levels and runs every project check yet. Other targets:
+and coverage on the top, the four-state reset run, the partition's flow
+through placement with its floorplan and scan chain checks, the top's
+synthesis, and signoff's early constraint check on both levels. Other
+targets:
 
 | Command | What it does |
 |---|---|
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `make checks` |
+| `make checks` | the project's checks on the final databases (below) |
+| `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
 | `make link-place`, `make top-place` | one level's flow through placement, into build/ |
 | `make model` | the two Murphi protocol models (needs Debian's rumur; outside CI) |
 | `make help` | every target |
+
+The project's own checks measure what `signoff` does not. Each was seen to
+fail on a doctored input.
+
+| Target | Script | What it checks |
+|---|---|---|
+| `check-four-state` | scripts/four_state_reset.sh | Icarus from unknown state; no control output unknown after reset |
+| `check-scan-shift` | scripts/scan_shift_sim.sh | every chain of the assembled netlists traced and flushed |
+| `check-flat` | scripts/flat_timing.sh | flat setup and hold across both levels with sign-off's parasitics, both modes, and the core clock spread (100 ps) |
+| `check-idle-power` | scripts/idle_power.sh | idle against workload standard-cell power from the bench's runs (15%) |
+| `check-slvt` | scripts/check_slvt_share.tcl | SLVT share over both levels (32%) |
+| `check-utilization` | scripts/check_utilization.tcl | partition utilization and plain channel widths |
 
 ## Tools
 
