@@ -420,7 +420,7 @@ grep -h "^MACRO" "$flow_home"/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef \
   | awk '$2 ~ /^(TAPCELL|FILLER|DECAP)/ { print "module " $2 " ();\nendmodule" }' >"$stubs"
 
 # Check that every cell has a model
-models=("$root/tb/rsq_sram_inject_pkg.sv" "$root/model/fakeregfile_128x64.sv" "$root/model/ICGx1_ASAP7_75t_R.sv")
+models=("$root/tb/rsq_sram_inject_pkg.sv" "$root/model/fakeregfile_128x64.sv" "$root"/model/ICGx*_ASAP7_75t_*.sv)
 missing=$(awk '
   FNR == 1 { netlist = (FILENAME ~ /\.v$/ && FILENAME !~ /(asap7_cells|stubs)\.v$/) }
   $1 == "module" { name = $2; sub(/\(.*/, "", name); defined[name] = 1; next }
