@@ -101,6 +101,16 @@ taken.
      - 0 (router)
      - -
      - :doc:`t4_top_first_route`
+   * - T5
+     - rsq_top
+     - GDS and whole sign-off (frozen RTL)
+     - -100.0
+     - -4,371
+     - -16.3
+     - 0
+     - 0 (router); deck: DRC_T5
+     - -
+     - :doc:`t5_top_gds`
    * - B1
      - both
      - bench and mutants on RTL

@@ -26,6 +26,17 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched by location in layout, so the synthesised netlist has no chain"
 
+# AHB-Lite bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[22]", "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[30]", "hrdata[31]"]
+reason = "every register is at most 16 bits wide, so read data bits 31 to 16 are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every register is at most 16 bits wide, so write data bits 31 to 16 are ignored; the slave tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone and treats them alike"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

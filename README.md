@@ -12,6 +12,7 @@ error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
 ![The routed link partition, 71.7 x 143.4 um: ten register files in two rows with their pin channels, the link edge on the west and the spine edge on the east (run L4)](runs/img/rsq_link_l4.png)
+![The routed top, 197.7 x 578.1 um: eight partitions in two columns beside the spine, the NoC pins at the north end (run T5)](runs/img/rsq_top_t5.png)
 
 ## Targets and results
 
@@ -21,17 +22,17 @@ doc/plan.rst, RTL freeze).
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition: +15.1 ps (sign-off); top: TOP_SETUP | L4 fc7e5ba; T5 TOP_COMMIT | TOP_SETUP_STATE |
-| hold at FF | partition: -5.8 ps, scan_in to the chain's first flop (sign-off); top: TOP_HOLD | L4 fc7e5ba; T5 TOP_COMMIT | open |
+| core clock 889 ps at SS with OCV, setup | partition: +15.1 ps (sign-off); top: -100.0 ps in the merge's release loop, 184 endpoints (sign-off) | L4 fc7e5ba; T5 ca402bd | open |
+| hold at FF | partition: -5.8 ps, scan_in to the chain's first flop (sign-off); top: -16.3 ps, 58 endpoints in the merge (sign-off) | L4 fc7e5ba; T5 ca402bd | open |
 | 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | bench, 8739cab | met on RTL |
 | last beat to release, at most 12 cycles | 10 with one spine stage | bench, 8739cab | met on RTL |
 | release to credit, at most 5 cycles | -2 at the top ports; the partition asserts at most 5 at its own port in every run | bench, 8739cab | met on RTL |
-| SLVT at most 32% of cells | SLVT_FIG | T5 | SLVT_STATE |
+| SLVT at most 32% of cells | 6.2% over both levels (1.1% in the partition, 21.4% of the top's own cells) | T5 ca402bd | met |
 | partition utilization 52% at RTL freeze | 51.8% placed, 53.8% routed | L4 fc7e5ba | met |
-| plain channels at most 10 um | CHAN_FIG | T5 | CHAN_STATE |
-| core clock skew 100 ps across both levels | SKEW_FIG | T5 | SKEW_STATE |
-| static IR drop 3% (1.5% a level) | partition 1.28%; top TOP_IR | L4; T5 | IR_STATE |
-| idle power at most 15% of full load | 0.204 (idle 10.4 mW, workload 51.1 mW of standard cells), on the routed partition and the synthesised top | idle_power, 98618b2 | open |
+| plain channels at most 10 um | 2.16 to 2.40 um to the die edge; partitions abut | T5 ca402bd | met |
+| core clock skew 100 ps across both levels | 95.2 ps at SS, 58.4 ps at FF, spread of the flat arrivals over every core_clk flop | T5 ca402bd | met |
+| static IR drop 3% (1.5% a level) | partition 1.28%; top 4.5% on VDD, 4.6% on VSS | L4; T5 ca402bd | open at the top |
+| idle power at most 15% of full load | 0.175 (idle 11.2 mW, workload 64.2 mW of standard cells) on the final netlists | T5 ca402bd | open |
 | mutants 85% / 70% | partition draw 28 of 30 and 18 of 20; top draw 27 of 30 and 18 of 20 | L4; CI | met |
 | coverage 90% of lines and branches | 98.9% lines, 98.0% branches | B2 06b50fb; in CI | met |
 
@@ -43,7 +44,12 @@ testbench whose twelve runs pass on the RTL of both levels, mutants and
 coverage in CI, and the partition from RTL to GDS with its whole sign-off
 open only on one hold path (run L4).
 
-TOP_STATUS
+The top reaches GDS with no router violation (run T5), and signoff has run
+whole on it in both modes at every corner; its misses are listed below and in
+signoff/pending. The project's checks ran on the same netlists: the scan
+shift run flushes all ten chains, the four-state reset run and the SLVT,
+utilization, channel and clock spread checks pass, and flat timing and the
+idle power ratio fail with the figures above.
 
 Open, each with its figure in signoff/pending: the partition's scan-in hold
 miss of 5.8 ps and a working ECO stage; the top's timing after its clock
