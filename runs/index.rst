@@ -108,7 +108,7 @@ taken.
      - -4,371
      - -16.3
      - 0
-     - 0 (router); deck: DRC_T5
+     - 0 (router and deck)
      - -
      - :doc:`t5_top_gds`
    * - B1

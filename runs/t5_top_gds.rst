@@ -45,8 +45,12 @@ Its misses::
   clocks      port_skew 47.0 ps (at most 44.5), 13 of 564 port registers
   structure   hrdata[31:16] constant, hwdata[31:16] and htrans[0] unread
 
-It passed bench, gatesim, coverage, mutants, equiv, rtl, lvs, power,
-crossings, sdc, constrained and exceptions. The project's checks on the same
+It passed bench, gatesim, coverage, mutants (27 of 30 and 18 of 20), equiv,
+rtl, drc (0 violations), lvs, power, crossings, sdc, constrained and
+exceptions; levels stays open while the partition's run is OPEN. The run's
+verdict was SIGNOFF FAIL only because signoff/pending still held rows from
+before the top was routed, under which nothing failed; they were removed after
+the run, which leaves the misses above as its open items. The project's checks on the same
 netlists: the scan shift run flushed all ten chains, and flat timing across
 both levels read the same setup figure as sign-off, with hold at -14.2 ps on
 link ports into the partitions' input flops.
