@@ -50,7 +50,10 @@ rtl, drc (0 violations), lvs, power, crossings, sdc, constrained and
 exceptions; levels stays open while the partition's run is OPEN. The run's
 verdict was SIGNOFF FAIL only because signoff/pending still held rows from
 before the top was routed, under which nothing failed; they were removed after
-the run, which leaves the misses above as its open items. The project's checks on the same
+the run. A second whole run with the allow entries for the unused AHB-Lite
+bits passed 23 checks, structure among them, with ir, slack, clocks,
+electrical, levels and record open. Its verdict was again SIGNOFF FAIL, from
+the structure row of signoff/pending alone, which was then removed. The project's checks on the same
 netlists: the scan shift run flushed all ten chains, and flat timing across
 both levels read the same setup figure as sign-off, with hold at -14.2 ps on
 link ports into the partitions' input flops.
