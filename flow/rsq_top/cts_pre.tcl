@@ -235,6 +235,12 @@ foreach term [$hclk_net getITerms] {
   }
 }
 # The tree builder reads the net names as one string of database names.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# Sinks are clustered at most 10 to a leaf buffer, within 25 um. Left to
+# size its leaves by the buffer's load alone, the builder split the merge
+# branch's 168 registers, which run 298 um along the spine, into regions of
+# 7 by 75 um, whose leaf nets were routed on M3 and gave clock pins 153 ps
+# of slew at TT against 60 (run T6).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 25 -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -clk_nets [join $tree_nets " "]]
 puts "cts_pre: tree nets: $tree_nets"

@@ -72,7 +72,81 @@ set top_width 1.0
 set top_spacing 0.35
 set m7_offset [expr {$first_centre - $m7_width - $m7_spacing / 2.0 - $core_left}]
 set m9_offset [expr {$first_centre - $top_width - $top_spacing / 2.0 - $core_left}]
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $mesh_pitch -offset $m7_offset
+# The dense M7 pairs stand over the partitions only, where they carry each
+# partition's current from M8 to its M6 straps. In the spine they carry only
+# the spine's own current, and at the mesh pitch they took 39% of M7 there,
+# where the head AND-OR chain's long vertical nets run (run T6). The spine
+# keeps every fourth pair, the one on the die's centre line among them.
+set spine_step 4
+set pairs_total [expr {int(floor(($die_right - 2.0 - $first_centre) / $mesh_pitch)) + 1}]
+set centre_index [expr {round(($die_centre - $first_centre) / $mesh_pitch)}]
+set column_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set key [format %.3f [expr {($x0 + $x1) / 2.0}]]
+  if {[dict exists $column_boxes $key]} {
+    lassign [dict get $column_boxes $key] c0 c1
+    set x0 [expr {min($x0, $c0)}]
+    set x1 [expr {max($x1, $c1)}]
+  }
+  dict set column_boxes $key [list $x0 $x1]
+}
+set m7_pairs {}
+set half_pair [expr {$m7_width + $m7_spacing / 2.0}]
+for {set k 0} {$k < $pairs_total} {incr k} {
+  set centre [expr {$first_centre + $k * $mesh_pitch}]
+  set keep [expr {($k - $centre_index) % $spine_step == 0}]
+  dict for {key box} $column_boxes {
+    lassign $box x0 x1
+    if {$centre - $half_pair >= $x0 && $centre + $half_pair <= $x1} {
+      set keep 1
+    }
+  }
+  if {$keep} {
+    lappend m7_pairs $k
+  }
+}
+# one call for each run of pairs at one pitch
+set runs {}
+set start ""
+set previous ""
+set step ""
+foreach k $m7_pairs {
+  if {$start eq ""} {
+    set start $k
+    set previous $k
+    set step ""
+    continue
+  }
+  set gap [expr {$k - $previous}]
+  if {$step eq "" || $gap == $step} {
+    set step $gap
+    set previous $k
+    continue
+  }
+  lappend runs [list $start $previous $step]
+  set start $k
+  set previous $k
+  set step ""
+}
+lappend runs [list $start $previous $step]
+set m7_count 0
+foreach run $runs {
+  lassign $run first last step
+  if {$step eq ""} {
+    set step 1
+  }
+  set count [expr {($last - $first) / $step + 1}]
+  incr m7_count $count
+  set offset [expr {$m7_offset + $first * $mesh_pitch}]
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch [expr {$step * $mesh_pitch}] -offset $offset -number_of_straps $count
+}
+puts [format "pdn: %d of %d M7 pairs, in %d runs, every %dth in the spine" \
+  $m7_count $pairs_total [llength $runs] $spine_step]
 add_pdn_stripe -grid top -layer M8 -width $top_width -spacing $top_spacing -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M9 -width $top_width -spacing $top_spacing -pitch $mesh_pitch -offset $m9_offset
 

@@ -29,9 +29,15 @@ foreach gate $root_gates {
 
 # Buffer long wires first. The scan outputs run the length of the spine
 # from the last flop of each chain to the south edge, and the repair of
-# slew and capacitance alone leaves them unbuffered.
+# slew and capacitance alone leaves them unbuffered. Each hop of the head
+# AND-OR chain runs 143 um from one row of partitions to the next, and its
+# AO221x2 drove that wire unbuffered: the routed wires of the worst hops
+# carried 32 to 35 fF against the 23 to 25 fF estimated at global route,
+# from their neighbours in the bus, and took 151 and 224 ps (run T6, setup
+# -84.9 ps). Split at 80 um, each hop's delay depends less on the wire's
+# neighbours.
 estimate_parasitics -placement
-repair_design -max_wire_length 180
+repair_design -max_wire_length 80
 
 # Repair setup only, because clocks are still ideal here and hold is
 # repaired once the tree is built. With ideal clocks the partitions'
