@@ -29,8 +29,13 @@ help:
 
 # signoff's function checks on both levels; mutants and coverage run once, on
 # the top, whose RTL holds both levels
-bench:
+.PHONY: bench-link bench-top ci-flow
+bench: bench-link bench-top
+
+bench-link:
 	signoff run signoff/rsq_link.toml --only lock,design,bench --out build/signoff/ci_link_bench
+
+bench-top:
 	signoff run signoff/rsq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench
 
 # constraints and taps before routing, on every level
@@ -46,7 +51,14 @@ floorplan-check: link-check
 	SCAN_ODB=build/rsq_link/results/3_place.odb SCAN_CHAINS="scan_in:scan_out" \
 	  openroad -no_init -exit scripts/check_scan_chains.tcl
 
-ci: bench four-state floorplan-check early
+# The bench runs of both levels, the four-state run and the flow's early
+# checks share no files, so CI runs them side by side; each one's output is
+# printed whole when it ends.
+ci:
+	$(MAKE) -j4 --output-sync=target bench-link bench-top four-state ci-flow
+
+ci-flow: floorplan-check
+	$(MAKE) early
 
 # the four-state reset run on the RTL, a few seconds
 four-state: check-four-state
@@ -68,7 +80,7 @@ signoff-top: $(TOP_DONE)
 signoff:
 	$(MAKE) link-abstract
 	$(MAKE) -k -j2 signoff-link $(TOP_DONE)
-	$(MAKE) -k signoff-top checks views
+	$(MAKE) -k signoff-top checks views pins boundary
 
 # the project's own checks on the final databases and netlists, after the
 # timing ECOs where they ran

@@ -654,6 +654,15 @@ their 112 pins. Placement puts the output queue at the north end and the
 merge between rows 2 and 3, which shortens the window paths of the south
 rows.
 
+Each hop of the chain is a wire of about 143 um, one partition's height, from
+one row's AND-OR cell to the next. Routed in a bus of such nets, a hop's wire
+carries more capacitance than the flow's per-layer estimate, because its
+neighbours run beside it the whole way: 32 to 35 fF at sign-off on the worst
+hops of run T6, against 23 to 25 fF at global route, and 151 and 224 ps for an
+AO221x2 to drive it. The flow therefore buffers every wire longer than 80 um
+after placement, so each hop is two or three driven segments whose delay
+depends less on its neighbours.
+
 RTL freeze
 ----------
 
@@ -977,6 +986,13 @@ clock gates joins its branch's line at the stage that minimises its
 registers' larger error in the same way. The registers of the release loop
 are not gated, so the whole loop stays on one built tree.
 
+Below each tap the tree builder clusters at most 10 registers on a leaf
+buffer, within 25 um. The merge's registers run almost 300 um along the
+spine in a column about 28 um wide. Left to size its leaves by the buffer's
+load, the builder cut that column into regions of 7 by 75 um, whose leaf
+nets ran on M3 and gave the clock pins 153 ps of slew at TT against the
+specification's 60 ps (run T6).
+
 The output queue's branch is aimed at the same mean. Its output registers
 launch the NoC outputs and also capture ``noc_rdy``. Aimed 10 ps early, as
 first planned, the ``noc_rdy`` paths missed setup by 14 ps at global route,
@@ -1201,8 +1217,16 @@ and every partition, in either orientation, has a landing of each rail next
 to its straps' midpoints. The columns' centres stand 60.86 um from the die's
 centre, so the pitch is 60.86/22 = 2.766 um. The outer channels' rows get an
 M5 and an M7 pair of their own, which the mesh misses. The top's drop comes
-to about 3 mV at 137.7 mA, within the 10.5 mV of its share. The M7 pairs
-take 39% of M7, and in the spine M7 carried 26% of its tracks in run T5.
+to about 3 mV at 137.7 mA, within the 10.5 mV of its share.
+
+At the mesh pitch the M7 pairs take 39% of M7. Over a partition that is what
+the partition's current needs, and the top routes few signals there. In run
+T6 the pairs stood at the mesh pitch in the spine as well, where the head
+AND-OR chain's 580 long vertical nets then ran on M3 and M5 instead, and the
+worst of them missed setup at sign-off. The spine's M7 carries only the
+spine's own 22.7 mA from M8 to the spine's M6 straps, so the spine keeps
+every fourth pair (11 um apart, the one on the die's centre line among them):
+55 of the 71 pairs remain, and the pairs take 11% of M7 in the spine.
 
 Clock gating for idle power
 ---------------------------

@@ -62,3 +62,10 @@ top-views: $(TOP_DONE)
 pins:
 	PINS_LINK_ODB=$(LINK_FINAL_RESULTS)/6_final.odb PINS_TOP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	  PINS_OUTPUT=$(CURDIR)/doc/pins.rst openroad -no_init -exit scripts/pin_assignment.tcl
+
+# the worst slack into and out of each partition instance, from the flat
+# timing run of check-flat, for the partition's port budgets
+BOUNDARY_RUN ?= the flat timing run in build/checks/flat
+.PHONY: boundary
+boundary:
+	scripts/boundary_slack.py build/checks/flat $(TOP_FINAL_RESULTS)/6_final.def doc/boundary_slack.rst "$(BOUNDARY_RUN)"

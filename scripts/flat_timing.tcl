@@ -166,6 +166,32 @@ foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -through $boundary_pins -group_path_count $path_count -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap input_pin} -digits 2 > [file join $report_dir boundary_$check.rpt]
 
+  # worst path into and out of each partition, for the budget table of the
+  # partition's abstract: every row and both orientations
+  foreach instance $flat_links {
+    set figures {}
+    foreach {direction label} {input in output out} {
+      set pins [get_pins -quiet $instance/* -filter "direction == $direction"]
+      set pins [lsearch -all -inline -not -exact [lmap pin $pins {get_full_name $pin}] $instance/core_clk]
+      set worst_here NA
+      if {[llength $pins] > 0} {
+        set paths [find_timing_paths -path_delay $side -through [get_pins $pins] -group_path_count 1 \
+          -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $paths] > 0} {
+          set path_end [lindex $paths 0]
+          set worst_here [format %.2f [get_property $path_end slack]]
+          set start [get_full_name [get_property $path_end startpoint]]
+          set end [get_full_name [get_property $path_end endpoint]]
+          lappend figures "$label $worst_here $start $end"
+          continue
+        }
+      }
+      lappend timing_failures "$check: no timed path through the ${direction}s of $instance"
+      lappend figures "$label NA - -"
+    }
+    puts "flat_timing: INSTANCE $flat_mode $flat_corner $check $instance [join $figures { }]"
+  }
+
   puts "flat_timing: $check reported ([flat_elapsed])"
   puts [format "flat_timing: RESULT %s %s %s worst %.2f tns %.2f under %d boundary_worst %s boundary_under %d" \
     $flat_mode $flat_corner $check $worst $tns $under_count $boundary_worst $crossing_under]
