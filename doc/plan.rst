@@ -1012,10 +1012,18 @@ shallow. The trunk is common to every path and costs no margin.
 Since the budgets count from the mean arrival, insertion delay is not part of
 them, and it is not spent from the NoC output budget. The NoC outputs have 377
 ps for clock-to-output, the output buffer and at most 25 um of wire to the
-pins, so their registers must be clocked no later than the mean. The sign-off
-holds every register on a port path within 5% of the period (44.5 ps) of the
-mean arrival of its level's port registers, so the tree may clock the NoC
-output registers some 10 ps early. The top's total insertion
+pins. The first plan therefore clocked their registers no later than the
+mean. The layout showed the other side of the same registers to be the
+tighter one: they also capture ``noc_rdy``, which reaches all 544 of them
+through the ready logic and a fanout tree, within 889 - 445 ps less the
+uncertainty, setup and the derates on two unshared clock paths of about 600
+ps. Aimed at the mean, these paths missed setup by 26 to 36 ps at global
+route (run T7), while the paths to the NoC pins kept 100 ps (run T6). The
+output registers' gates are therefore aimed three quarters of a delay stage
+after the mean (about 21 ps at slow), and land 7 to 35 ps after it. The
+sign-off holds every register on a port path within 5% of the period (44.5
+ps) of the mean arrival of its level's port registers; the output registers
+are 544 of the 564, so that mean moves with them. The top's total insertion
 delay is handed to chip integration with the views.
 
 Partition

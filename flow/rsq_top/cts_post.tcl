@@ -192,7 +192,17 @@ rsq_report_groups "arrivals after the tree"
 # the mean like the rest: its output registers also capture noc_rdy, which
 # missed setup by 14 ps with the queue aimed 10 ps early, while their paths
 # to the NoC pins kept 100 ps.
+# The output registers' gates (u_noc_out/g_out) aim three quarters of a
+# stage after the mean, so that with the line's steps they land between a
+# quarter and one and a quarter stages (about 7 to 35 ps at slow) after it.
+# noc_rdy reaches all 544 of them through its ready logic and a fanout tree,
+# and against the 445 ps input delay and 5% derates it missed setup by 26 to
+# 36 ps at global route with the gates aimed at the mean (run T7), while the
+# paths from these registers to the NoC pins kept 100 ps (run T6). The port
+# register skew stays within its limit, since these registers are 544 of the
+# 564 port registers whose mean the check takes.
 set queue_lead 0.0
+set output_lag_stages 0.75
 set padding 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set groups [rsq_clock_groups]
@@ -220,6 +230,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   foreach group $groups {
     lassign $group kind name pins branch load
     set lead [expr {$branch eq "queue" ? $queue_lead : 0.0}]
+    if {$kind eq "gate" && [string match "u_noc_out/g_out*" $name]} {
+      set lead [expr {-$output_lag_stages * $stage_slow}]
+    }
     set short_slow [expr {$target_slow - $lead - [rsq_group_arrival $group 1]}]
     set short_fast [expr {$target_fast - $lead * $stage_fast / $stage_slow - [rsq_group_arrival $group 0]}]
     set worst_slow [expr {max($worst_slow, abs($short_slow))}]
