@@ -234,12 +234,11 @@ to the credit.
        registers, so insertion is not spent from the output budget. The
        plan adds the rule that the NoC output registers are clocked no
        later than the mean. The layout later showed ``noc_rdy``, which
-       these registers capture, to be the tighter side (run T7: -26 to -36
-       ps at global route, against 100 ps on the NoC outputs in run T6), so
-       the rule now clocks them 7 to 35 ps after the mean, within the port
-       register skew limit (doc/plan.rst, Top tree).
+       these registers capture, to be the tighter side (runs T6 and T7);
+       clocking them later did not help, because the constraints' reference
+       register then moved with them (doc/plan.rst, Top tree).
      - signoff timing of the top's ports after its clock tree
-     - does not hold; rule added, then revised by the layout's figures
+     - does not hold; rule added; ``noc_rdy`` paths open
 
 The top's clock tree was redesigned after run T5, by function instead of by
 row (doc/plan.rst, Top tree), and the new section was reviewed once in the

@@ -1012,18 +1012,20 @@ shallow. The trunk is common to every path and costs no margin.
 Since the budgets count from the mean arrival, insertion delay is not part of
 them, and it is not spent from the NoC output budget. The NoC outputs have 377
 ps for clock-to-output, the output buffer and at most 25 um of wire to the
-pins. The first plan therefore clocked their registers no later than the
-mean. The layout showed the other side of the same registers to be the
-tighter one: they also capture ``noc_rdy``, which reaches all 544 of them
-through the ready logic and a fanout tree, within 889 - 445 ps less the
-uncertainty, setup and the derates on two unshared clock paths of about 600
-ps. Aimed at the mean, these paths missed setup by 26 to 36 ps at global
-route (run T7), while the paths to the NoC pins kept 100 ps (run T6). The
-output registers' gates are therefore aimed three quarters of a delay stage
-after the mean (about 21 ps at slow), and land 7 to 35 ps after it. The
-sign-off holds every register on a port path within 5% of the period (44.5
-ps) of the mean arrival of its level's port registers; the output registers
-are 544 of the 564, so that mean moves with them. The top's total insertion
+pins, so their registers are clocked no later than the mean. The same
+registers also capture ``noc_rdy``, which reaches all 544 of them through the
+ready logic and a fanout tree, within 889 - 445 ps less the uncertainty, the
+setup time and the derates on two unshared clock paths of about 600 ps. These
+paths missed setup at sign-off by 26.6 ps in run T6 and at global route by 26
+ps in run T7, while the paths from the same registers to the NoC pins kept
+51 ps at sign-off (T6) and 113 ps at global route (T7b). Aiming the output
+registers later than the mean did not help (runs T7b and T7e): the
+constraints count ``noc_rdy`` from the register nearest the mean arrival,
+which was then one of the late output registers. Rebuilding the ready
+select's buffer tree in two levels made the select's tree faster but its
+driver and muxes slower (run T7c). This class stays open. The sign-off
+holds every register on a port path within 5% of the period (44.5 ps) of the
+mean arrival of its level's port registers. The top's total insertion
 delay is handed to chip integration with the views.
 
 Partition

@@ -19,7 +19,9 @@ LINK_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* 
   SDFL* ICG* DFFHQx4*
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
-link_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The platform's make runs one job at a time: inside make signoff's -j2 its
+# stages' side files (2_1_floorplan.sdc) were wanted before they were written.
+link_flow = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(LINK_DIR)/config.mk \
   WORK_HOME=$(1) \

@@ -192,17 +192,15 @@ rsq_report_groups "arrivals after the tree"
 # the mean like the rest: its output registers also capture noc_rdy, which
 # missed setup by 14 ps with the queue aimed 10 ps early, while their paths
 # to the NoC pins kept 100 ps.
-# The output registers' gates (u_noc_out/g_out) aim three quarters of a
-# stage after the mean, so that with the line's steps they land between a
-# quarter and one and a quarter stages (about 7 to 35 ps at slow) after it.
-# noc_rdy reaches all 544 of them through its ready logic and a fanout tree,
-# and against the 445 ps input delay and 5% derates it missed setup by 26 to
-# 36 ps at global route with the gates aimed at the mean (run T7), while the
-# paths from these registers to the NoC pins kept 100 ps (run T6). The port
-# register skew stays within its limit, since these registers are 544 of the
-# 564 port registers whose mean the check takes.
+# The output registers' gates (u_noc_out/g_out) may be aimed a number of
+# delay stages after the mean, since noc_rdy reaches all 544 of them and
+# missed setup at global route (run T7). Trials left it at none: aimed three
+# quarters of a stage late (run T7b) the miss grew from 26 to 45 ps, because
+# the constraints' reference register, the one nearest the mean, was then one
+# of the late output registers; aimed two stages late (run T7e) the balance
+# did not settle in ten passes.
 set queue_lead 0.0
-set output_lag_stages 0.75
+set output_lag_stages 0.0
 set padding 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set groups [rsq_clock_groups]

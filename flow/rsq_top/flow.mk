@@ -22,8 +22,10 @@ TOP_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* FILLERxp*_ASAP7* \
   SDFL* ICG* DFFHQx4*
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+# The platform's make runs one job at a time: inside make signoff's -j2 its
+# stages' side files (2_1_floorplan.sdc) were wanted before they were written.
 # The partition's GDS is the one that its sign-off reads.
-top_flow = $(MAKE) -f $(FLOW_HOME)/Makefile \
+top_flow = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/rsq_top/config.mk \
   WORK_HOME=$(1) \
