@@ -72,6 +72,35 @@ foreach instance $flat_links {
 }
 puts "flat_timing: [llength $boundary_pins] partition pins mark the boundary"
 
+# The partition's pin groups, as its port budgets name them. Every pin but
+# the clock belongs to one group, or is a test control that both modes hold
+# by case analysis; any other pin stops the run.
+set pin_groups {
+  link_in {lnk_vld lnk_sof lnk_data[*]}
+  credit {lnk_crd[*]}
+  reset {rst_n}
+  config {cfg_en cfg_pool[*] rel}
+  window {head_vld[*] head_seq[*] head_bad[*] head_held}
+  head {head_data[*] head_stat[*]}
+  events {evt_*}
+  scan_in {scan_in}
+  scan_out {scan_out}
+}
+set held_controls {scan_en test_mode}
+set grouped {}
+foreach {group patterns} $pin_groups {
+  foreach pin [get_pins -quiet [lmap pattern $patterns {string cat [lindex $flat_links 0]/ $pattern}]] {
+    dict set grouped [get_property $pin lib_pin_name] $group
+  }
+}
+foreach pin [get_pins [lindex $flat_links 0]/*] {
+  set name [get_property $pin lib_pin_name]
+  if {$name eq "core_clk" || $name in $held_controls || [dict exists $grouped $name]} {
+    continue
+  }
+  lappend timing_failures "partition pin $name is in no pin group"
+}
+
 # Report setup and hold
 set report_dir $flat_out
 foreach {side check} {max setup min hold} {
@@ -166,30 +195,26 @@ foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -through $boundary_pins -group_path_count $path_count -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap input_pin} -digits 2 > [file join $report_dir boundary_$check.rpt]
 
-  # worst path into and out of each partition, for the budget table of the
-  # partition's abstract: every row and both orientations
+  # worst path through each pin group of each partition, for the budget
+  # table of the partition's abstract: every row and both orientations
   foreach instance $flat_links {
-    set figures {}
-    foreach {direction label} {input in output out} {
-      set pins [get_pins -quiet $instance/* -filter "direction == $direction"]
-      set pins [lsearch -all -inline -not -exact [lmap pin $pins {get_full_name $pin}] $instance/core_clk]
-      set worst_here NA
+    foreach {group patterns} $pin_groups {
+      set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance/ $pattern}]]
+      set figure "NA - -"
       if {[llength $pins] > 0} {
-        set paths [find_timing_paths -path_delay $side -through [get_pins $pins] -group_path_count 1 \
+        set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1 \
           -endpoint_path_count 1 -sort_by_slack]
         if {[llength $paths] > 0} {
           set path_end [lindex $paths 0]
-          set worst_here [format %.2f [get_property $path_end slack]]
-          set start [get_full_name [get_property $path_end startpoint]]
-          set end [get_full_name [get_property $path_end endpoint]]
-          lappend figures "$label $worst_here $start $end"
-          continue
+          set figure [format "%.2f %s %s" [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
         }
       }
-      lappend timing_failures "$check: no timed path through the ${direction}s of $instance"
-      lappend figures "$label NA - -"
+      if {[lindex $figure 0] eq "NA"} {
+        lappend timing_failures "$check: no timed path through the $group pins of $instance"
+      }
+      puts "flat_timing: GROUP $flat_mode $flat_corner $check $instance $group $figure"
     }
-    puts "flat_timing: INSTANCE $flat_mode $flat_corner $check $instance [join $figures { }]"
   }
 
   puts "flat_timing: $check reported ([flat_elapsed])"
