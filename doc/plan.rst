@@ -1023,7 +1023,12 @@ registers later than the mean did not help (runs T7b and T7e): the
 constraints count ``noc_rdy`` from the register nearest the mean arrival,
 which was then one of the late output registers. Rebuilding the ready
 select's buffer tree in two levels made the select's tree faster but its
-driver and muxes slower (run T7c). This class stays open. The sign-off
+driver and muxes slower (run T7c). The RTL was therefore changed after
+freeze (commit message names run T6 as the reason): an output register's
+clock edge passes its gate only while ``out_avail`` is high, and then
+``out_load`` equals ``out_free``, so the register now loads on ``out_free``
+alone. ``noc_rdy`` reaches the 544 input muxes through one gate instead of
+two, and the registers hold the same value in every cycle as before. The sign-off
 holds every register on a port path within 5% of the period (44.5 ps) of the
 mean arrival of its level's port registers. The top's total insertion
 delay is handed to chip integration with the views.

@@ -110,6 +110,10 @@ module rsq_noc_out #(
   // registers only, and take noc_rdy at its D input. With noc_rdy in the
   // gate enable, the gates were clocked 200 ps before the register and the
   // port missed setup by 134 ps (run T3). Slices keep each gate's tree short.
+  // An edge passes the gate only with out_avail high, and then out_load
+  // equals out_free, so the register's own enable is out_free: noc_rdy then
+  // reaches the 544 input muxes through one gate instead of two, as its 445
+  // ps input delay needs (sign-off of run T6: -26.6 ps on these paths).
   assign out_avail = push | ~fifo_empty;
   assign out_wide = (OUT_SLICES*SLICE_W)'(out_entry);
 
@@ -124,7 +128,7 @@ module rsq_noc_out #(
     logic [SLICE_W-1:0] value;
 
     always_ff @(posedge out_clk[s]) begin
-      if (out_load) begin
+      if (out_free) begin
         value <= out_wide[s*SLICE_W +: SLICE_W];
       end
     end
