@@ -80,7 +80,7 @@ signoff-top: $(TOP_DONE)
 signoff:
 	$(MAKE) link-abstract
 	$(MAKE) -k -j2 signoff-link $(TOP_DONE)
-	$(MAKE) -k signoff-top checks views pins boundary
+	$(MAKE) -k signoff-top checks views pins boundary TOP_BUILT=1
 
 # the project's own checks on the final databases and netlists, after the
 # timing ECOs where they ran

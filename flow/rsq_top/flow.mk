@@ -105,8 +105,15 @@ TOP_ECO_STAGE = $(call top_flow,$(TOP_ECO_BUILD)) DONT_USE_CELLS="$(TOP_DONT_USE
 # up to date by running them.
 top-force:
 
+# Once make signoff has built the top, its later steps take the routed GDS
+# as it stands (TOP_BUILT=1): asked again, the platform's make merged the GDS
+# anew, which made the ECO stage run a second time in the release run.
+ifeq ($(TOP_BUILT),1)
+$(TOP_BUILD)/results/6_final.gds: ;
+else
 $(TOP_BUILD)/results/6_final.gds: top-force
 	$(MAKE) top-final
+endif
 
 $(TOP_ECO_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/rsq_top/eco.tcl \
     flow/common/eco_util.tcl
