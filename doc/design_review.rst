@@ -236,9 +236,14 @@ to the credit.
        later than the mean. The layout later showed ``noc_rdy``, which
        these registers capture, to be the tighter side (runs T6 and T7);
        clocking them later did not help, because the constraints' reference
-       register then moved with them (doc/plan.rst, Top tree).
+       register then moved with them, and the registers now load on
+       ``out_free`` (commit 7f2eb58). In run R1 the output registers sit
+       16 ps after the mean on average, so the rule is not met, the NoC
+       outputs keep 80.6 ps and two ``noc_rdy`` paths miss by up to 16.3 ps
+       (doc/plan.rst, Top tree).
      - signoff timing of the top's ports after its clock tree
-     - does not hold; rule added; ``noc_rdy`` paths open
+     - does not hold; rule added, not met in R1; two ``noc_rdy`` paths
+       open
 
 The top's clock tree was redesigned after run T5, by function instead of by
 row (doc/plan.rst, Top tree), and the new section was reviewed once in the

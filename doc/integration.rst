@@ -11,10 +11,9 @@ copy takes its own ``core_clk`` and ``hclk``, its own two resets, its own
 decodes only ``haddr[11:0]``, so the register map of the Goslarite-RSQ
 interface (Registers) applies to each copy inside the window that you give it.
 
-Figures marked T5 come from the top's run T5, and figures marked L4 from the
-partition's run L4. Both runs are recorded in runs/, and their figures will
-change with the next runs of each level. The design is not signed off yet,
-and the open items at the end of this page say what is still missing.
+Figures come from the release run R1 (runs/r1_release.rst), ``make
+signoff`` from a clean clone, unless a figure names another run. The open
+items at the end of this page say what is still missing.
 
 Outline and keep-outs
 =====================
@@ -55,7 +54,7 @@ Pins
 
 Every signal pin stands on the outline and reaches 0.5 um into it. The
 Goslarite-RSQ pin assignment gives each bus with its edge, layer and position
-range, generated from the final databases (runs L4 and T5). In outline:
+range, generated from the final databases of run R1. In outline:
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +97,9 @@ range, generated from the final databases (runs L4 and T5). In outline:
      - M5
      - 21 pins at a 0.288 um pitch east of ``core_clk``, to x = 104.89 um
 
-The link and credit ports connect straight to the partitions' pins, and the
-NoC outputs come straight from their registers, so no port of the block has a
-buffer of its own (an open item). The slow Liberty gives an input
-capacitance of 0.8 to 1.2 fF on the link inputs, but 22 fF on ``noc_rdy``,
-up to 29 fF on ``haddr`` and up to 24 fF on ``hwdata`` (run T5).
+Every port has a buffer of its own (``BUFx2_ASAP7_75t_R``). Those of the
+link and credit ports stand in the rows of the 2.16 um outer channels, within
+1.75 um of their pins, between the block's edge and the partition's pin.
 
 Supplies and IR drop
 ====================
@@ -121,15 +118,19 @@ ASAP7 supplies 0.63 V at the slow corner, 0.70 V at the typical corner and
      - Extent in y (um)
      - Strap centres in x (um)
    * - ``VDD``
-     - 9
-     - 1.6, 21.6
-     - 2.151 to 575.919
-     - 10.76 to 183.56
+     - 71
+     - 1.0, 2.766
+     - 0.261 to 577.809
+     - 2.237 to 195.857
    * - ``VSS``
-     - 9
-     - 1.6, 21.6
-     - 2.151 to 575.919
-     - 7.56 to 180.36
+     - 71
+     - 1.0, 2.766
+     - 0.261 to 577.809
+     - 0.887 to 194.507
+
+Each ``VDD`` strap has a ``VSS`` strap 0.35 um beside it, and the pairs
+repeat at 2.766 um from the block's vertical centre line, so the straps are
+mirror images about it.
 
 Connect every strap along its length. Sign-off feeds each net over its M9
 straps with the supply held at every point of them, so the block's figures
@@ -153,24 +154,25 @@ power of the sustained workload.
      - Run
    * - each partition
      - 1.5%
-     - 1.28%
-     - L4
+     - 0.81%
+     - R1
    * - top, from M9 to the partitions' pins
      - 1.5%
-     - 4.50% ``VDD``, 4.56% ``VSS``
-     - T5
+     - 0.36% ``VDD``, 0.52% ``VSS``
+     - R1
    * - block, both levels added
      - 3%
-     - about 5.8%
-     - T5, L4
+     - about 1.3% (partition and top added)
+     - R1
 
-The block's drop is therefore over its budget at present (an open item).
-Sign-off's power for one copy at the typical corner in the sustained workload
-is 786.9 mW (run T5), of which 96.4 mW for each partition with its register
-files (run L4) and 15.9 mW for the top's own standard cells. The register
-files' share rests on the kit's typical-only model of a macro with no layout
-and on the specification's assumption of 3 mW for each macro, so treat these
-figures as estimates.
+None of the 3% is left over for the chip, so the drop of your own package,
+bumps and grid down to the M9 straps comes on top, within your own budget.
+Sign-off's power for one copy at the typical corner in the sustained
+workload is 370.9 mW (run R1), of which 44.3 mW for each partition with
+its register files and the rest for the top's own cells. The register
+files' share (39.2 mW a partition) rests on the kit's typical-only model of
+a macro with no layout and on the specification's assumption of 3 mW for
+each macro, so treat these figures as estimates.
 
 Clocks
 ======
@@ -202,43 +204,35 @@ and fabric that face a copy at that mean, which means reaching the copy's
 clock pin earlier than them by the insertion below, at every corner. The
 views carry the same insertion in their timing arcs.
 
-.. list-table:: Insertion from the clock pin to the mean of the top's registers (run T5)
+.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R1)
    :header-rows: 1
-   :widths: 22 20 20 19 19
+   :widths: 40 30 30
 
    * - Corner
-     - ``core_clk``, ideal edge (ps)
-     - ``core_clk``, behind BUFx4 (ps)
-     - ``hclk``, ideal edge (ps)
-     - ``hclk``, behind BUFx4 (ps)
+     - ``core_clk`` (ps)
+     - ``hclk`` (ps)
    * - SS, 0.63 V, 100 C
-     - 584.5
-     - 609.1
-     - 138.3
-     - 170.5
+     - 611.9
+     - 169.9
    * - TT, 0.70 V, 25 C
-     - 452.8
-     - 466.6
-     - 107.9
-     - 124.7
+     - 466.8
+     - 124.4
    * - FF, 0.77 V, 0 C
-     - 376.2
-     - 384.7
-     - 90.3
-     - 100.6
+     - 383.1
+     - 100.4
 
-The ideal-edge figures come from the Liberty runs of ``make views``, with no
-driving cell at the pin. The others come from sign-off, which drives every
-input with a ``BUFx4_ASAP7_75t_R``. Use the figure that matches the driver
+Sign-off drives every input with a ``BUFx4_ASAP7_75t_R``. The Liberty views
+of ``make views`` are written with no driving cell at the pin, and their
+logs (build/views/rsq_top/slow.log, fast.log, typ.log) give the insertion
+from an ideal edge at each corner; use the figure that matches the driver
 that you place at the pin.
 
 The partitions' registers are balanced to the same mean through each
-partition's insertion delay (223.6 ps at SS, 171.5 ps at TT and 142.2 ps at
-FF from the partition's clock pin, run L4). Over every ``core_clk`` flop of
-both levels, flat timing of run T5 gives a mean of 641.1 ps (611.5 to
-706.7 ps) at SS and 415.0 ps (388.2 to 446.5 ps) at FF, behind the BUFx4.
-The top's clock tree is the next change after run T5, so these figures will
-move.
+partition's insertion delay (254.0 ps at SS, 192.0 ps at TT and 157.7 ps at
+FF from the partition's clock pin to the mean of its flops, run R1). Over
+every ``core_clk`` flop and register-file clock pin of both levels, flat
+timing of run R1 gives a mean of 661.9 ps (624.3 to 709.1 ps) at SS and
+424.9 ps (385.3 to 462.8 ps) at FF, behind the BUFx4.
 
 Resets
 ======
@@ -276,7 +270,7 @@ Scan and test
 Each copy has ten scan chains, and no chain mixes clocks. The chain files in
 the views give every scan flop in order.
 
-.. list-table:: Scan chains (run T5 netlists)
+.. list-table:: Scan chains (run R1 netlists)
    :header-rows: 1
    :widths: 26 16 16 16 26
 
@@ -303,8 +297,7 @@ the views give every scan flop in order.
 
 A flushed chain shows its input at its output after as many shift cycles as
 it has flops, inverted where the table says so. The scan shift run on the
-final netlists of runs T5 and L4 flushed all ten chains with 5,861 shift
-cycles.
+netlists of run R1 flushed all ten chains.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -471,40 +464,18 @@ Each item is listed in signoff/pending with the run that measured it.
    * - Item
      - Figure and cause
      - Run
-   * - partition hold
-     - -5.8 ps at FF in both modes, from ``scan_in`` to the chain's first
-       flop, and the ECO stage meant to mend it breaks connectivity in
-       detailed routing
-     - L4
-   * - top setup and hold
-     - setup -100.0 ps at SS on 184 endpoints in the merge's release loop,
-       because the spine's registers spread on their clock delay lines, and
-       hold -16.3 ps at FF on 58 endpoints in the merge
-     - T5
-   * - top electrical
-     - 15 pins over the 320 ps slew limit at SS, and 632 ports with no
-       buffer
-     - T5
-   * - top clocks
-     - port register skew 47.0 ps against 44.5 ps on 13 of 564 output queue
-       registers, and a clock pin slew of 66.6 ps against 60 ps at TT on the
-       core reset synchroniser
-     - T5
-   * - top IR drop
-     - 4.50% on ``VDD`` and 4.56% on ``VSS`` against 1.5%, worst at
-       ``u_link5`` and ``u_link3``
-     - T5
-   * - levels and record
-     - the partition's sign-off is open on its hold path, so the top's is
-       too, and the top has no sign-off record yet
-     - L4, T5
-   * - flat timing
-     - setup -100.0 ps at SS (3 endpoints across the boundary at -17.5 ps),
-       hold -16.3 ps at FF (across the boundary -14.2 ps, link ports into the
-       partitions' input flops)
-     - T5
-   * - idle power
-     - ratio 0.1747 against 0.15 (idle 11.2 mW, workload 64.2 mW of standard
-       cells), because each partition's clock tree keeps running with no
-       traffic
-     - T5
+   * - top setup
+     - -50.7 ps at SS on 198 endpoints after the top's ECO: the head AND-OR
+       chain into the spine stage (193) and the merge's release loop (3).
+       The ECO's repair was timed on the wires before it, and the nets that
+       it routed again came out longer. Flat timing gives the same -50.7 ps,
+       with 4 endpoints across the partitions' boundary at -21.5 ps.
+     - R1
+   * - top clock pin slew
+     - 210.2 ps against 60 ps at TT on 67 clock pins of the merge's
+       registers: the tree builder clustered none of the merge branch's 168
+       sinks, and its leaf nets run up to 75 um
+     - R1
+   * - record
+     - the top has no sign-off record until the two items above close
+     - R1

@@ -1028,7 +1028,12 @@ freeze (commit message names run T6 as the reason): an output register's
 clock edge passes its gate only while ``out_avail`` is high, and then
 ``out_load`` equals ``out_free``, so the register now loads on ``out_free``
 alone. ``noc_rdy`` reaches the 544 input muxes through one gate instead of
-two, and the registers hold the same value in every cycle as before. The sign-off
+two, and the registers hold the same value in every cycle as before. In the
+release run R1 two of these paths still miss, by 0.7 ps into an output
+register and by 16.3 ps into ``free_count``, against 470 endpoints in run T7
+at global route. The output registers sit 16 ps after the mean on average
+(run R1), so the rule above does not hold, while the NoC outputs keep 80.6
+ps. The sign-off
 holds every register on a port path within 5% of the period (44.5 ps) of the
 mean arrival of its level's port registers. The top's total insertion
 delay is handed to chip integration with the views.

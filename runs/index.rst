@@ -161,6 +161,26 @@ taken.
      - 0
      - 4,742
      - :doc:`t6_top_branch_tree`
+   * - T7
+     - rsq_top
+     - global route on run L7's views (thinned spine M7, long wires split, leaf clustering); trials T7b, T7c, T7e
+     - -25.7
+     - -
+     - +10.0
+     - 0
+     - -
+     - -
+     - :doc:`t7_top_gated_partition`
+   * - R1
+     - both
+     - release run: ``make signoff`` on a clean clone, both levels to GDS, ECOs, whole sign-off, checks
+     - -50.7
+     - -1,877
+     - +5.8
+     - 0
+     - 0
+     - 4,847
+     - :doc:`r1_release`
    * - B1
      - both
      - bench and mutants on RTL

@@ -118,35 +118,17 @@ The `scan_in` hold miss under the new budget is what the next hardening must
 mend, and it now has the setup slack for the delay cells. Every other group
 meets the new budgets on the L4 database.
 
-The flat timing of run T5 with L4 (worst slack in ps through each group of
-partition pins, functional mode, setup at SS and hold at FF) shows where each
-row and each orientation stands. The even partitions are R0 and the odd ones MY.
-These figures are of the layouts, so they do not change with the budgets.
+## Support from the flat timing of run R1
 
-| Ports | Check | `u_link0` | `u_link1` | `u_link2` | `u_link3` | `u_link4` | `u_link5` | `u_link6` | `u_link7` |
-|---|---|---|---|---|---|---|---|---|---|
-| `lnk_vld`, `lnk_sof`, `lnk_data` | setup | 190.7 | 189.3 | 182.8 | 181.4 | 204.2 | 203.3 | 196.5 | 195.6 |
-| | hold | -2.2 | -1.0 | 4.2 | 5.5 | -14.2 | -13.5 | -7.4 | -6.5 |
-| `lnk_crd` | setup | 266.3 | 267.9 | 274.9 | 276.4 | 251.4 | 252.4 | 260.0 | 261.0 |
-| | hold | 91.0 | 90.0 | 85.2 | 84.1 | 102.1 | 101.4 | 95.9 | 95.1 |
-| `rst_n` | setup | 34.4 | 36.4 | 151.2 | 159.5 | 215.7 | 187.8 | 114.3 | 115.5 |
-| | hold | 336.8 | 335.8 | 256.3 | 257.0 | 224.6 | 220.7 | 288.1 | 287.2 |
-| `cfg_en`, `cfg_pool`, `rel` | setup | 117.1 | 105.4 | 228.8 | 233.3 | 441.9 | 410.8 | 459.3 | 418.0 |
-| | hold | 116.0 | 111.3 | 118.7 | 74.1 | 86.8 | 89.4 | 49.1 | 49.7 |
-| window | setup | -1.1 | -17.5 | 114.4 | 107.7 | 47.4 | 0.8 | 97.1 | 105.9 |
-| | hold | 73.1 | 68.0 | 36.6 | 37.4 | 25.9 | 32.9 | 66.1 | 60.1 |
-| `head_data`, `head_stat` | setup | 533.3 | 520.5 | 362.8 | 355.8 | 136.2 | 136.8 | -0.6 | -11.8 |
-| | hold | 32.9 | 33.3 | 78.6 | 77.6 | 154.0 | 146.2 | 214.4 | 206.6 |
-| `evt_*` | setup | 313.2 | 342.8 | 407.8 | 484.3 | 601.1 | 562.1 | 541.4 | 554.3 |
-| | hold | 175.9 | 145.9 | 76.0 | 44.5 | 35.7 | 34.0 | 39.3 | 31.9 |
-| `scan_in` | setup | 253.8 | 207.5 | 333.0 | 311.9 | 417.5 | 481.9 | 380.0 | 394.3 |
-| | hold | 121.6 | 141.7 | 82.3 | 100.6 | 30.6 | -8.7 | 17.1 | 11.6 |
-| `scan_out` | setup | 206.2 | 165.3 | 345.9 | 434.4 | 406.7 | 461.7 | 564.9 | 584.2 |
-| | hold | 311.9 | 336.8 | 226.7 | 174.5 | 213.1 | 164.5 | 92.6 | 82.8 |
+The flat timing of the release run R1 (both levels, sign-off's parasitics,
+each partition copy by its instance path) gives the worst slack through each
+pin group of each instance `u_link0` to `u_link7`, setup at SS and hold at
+FF, in both modes, in every row and both orientations (the west column R0,
+the east column mirrored). `make boundary` writes that table into
+doc/boundary_slack.rst from the `make check-flat` run; the copy committed
+there names the run and the databases that it came from.
 
-The hold misses from the link ports (down to -14.2 ps at `u_link4`) and from
-`scan_in` (-8.7 ps at `u_link5`) are the paths that the -20 ps minimum delays
-hand to the partition. The setup misses on the window (`u_link1`) and the head
-bus (`u_link7`) lie on the top's side, where the merge and the spine stage are
-clocked from the top's delay lines, and the new budgets leave the top 20 ps less
-there. These stay open until the top's tree is rebuilt.
+The flat timing of run T5 with L4 showed hold misses from the link ports
+(down to -14.2 ps at `u_link4`) and from `scan_in` (-8.7 ps at `u_link5`),
+which led to the -20 ps minimum delays above, and setup misses on the window
+and head pins, on the top's side of the boundary.
