@@ -469,7 +469,8 @@ Each item is listed in signoff/pending with the run that measured it.
        chain into the spine stage (193) and the merge's release loop (3).
        The ECO's repair was timed on the wires before it, and the nets that
        it routed again came out longer. Flat timing gives the same -50.7 ps,
-       with 4 endpoints across the partitions' boundary at -21.5 ps.
+       with 4 endpoints across the partitions' boundary at -21.5 ps (the window
+       pins into the merge, worst at ``u_link5``; doc/boundary_slack.rst).
      - R1
    * - top clock pin slew
      - 210.2 ps against 60 ps at TT on 67 clock pins of the merge's

@@ -47,7 +47,7 @@ abstract up to date and did not rebuild them; its sign-off ran again, whole,
 in each resumed run. The top was built from synthesis in the last one.
 
 The make top-eco step of the 12:00 run was stopped by the kernel's
-out-of-memory killer at 14:48, in its detailed route, while a second
+out-of-memory killer in its detailed route (make ended at 14:24), while a second
 sign-off of the top's pre-ECO database ran beside it for an early look
 (below). ``make top-eco TOP_BUILT=1`` and the last step of ``make signoff``
 (``make -k signoff-top checks views pins boundary TOP_BUILT=1``) were then
@@ -190,7 +190,7 @@ partition's ECO result and the top's)::
   flat_timing:   shift  FF  hold         5.77         0.00      0      11.91      0
   flat_timing: FAIL   (the top's own setup miss)
   clock_skew:    SS spread 84.88 ps late, 87.40 ps early; FF spread 77.53 ps late, 70.37 ps early   PASS
-  IDLE_LINE
+  idle_power: idle ratio 0.0694 (limit 0.1500): 4.499 mW idle, 64.817 mW workload, standard cells   PASS
 
 Review case R5's rule, the NoC output registers clocked no later than the
 mean arrival, does not hold on R1. With the routed top's late arrivals at
@@ -200,6 +200,50 @@ against 653.9 ps over all 5,703 of the top's ``core_clk`` registers, 16.2
 ps later. The NoC output paths still keep 80.6 ps at sign-off, and the
 paths from ``noc_rdy`` into the same registers are at -0.7 ps (and -16.3 ps
 into ``free_count``).
+
+Views, pins and the boundary table
+==================================
+
+``make views`` wrote every view of both levels into build/views (GDS, LEF,
+Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode, scan chains).
+The top's Liberty runs give its insertion from an ideal edge::
+
+  clock insertion core_clk slow: mean 587.3 ps at the top's registers
+  clock insertion core_clk typ: mean 452.8 ps at the top's registers
+  clock insertion core_clk fast: mean 374.3 ps at the top's registers
+  clock insertion hclk slow: mean 137.9 ps at the top's registers
+  clock insertion hclk typ: mean 107.6 ps at the top's registers
+  clock insertion hclk fast: mean 90.0 ps at the top's registers
+
+``make pins`` wrote doc/pins.rst and ``make boundary`` doc/boundary_slack.rst
+from these databases and from this run's flat timing; both are committed
+as written, the boundary table with this run named in its header (the
+generator run again on the same files with the run's name). Worst across
+the boundary: setup -21.54 ps (``u_link5``, window pins, functional), hold
++16.58 ps (``u_link0``, link inputs, functional) and +11.91 ps in shift.
+
+Wall time
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - partition, synthesis to abstract, with its ECO
+     - 43 min (10:41 to 11:24)
+   * - partition sign-off, whole
+     - 16 min (beside the top's flow)
+   * - top, synthesis to routed GDS
+     - 89 min (12:01 to 13:30); detailed route 42 min of it
+   * - top ECO: parasitics, repair, route again, GDS
+     - 44 min (2,615 s)
+   * - top sign-off, whole
+     - 25 min
+   * - checks, views, pins and boundary table
+     - 27 min
+
+A run without the stops above takes about four hours on this machine.
 
 Layout
 ======

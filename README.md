@@ -11,34 +11,42 @@ the link for each flit that leaves, and exposes enables, the credit pool and
 error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
-![The routed top, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels (run T6)](runs/img/rsq_top_t6.png)
+![The routed top of the release run R1, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r1.png)
+
+## Release
+
+Release 1.0 is commit 8d5b527, as built by the release run R1
+(runs/r1_release.rst): `make signoff` on a clean clone, with both levels'
+layouts built at commit 7f2eb58, the top's ECO at 557ef8b and its sign-off
+and checks at 8d5b527, which differ from 7f2eb58 only in make's handling of
+the top's GDS and in the pending items (the record gives each step). Release 1.0 is **not signed off**: the
+partition gives SIGNOFF PASS, the top gives SIGNOFF FAIL on setup and is open
+on its clock pin slew (see Status). The RTL was frozen at commit 8739cab
+(doc/plan.rst, RTL freeze); two changes came after freeze, each with its
+reason in its commit: the partition's clock gates for idle power (e3f2775)
+and the NoC output registers' enable (7f2eb58).
 
 ## Targets and results
 
-Figures name the run (runs/index.rst) and the commit that made them. The
-design is not signed off, and no release has been made. The partition (run
-L7, commit cbfbf5e) gives SIGNOFF PASS in a whole run at its level; the top
-does not. The RTL is frozen at commit 8739cab (see doc/plan.rst, RTL freeze); the one change after freeze,
-the partition's clock gates for idle power, is commit e3f2775. The top's
-latest layout (run T6) was built from the frozen RTL against the partition
-of run L4; the partition of the gated RTL (run L7) has not yet been placed in
-a top.
+Figures are from run R1 unless a row says otherwise (runs/index.rst lists the
+runs). The project's checks ran on the release's final databases in the same `make signoff`.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition: +13.5 ps (sign-off); top: -84.9 ps, 399 endpoints on the head AND-OR chain across rows (sign-off) | L7 cbfbf5e; T6 ecb1857 | open |
-| hold at FF | partition: +3.2 ps (sign-off); top: -22.0 ps, 5 scan endpoints (sign-off) | L7 cbfbf5e; T6 ecb1857 | open |
-| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | bench, 7dfcc8f | met on RTL |
-| last beat to release, at most 12 cycles | 10 with one spine stage | bench, 7dfcc8f | met on RTL |
-| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin, on RTL and every netlist | bench, 7dfcc8f | met |
-| SLVT at most 32% of cells | 6.2% over both levels | T5 ca402bd | met |
-| partition utilization 52% at RTL freeze | 51.8% placed, 53.8% routed | L4 fc7e5ba | met |
-| plain channels at most 10 um | 2.16 um outer channels, with rows for the port buffers; partitions abut | T6 ecb1857 | met |
-| core clock skew 100 ps across both levels | 182.4 ps at SS with the register files held (flops alone 95.2 ps); the partition's own flops now spread 62.9 ps late-to-early at SS with the files 17 ps before them | T5 ca402bd; L7 | open, not measured flat on the new partition |
-| static IR drop 3% (1.5% a level) | partition 0.79% VDD, 0.81% VSS; top 0.42% VDD, 0.78% VSS (with run L4's partition) | L7; T6 ecb1857 | met at each level |
-| idle power at most 15% of full load | 0.175 on the frozen RTL (T5); estimated 0.061 with the partition's gates (doc/plan.rst, Clock gating for idle power), not yet measured | T5 ca402bd | open |
-| mutants 85% / 70% | top draw 29 of 30 and 18 of 20 | bench, 7dfcc8f | met |
-| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | e3f2775 | met |
+| core clock 889 ps at SS with OCV, setup | partition +13.5 ps (sign-off); top -50.7 ps after its ECO, 198 endpoints on the head AND-OR chain into the spine stage and the merge's release loop (sign-off); flat -50.7 ps | R1 7f2eb58 | open at the top |
+| hold at FF | partition +3.2 ps (sign-off); top +5.8 ps (sign-off); flat +5.8 ps | R1 7f2eb58 | met |
+| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R1 bench | met on RTL and netlists |
+| last beat to release, at most 12 cycles | 10 with one spine stage | R1 bench | met |
+| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R1 bench | met |
+| SLVT at most 32% of cells | 3.56% over both levels | R1 | met |
+| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R1 | met |
+| plain channels at most 10 um | 2.16 um outer channels, with rows for the port buffers; partitions abut | R1 | met |
+| core clock skew 100 ps across both levels | 84.9 ps at SS, 77.5 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R1 | met |
+| static IR drop 3% (1.5% a level) | partition 0.81%; top 0.36% VDD, 0.52% VSS | R1 | met at each level |
+| idle power at most 15% of full load | 0.0694: 4.50 mW idle against 64.8 mW in the workload, standard cells of both levels | R1 | met |
+| clock pin slew 60 ps at TT | partition 32.5 ps; 210.2 ps on 67 pins of the merge branch | R1 | open at the top |
+| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R1 | met |
+| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R1 | met |
 
 ## Status
 
@@ -47,24 +55,27 @@ review table with the reviews of the top's clock tree and of the clock gating
 after freeze, the Murphi models (`make model`), the RTL of both levels, the
 testbench (every reset at its minimum length, release to credit at the
 partition's pins), mutants and coverage in CI, the hand-off views (`make
-views`) and the pin assignment (`make pins`, doc/pins.rst, from runs L4 and
-T5), and a timing ECO stage on each level's routed database (run E1).
+views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
+(`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
+routed database, and `make signoff` from a clean clone (run R1).
 
-The top's clock tree is now built by function (doc/plan.rst, Top tree): the
-merge's release loop shares one branch and no longer limits (run T6). Its
-grid is derived from the partitions' current, and its static drop is 0.42%
-and 0.78% against 4.5% and 4.6% in run T5. Every port has a buffer in the
-outer channels' rows, and the port register skew is 13.9 ps. The partition's
-tree is balanced by clock gate group (run L5), and its port budgets reserve
-the clock pin error and hold the boundary from each side (doc/plan.rst, Port
-budgets).
+The partition passes sign-off whole at its level (R1, as in run L7). The
+top's clock tree is built by function (doc/plan.rst, Top tree), its grid is
+derived from the partitions' current and thinned over the spine, every port
+has a buffer in the outer channels' rows, and the idle power ratio and the
+skew across both levels pass on the assembled pair.
 
-Open, each with its figure and cause in signoff/pending: the top's setup on
-the head AND-OR chain and its slew (the dense M7 grid over the spine), the
-merge branch's clock slew, the top rebuilt on the gated partition, flat
-timing and the skew across both levels on that pair, the measured idle
-ratio, and the release run (`make signoff` from a clean clone), after which
-release 1.0 will be named here.
+Open, each with its figure and cause in signoff/pending:
+
+- the top's setup after its ECO, -50.7 ps on 198 endpoints: the ECO's repair
+  was timed on the wires before it, and the 1,576 nets that it routed again
+  came out longer; a second ECO round, timed on its own extraction, is next;
+- the clock pin slew on the merge branch, 210.2 ps against 60 ps at TT: the
+  tree builder clusters no sinks on a net of 168, and its leaf nets run up to
+  75 um;
+- the top's sign-off record, which waits for the two above.
+
+The top is therefore not signed off, and neither is release 1.0.
 
 ## Using the repository
 
@@ -75,17 +86,19 @@ The test command, run by CI on every landing:
 It runs signoff's lock, design and bench checks on both levels with mutants
 and coverage on the top, the four-state reset run, the partition's flow
 through placement with its floorplan and scan chain checks, the top's
-synthesis, and signoff's early constraint check on both levels. Other
-targets:
+synthesis, and signoff's early constraint check on both levels, as four jobs
+side by side (793 s on a clean clone of commit 7f2eb58, with an empty HOME).
+Other targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks` and `make views` |
+| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
 | `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
+| `make boundary` | doc/boundary_slack.rst, the flat worst slack through each pin group of each partition instance, from `make check-flat` |
 | `make link-place`, `make top-place` | one level's flow through placement, into build/ |
 | `make model` | the two Murphi protocol models (needs Debian's rumur; outside CI) |
 | `make help` | every target |
