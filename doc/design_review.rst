@@ -6,13 +6,31 @@ The plan was reviewed before any design work in independent passes, each
 with only the requirements and the plan. Each pass worked concrete cases
 through the plan and kept only the faults that it could show (rows 1 to 9).
 The fixed plan was then reviewed again in independent passes, which gave five
-more cases (R1 to R5). Every fault that held has been fixed in the
+more cases (R1 to R5). Every fault that held has been answered in the
 specification, and the last two columns name the run or check that shows the
-fix and its result.
+fix and its status at release 1.0, whose release run is run R1.
 
-The testbench has twelve runs. All twelve pass on the RTL of both levels in
-signoff's bench check, and both Murphi models pass (``make model``). These are
-the runs and the subtests that the tables cite.
+At release 1.0 every case holds except three. R5 and C3 share the rule that
+the NoC output registers are clocked no later than the mean, which run R1
+does not meet. G3 is not fixed, because the release includes no capture
+patterns. The open items of the release are these:
+
+* the top's setup after its ECO, −50.7 ps at SS on 198 endpoints (the head
+  AND-OR chain into the spine stage, the merge's release loop and two
+  ``noc_rdy`` paths),
+* flat timing across both levels, which gives the same −50.7 ps on 213
+  endpoints, 4 of them across the partitions' boundary at −21.5 ps,
+* the clock pin slew on the merge branch, 210.2 ps against 60 ps at TT on
+  67 pins,
+* the top's sign-off record, which waits for the items above.
+
+Release 1.0 is therefore not signed off.
+
+The testbench has twelve runs. In run R1 all twelve pass on the RTL of both
+levels in sign-off's bench check, and on the synthesised and final netlists
+of both levels in its gate-level check. Both Murphi models pass in run P1
+(``make model``). ``make signoff`` does not run them, so run R1 did not run
+them again. These are the runs and the subtests that the tables cite.
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +106,11 @@ to the credit.
      - ``noc_rdy`` drives the output register, read pointer and free-slot
        count at the north end. The queue holds the decision-to-handshake
        distance plus two (6 entries), one more per spine stage.
-     - ``workload`` (888.9 flits per 1,000 cycles),
-       ``backpressure_one_in_100``, ``drain_after_stall`` (no bubble),
-       merge pipeline model
-     - bench passes on RTL, model passes (its queue-rate invariant is not
-       exercised at its size)
+     - ``workload`` (888.9 flits per 1,000 cycles in run R1),
+       ``backpressure_one_in_100`` (888.9), ``drain_after_stall`` (no
+       bubble), merge pipeline model
+     - holds, bench passes on RTL and both netlists in run R1, model passes
+       in run P1 (its queue-rate invariant is not exercised at its size)
    * - 2
      - Latency counted from the input register. Counted from the port, the
        first pipeline gave 10 cycles, and the three spine stages it allowed
@@ -101,8 +119,10 @@ to the credit.
      - Every figure counts port to port. The CRC compare uses the input
        register's output, which gives 9 cycles, and layout may add at most
        two spine stages. The layout uses one, which gives 10.
-     - ``workload`` (``beat_to_release_cycles`` 10 with one spine stage)
-     - bench passes on RTL with one spine stage
+     - ``workload`` (``beat_to_release_cycles`` 10 with one spine stage,
+       run R1)
+     - holds, 10 cycles on RTL in run R1, and the netlist runs of both
+       levels pass the same check
    * - 3
      - A disabled link's buffered flits were lost. The merge compared only
        enabled links, so disabling the link that held next skipped it and
@@ -113,7 +133,8 @@ to the credit.
        every link that is enabled or still holds flits (``head_held``).
      - ``disable_next_in_beat``, ``disable_unstriped``, message model with
        a disable
-     - bench passes on RTL, model passes
+     - holds, bench passes on RTL and both netlists in run R1, model
+       passes in run P1
    * - 4
      - Credits were not conserved across a disable and an enable. The enable
        granted the whole pool while old flits were still held, so a compliant
@@ -126,7 +147,8 @@ to the credit.
        an overflow, is dropped without a write and returns no credit.
      - ``full_link_pool_change``, ``overflow``, ``retrain_one_link``, the
        partition's credit assertion, message model credit invariants
-     - bench passes on RTL, model passes
+     - holds, bench passes on RTL and both netlists in run R1, model
+       passes in run P1
    * - 5
      - A core reset alone granted credits again to a transmitter that still
        held them, and restarted next at a fixed value. With the stream near
@@ -138,7 +160,7 @@ to the credit.
        START_SEQ at the first enable.
      - ``core_reset_near_3000``, ``core_reset_near_1000``,
        ``core_reset_across_wrap``, ``enable_order_after_reset``
-     - bench passes on RTL
+     - holds, bench passes on RTL and both netlists in run R1
    * - 6
      - A fabric reset alone left the two configuration copies disagreeing,
        and a fabric reset in mid-handshake could let the core capture a mix
@@ -149,7 +171,7 @@ to the credit.
        changes only between handshakes and has no reset.
      - ``fabric_reset_mid_traffic``, ``ahb_registers``,
        ``fabric_reset_in_handshake``
-     - bench passes on RTL
+     - holds, bench passes on RTL and both netlists in run R1
    * - 7
      - A gap skip could jump back to a stale head. After a timeout skip from
        100 to 101, a late flit 100 became the oldest head and was released
@@ -160,7 +182,8 @@ to the credit.
      - ``late_after_skip``, ``duplicate_replay``, ``duplicate_late``,
        ``same_sequence_two_links``, message model with late and replayed
        flits
-     - bench passes on RTL, model passes
+     - holds, bench passes on RTL and both netlists in run R1, model
+       passes in run P1
    * - 8
      - Macro pin channels too narrow. A 3 um channel beside a pin edge
        offered about 145 vertical tracks on M3 and M5 for 146 nets, before
@@ -169,18 +192,19 @@ to the credit.
      - Channels of 5.032 um with 243 tracks, no M5 strap and no cell inside
        a channel, and macro rows of 66.96 um.
      - partition global route, partition floorplan check in CI
-     - zero overflow, check passes (after one tie cell per sixteen mask
-       pins cleared an overflow of 2,500 in the channels)
+     - holds, zero overflow at the partition's global route in run R1,
+       check passes (after one tie cell per sixteen mask pins cleared an
+       overflow of 2,500 in the channels in run L2)
    * - 9
      - NoC pin count. The spine width was set from 577 NoC pins, but the port
        table gave 546.
      - minor
      - Count corrected. The spine width is derived from the 546 pins and
        from its busiest cut.
-     - the top's pin placement (546 NoC pins at the north end, on M5 and
-       M7)
-     - pins placed; the floorplan check of pin sides covers the partition
-       only
+     - the top's pin placement (546 NoC pins at the north end, 273 on M5
+       and 273 on M7, run R1)
+     - holds, pins placed in run R1. No script checks the top's pin sides,
+       because the floorplan check covers the partition only
    * - R1
      - A configuration handshake open at a core reset enabled untrained
        links. The core captured the old request, holding every enable, when
@@ -191,7 +215,8 @@ to the credit.
        new transfer afterwards. The core reset's minimum length covers this.
      - ``core_reset_in_handshake``, ``both_resets_in_handshake``,
        ``random_reset``, message model with a core reset
-     - bench passes on RTL, model passes
+     - holds, bench passes on RTL and both netlists in run R1, model
+       passes in run P1
    * - R2
      - The multi-cycle comparison discarded good flits behind a stale one.
        Three samples that all saw the stale head sent three discard strobes,
@@ -203,7 +228,8 @@ to the credit.
        next has not moved.
      - ``late_after_skip``, ``late_near_timeout``, merge pipeline model
        with the comparison
-     - bench passes on RTL, model passes
+     - holds, bench passes on RTL and both netlists in run R1, model
+       passes in run P1
    * - R3
      - An uncorrectable header merged two flits. A double upset turned 100
        into 103, so two links matched 103 and the AND-OR chain combined
@@ -213,7 +239,8 @@ to the credit.
        out of matching and gap decisions and discards it, returning its
        credit and counting it.
      - ``ecc_header_double``, both models with an uncorrectable header
-     - bench passes on RTL, models pass
+     - holds, bench passes on RTL and both netlists in run R1, models pass
+       in run P1
    * - R4
      - The gap rule skipped flits of links not enabled yet. After a core
        reset with link 0 enabled first, its head 8 was the only head shown,
@@ -224,7 +251,8 @@ to the credit.
        immediate skip.
      - ``enable_order_after_reset``, ``retrain_one_link``,
        ``disable_unstriped``, message model with a stripe mask removal
-     - bench passes on RTL, model passes
+     - holds, bench passes on RTL and both netlists in run R1, model
+       passes in run P1
    * - R5
      - The NoC outputs were said to have no room for clock insertion. The
        377 ps after the 485 ps output delay was taken to cover the trunk
@@ -240,15 +268,15 @@ to the credit.
        ``out_free`` (commit 7f2eb58). In run R1 the output registers sit
        16 ps after the mean on average, so the rule is not met, the NoC
        outputs keep 80.6 ps and two ``noc_rdy`` paths miss by up to 16.3 ps
-       (doc/plan.rst, Top tree).
+       (Goslarite-RSQ specification, Top tree).
      - signoff timing of the top's ports after its clock tree
-     - does not hold; rule added, not met in R1; two ``noc_rdy`` paths
-       open
+     - does not hold in run R1. The rule is added but not met, and the
+       two ``noc_rdy`` paths are open within the top's setup miss
 
 The top's clock tree was redesigned after run T5, by function instead of by
-row (doc/plan.rst, Top tree), and the new section was reviewed once in the
-same way, with only the requirements and the section. The review gave these
-cases (C1 to C6).
+row (Goslarite-RSQ specification, Top tree), and the new section was
+reviewed once in the same way, with only the requirements and the section.
+The review gave these cases (C1 to C6).
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +299,9 @@ cases (C1 to C6).
        differs by about 7 ps at fast. Each count minimises the larger corner
        error with both stage delays measured on the built tree.
      - the tree step's balance report; flat spread at SS and FF
-     - fixed in the plan
+     - holds in run R1, with a largest error of 18.3 ps at slow and
+       19.3 ps at fast, and a flat spread of 84.9 ps at SS and 77.5 ps at
+       FF
    * - C2
      - With a 30 ps window at the port registers, a partition whose pin is
        20 ps late and whose own spread is 40 ps puts a credit register 43 ps
@@ -281,7 +311,8 @@ cases (C1 to C6).
        registers are held to their own level's mean, so the pin error does
        not enter it. The plan's figure of 30 ps was wrong and is corrected.
      - signoff clocks at each level
-     - text corrected
+     - holds in run R1, with a port register skew of 13.6 ps in the
+       partition and 25.5 ps at the top, against 44.5 ps
    * - C3
      - The trunk was said to cost no margin, yet a port path shares no clock
        with the outside. The queue branch was trimmed to the mean, so half
@@ -290,9 +321,11 @@ cases (C1 to C6).
      - Sign-off counts port budgets from the mean arrival at the port
        registers. The queue's branch was aimed 10 ps early, which cost the
        ``noc_rdy`` paths into the same registers 14 ps of setup (run T6),
-       so it is aimed at the mean, and the NoC outputs keep 100 ps.
+       so it is aimed at the mean, and the NoC outputs keep 100 ps (run T6).
      - signoff timing of the NoC ports; flat slack of the output registers
-     - fixed in the plan, then changed by run T6
+     - does not hold in run R1, where the output registers sit 16 ps after
+       the mean, the NoC outputs keep 80.6 ps, and two ``noc_rdy`` paths
+       are open (see R5)
    * - C4
      - A clock gate that joins the merge's line early splits the release
        loop into two trees, each charged OCV.
@@ -300,7 +333,9 @@ cases (C1 to C6).
      - The release loop's registers are not gated, so the loop stays on the
        branch's one built tree. Gated merge registers lie off the loop.
      - signoff setup of the merge after the tree
-     - holds; stated in the plan
+     - holds in run R1, where the loop stays on the merge branch's one
+       tree. Its setup misses by 50.7 ps on 3 endpoints for its wires, open
+       within the top's setup miss
    * - C5
      - The opening paragraph still described spine registers on the row
        taps, the tree that failed in run T5 (134 ps of skew in the loop).
@@ -313,8 +348,8 @@ cases (C1 to C6).
        range or the register files, and did not say which mean the top
        matches.
      - minor
-     - All three corners given from run L4; the top matches the flops' late
-       mean at slow and early mean at fast.
+     - All three corners given, now from run R1's abstract; the top matches
+       the flops' late mean at slow and early mean at fast.
      - abstract logs of each run
      - fixed
 
@@ -323,9 +358,9 @@ boundary path (about 40 ps) is not a line of the 100 ps split. The project's
 skew figure is the spread of the flat clock arrivals, late at SS and early
 at FF, which carries the derates of each side's own path.
 
-The clock gating for idle power, a change after RTL freeze (doc/plan.rst,
-Clock gating for idle power), was reviewed once in the same way. The review
-gave these cases (G1 to G3).
+The clock gating for idle power, a change after RTL freeze (Goslarite-RSQ
+specification, Clock gating for idle power), was reviewed once in the same
+way. The review gave these cases (G1 to G3).
 
 .. list-table::
    :header-rows: 1
@@ -342,12 +377,13 @@ gave these cases (G1 to G3).
        that arrives into an empty window, so ``head_data`` would lag
        ``head_seq`` by a flit.
      - none
-     - The head data register loads only at a release strobe (doc/plan.rst,
-       Partition): a head that arrives into an empty window waits in the
-       prefetch until its release, so ``rel_q`` is its only load condition.
+     - The head data register loads only at a release strobe (Goslarite-RSQ
+       specification, Partition): a head that arrives into an empty window
+       waits in the prefetch until its release, so ``rel_q`` is its only
+       load condition.
      - every bench run, whose port traces at both levels are identical to
        the frozen RTL's in every cycle
-     - holds
+     - holds, every bench run passes on RTL and both netlists in run R1
    * - G2
      - The enable path's budget of 647 ps used run L4's insertion without
        the derate, the root gate's own delay or a wire from either long
@@ -355,8 +391,9 @@ gave these cases (G1 to G3).
      - minor
      - Restated as about 585 ps with the derate and 40 ps for the gate, and
        left to the layout's timing.
-     - sign-off timing of the next partition run
-     - text corrected
+     - sign-off timing of the partition
+     - holds in run R1, where the enable path keeps 67.6 ps of setup
+       slack at SS
    * - G3
      - Scan: with the register files' read gates forced open in shift, a
        read clock edge without a read gives unknown read data, which a
@@ -368,7 +405,9 @@ gave these cases (G1 to G3).
        capture after shift can load unknown read data. Scan shift itself is
        unaffected.
      - scan shift run through every chain
-     - open for capture patterns
+     - not fixed, so a capture after shift can still load unknown read data.
+       Scan shift passes in run R1 (ten chains flushed), and release 1.0
+       includes no capture patterns
 
 Resets
 ======
@@ -479,15 +518,11 @@ no subtest aims at are listed under Not covered yet.
 Not covered yet
 ===============
 
-* the bench on the netlists of either level, so row 2 is shown on the RTL
-  only,
 * the strobe at a partition's ``rel`` pin, which the bench infers from the
   NoC port (see above),
 * a release together with an overflow or a CRC drop in one cycle, a skip and
   a discard in one cycle, an immediate skip while ``noc_rdy`` is low, a change
   of the stripe mask during a comparison, a GAP_TIMEOUT write while the gap
   timer runs and a counter at 0xFFFF, which no subtest aims at,
-* flat timing across both levels, and the top's clock tree and routed
-  layout, which the rule of R5 needs,
 * a CI check of the top's floorplan and pin sides, since the floorplan check
   covers the partition only.

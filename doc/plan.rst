@@ -101,10 +101,12 @@ Without a spine stage the last link beat reaches ``noc_vld`` in 9 cycles, agains
 specification's limit of 12. The CRC compare must use the input register's
 output in cycle 1 with no stage between, because a stage there would cost a
 cycle of that margin. The release strobe at the partition's ``rel`` pin
-(cycle 6) reaches ``lnk_crd`` in 2 cycles, against the limit of 5. At the top
-ports the credit shows one cycle before the flit's handshake, so the
-testbench's release-to-credit figure is −1 for an uncontended flit and more
-negative under backpressure.
+(cycle 6) reaches ``lnk_crd`` in 2 cycles, against the limit of 5, and the
+testbench measures 2 cycles (run R1). At the top ports the credit shows
+before the flit's handshake, one cycle before it without a spine stage and
+two with the stage below. The testbench's handshake-to-credit figure is
+therefore −2 for an uncontended flit (run R1) and more negative under
+backpressure.
 
 Layout may add at most two pipeline stages on the spine's head path, which
 gives 11 cycles. Each stage also adds one entry to the output queue. The
@@ -112,7 +114,8 @@ layout uses one (``SPINE_STAGES`` = 1), because the AND-OR chain from row 4
 to the output queue's 3,264 entry and output register inputs missed setup by
 up to 55 ps in a single cycle (runs T3 and T4). The stage register takes the
 chain's output at the end of cycle 8, so ``noc_vld`` rises in cycle 10 and
-the queue has 7 entries.
+the queue has 7 entries. The testbench measures 10 cycles from the last beat
+to ``noc_vld`` (run R1).
 
 Merge
 =====
@@ -175,12 +178,14 @@ After a long stall all 6 entries are full. When ``noc_rdy`` rises, the queue
 drains one flit per cycle, the merge sees the first freed slot two cycles
 later, and the flit it then decides is on the NoC port four cycles after
 that, just as the sixth stored flit has left. The stream therefore shows
-one handshake in every cycle after a stall.
+one handshake in every cycle after a stall, and ``drain_after_stall`` finds
+no bubble (run R1).
 
 The merge releases at most one flit per cycle, and eight links that each
 deliver one flit every nine cycles offer 8/9 of a flit per cycle. The
 sustained rate is therefore 888.9 flits per 1,000 cycles, 512 Gb/s of
-payload.
+payload. The workload run measures 888.9, and 888.9 again with ``noc_rdy``
+low one cycle in 100 (run R1).
 
 Discards and gaps
 -----------------
@@ -504,11 +509,13 @@ estimate.
      - 2,089
      - 3,647
 
-``PREFETCH_DEPTH`` is 4, the depth nearest to the estimate. A partition has
-about 12,200 cells at synthesis and 16,300 after clock tree, hold repair and
-routing. The top's own logic has 19,389 cells at synthesis and 22,291 placed.
-The block is therefore 8 × 12,206 + 19,389 = about 117,000 cells at
-synthesis, not 8 × 25,000 + 14,000 = 214,000 as planned, with 80 macros.
+``PREFETCH_DEPTH`` is 4, the depth nearest to the estimate. In run R1 a
+partition has 12,619 cells at synthesis, with the clock gates added after
+freeze, and about 14,400 placed cells in its routed layout, tap and fill
+cells aside. The top's own logic has 22,192 cells at synthesis and 31,659 in
+its routed layout. The block is therefore 8 × 12,619 + 22,192 = about
+123,000 cells at synthesis, not 8 × 25,000 + 14,000 = 214,000 as planned,
+with 80 macros.
 
 Floorplan
 =========
@@ -557,9 +564,9 @@ of sites and of M3 and M5 tracks (166 × 0.432 um), and its height is
    * - utilization at synthesis
      - (2,089 + 2,809) / 10,181 = 48.1%
    * - utilization placed
-     - 51.8%
-   * - utilization routed (16,327 cells)
-     - 56.4%
+     - 51.8% (run L2), not reported by run R1
+   * - utilization routed
+     - 54.0% (run R1), 56.4% in run L2
 
 The band between the macro rows holds the link strip along the outer edge
 (input register, framing and CRC), the encoders, decoders and prefetch in the
@@ -661,7 +668,10 @@ neighbours run beside it the whole way: 32 to 35 fF at sign-off on the worst
 hops of run T6, against 23 to 25 fF at global route, and 151 and 224 ps for an
 AO221x2 to drive it. The flow therefore buffers every wire longer than 80 um
 after placement, so each hop is two or three driven segments whose delay
-depends less on its neighbours.
+depends less on its neighbours. In run R1 this put 2,089 buffers on 2,057
+wires. The chain still misses setup at sign-off after the top's ECO, on 169
+endpoints from ``sel_q3`` and 24 from row 4's ``head_data`` into the spine
+stage, within the top's worst slack of −50.7 ps at SS. This miss is open.
 
 RTL freeze
 ----------
@@ -671,12 +681,14 @@ laid out from commit 2742427, which differs from it only in where the spine
 stage's register is declared. After freeze, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit message.
 
-At freeze the partition has 12,145 cells at synthesis. Placed with scan
-flops, taps and buffers it fills 51.8% of its core (run L4), against the
+At freeze the partition had 12,145 cells at synthesis. Placed with scan
+flops, taps and buffers it filled 51.8% of its core (run L4), against the
 specification's 52%, and 53.8% once routed. The outline therefore stays as
-derived above. The die follows from it, with two columns of four partitions
-beside a 50 um spine, 2.16 um channels to the die edge and 0.27 um of height
-so that every row starts on the M4 track grid:
+derived above. With the clock gates added after freeze, the released
+partition fills 54.0% of its core routed (run R1), within the 49 to 55% that
+the floorplan check allows. The die follows from it, with two columns of
+four partitions beside a 50 um spine, 2.16 um channels to the die edge and
+0.27 um of height so that every row starts on the M4 track grid:
 
 .. list-table::
    :header-rows: 1
@@ -725,9 +737,10 @@ across the 2.16 um outer channel, so the top needs only 45 ps for them.
 ``rst_n`` fans out to every flop of the partition, which therefore takes most
 of its period. The reserve comes out of the side with room. The partition
 gives it on the link, credit and reset pins, where its share kept 194 ps or
-more of setup slack at SS in run L4. The top gives it on the spine pins, where
-the partition's share is little more than the clock-to-output and the pin
-buffer (135 ps of the window's 150 ps in L4).
+more of setup slack at SS in run L4, when the split was made, and keeps
+66 ps or more in run R1. The top gives it on the spine pins, where the
+partition's share is little more than the clock-to-output and the pin buffer
+(135 ps of the window's 150 ps in run L4, 134 ps in run R1).
 
 .. list-table:: Functional mode, in ps
    :header-rows: 1
@@ -823,13 +836,14 @@ Where the far end is a spine register, the minimum delay is 0. The partition
 holds its flops against data that changes at its mean and keeps its outputs
 from changing earlier than 8 ps after it. The top holds the rest at the
 partition pin through the views, where the clock-to-output of its registers
-and its route cover its early spread (at least 25.9 ps of flat hold slack at
-FF on every such pin in run T5).
+and its route cover its early spread (at least 24.8 ps of flat hold slack at
+FF on every such pin in run R1).
 
 The scan ports carry no data in ``func``, where ``scan_en`` is 0. Their
 functional budgets follow the top's route between its scan ports, which keep
-100 ps outside, and the farthest row (about 375 ps in and 456 ps out at
-``u_link1`` in the flat timing of run T5). The rest is left to the partition
+100 ps outside, and the farthest row (about 305 ps from ``scan_in[1]`` to
+``u_link1``'s pin and 377 ps from its pin to ``scan_out[1]`` at SS in
+run R1's flat timing of the shift mode). The rest is left to the partition
 for the delay cells that ``scan_in`` needs for hold in ``shift``.
 
 At the top ports the specification's delays leave 889 − 315 − 27 = 547 ps
@@ -869,7 +883,7 @@ top's tree reaches each partition's clock pin at L\ :sub:`t` − L\ :sub:`p`, so
 the registers on both sides of every boundary see the same mean arrival, in
 both orientations. The root clock gate's delay lies within the top's part.
 
-.. list-table:: Partition insertion delay, routed, no driving cell (run L7)
+.. list-table:: Partition insertion delay, routed, no driving cell (run R1)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -919,10 +933,14 @@ split as follows:
    * - total
      - 100
 
-In run L7 the partition's flops spread over 62.9 ps at slow from the
-earliest early to the latest late arrival, with the derates; their late
-arrivals alone spread over about 15 ps at global route. The register files
-are clocked 17 ps before the flops' mean (see Partition tree).
+In run R1 the partition's flops spread over 62.9 ps at slow from the
+earliest early to the latest late arrival, with the derates, and their late
+arrivals alone spread over 15.0 ps at the tree step. The register files are
+clocked 17.2 ps before the flops' mean (see Partition tree). The top's tree
+reaches the eight partition clock pins within 18.3 ps of their target at
+slow and 19.3 ps at fast. Flat timing over every ``core_clk`` flop and
+register-file clock pin of both levels gives a spread of 84.9 ps at SS and
+77.5 ps at FF (run R1), within the 100 ps.
 
 Top tree
 --------
@@ -961,7 +979,10 @@ ps, capture 548 ps at SS, setup -100 ps).
 Each register of the merge's release loop therefore shares the trunk, the
 merge's delay line and the tree builder's upper levels with every other, and
 the loop sees only the skew of one built tree. The output queue's 544 port
-registers share one branch, so their spread is that of one tree as well.
+registers share one branch, so their spread is that of one tree as well. In
+run R1 the loop still misses setup at SS by up to 50.7 ps, on 3 endpoints
+from ``next_seq`` to ``take_link``, where buffers drive 25 to 30 fF of wire
+across the merge's column after the top's ECO. This miss is open.
 
 A partition's registers stand its insertion delay L\ :sub:`p` after its clock
 pin, and the top's registers stand the built tree's depth after the end of
@@ -984,14 +1005,21 @@ errors, with both stage delays measured on the built tree. Partitions that
 come early get BUFx4 stages ahead of their root gates. Each of a branch's
 clock gates joins its branch's line at the stage that minimises its
 registers' larger error in the same way. The registers of the release loop
-are not gated, so the whole loop stays on one built tree.
+are not gated, so the whole loop stays on one built tree. In run R1 the
+balance settled in four passes, with a largest error of 18.3 ps at slow and
+19.3 ps at fast against the 20 ps of the split.
 
 Below each tap the tree builder clusters at most 10 registers on a leaf
-buffer, within 25 um. The merge's registers run almost 300 um along the
-spine in a column about 28 um wide. Left to size its leaves by the buffer's
-load, the builder cut that column into regions of 7 by 75 um, whose leaf
-nets ran on M3 and gave the clock pins 153 ps of slew at TT against the
-specification's 60 ps (run T6).
+buffer, within 25 um. The merge's registers run about 300 um along the
+spine in a column about 28 um wide (28 by 301 um in run R1). Left to size
+its leaves by the buffer's load, the builder cut that column into regions of
+7 by 75 um, whose leaf nets ran on M3 and gave the clock pins 153 ps of slew
+at TT against the specification's 60 ps (run T6). The clustering limit did
+not take effect in run R1. On the merge's net of 168 sinks the builder
+clustered none, cut the column into the same 7 by 75 um regions, and left
+leaf nets of up to 75 um on M3 to M6. The merge branch's clock pins reach
+210.2 ps of slew at TT, 67 of them over the specification's 60 ps, and this
+miss is open.
 
 The output queue's branch is aimed at the same mean. Its output registers
 launch the NoC outputs and also capture ``noc_rdy``. Aimed 10 ps early, as
@@ -1003,11 +1031,13 @@ common to launch and capture. For a path inside one branch that is the
 built tree below the line. For a boundary path it is everything below C on
 both sides: from C to a partition's registers there are three H-tree stages,
 the root gate, any pad stages and L\ :sub:`p`, and the spine line matches
-that length. In run T5 this was about 400 ps at SS, which the 5% derates
-turn into about 40 ps on each boundary path. Every picosecond taken out of
-L\ :sub:`p` also shortens the spine lines by one, so it takes two out of the
-uncommon clock of each boundary path. The partition's tree is therefore kept
-shallow. The trunk is common to every path and costs no margin.
+that length. In run R1 this was about 450 ps at SS on the launching side
+and 420 ps on the capturing side of the window path from ``u_link5`` into
+the merge, which the 5% derates turn into about 44 ps on that path. Every
+picosecond taken out of L\ :sub:`p` also shortens the spine lines by one,
+so it takes two out of the uncommon clock of each boundary path. The
+partition's tree is therefore kept shallow. The trunk is common to every
+path and costs no margin.
 
 Since the budgets count from the mean arrival, insertion delay is not part of
 them, and it is not spent from the NoC output budget. The NoC outputs have 377
@@ -1031,12 +1061,13 @@ alone. ``noc_rdy`` reaches the 544 input muxes through one gate instead of
 two, and the registers hold the same value in every cycle as before. In the
 release run R1 two of these paths still miss, by 0.7 ps into an output
 register and by 16.3 ps into ``free_count``, against 470 endpoints in run T7
-at global route. The output registers sit 16 ps after the mean on average
-(run R1), so the rule above does not hold, while the NoC outputs keep 80.6
-ps. The sign-off
-holds every register on a port path within 5% of the period (44.5 ps) of the
-mean arrival of its level's port registers. The top's total insertion
-delay is handed to chip integration with the views.
+at global route, and they stay open within the top's setup miss. The output
+registers sit 16 ps after the mean on average (run R1), so the rule above
+does not hold, while the NoC outputs keep 80.6 ps. The sign-off holds every
+register on a port path within 5% of the period (44.5 ps) of the mean
+arrival of its level's port registers, which run R1 meets with 25.5 ps at
+the top and 13.6 ps in the partition. The top's total insertion delay is
+handed to chip integration with the views.
 
 Partition
 ---------
@@ -1077,7 +1108,8 @@ the flops' level.
 The advance follows from the register file's Liberty, which has a typical
 view only: 218 ps from clock to read data, and 50 ps of setup and of hold at
 every input. The read data go straight into the raw register, which keeps
-over 550 ps of setup slack, so the clock-to-output asks nothing of the tree.
+about 550 ps of setup slack (549.6 ps at SS in run R1), so the
+clock-to-output asks nothing of the tree.
 The hold binds. The shortest write path, from a flop of the half-word
 register through one inverter to a file's data input, takes 71 ps at the
 fast corner, and the file's hold and the 8 ps hold uncertainty leave 13 ps
@@ -1092,23 +1124,26 @@ before the files' mean, so an advance above 40 − 12 − 7 ≈ 20 ps would take
 the partition's pins past its share. The advance is therefore 20 ps at the
 slow corner, which is about 12 ps at the fast corner, where the tree's
 delays are 0.6 times as long. The flow's hold repair then puts delay cells
-on a few paths into the files, 19 within three cells of a file's input
-against 3 with run L4's advance of 98 ps. Every picosecond of the advance is
-taken from the write paths' setup slack, and the worst of them, from the
-half-word register through the SEC-DED encoder, keeps 77 ps at the slow
-corner.
+on a few paths into the files, 19 within three cells of a file's input in
+run L5 against 3 with run L4's advance of 98 ps (run R1 did not count them).
+Every picosecond of the advance is taken from the write paths' setup slack.
+In run L5 the worst of them, from the half-word register through the SEC-DED
+encoder, kept 77 ps at the slow corner at global route. In run R1 the worst
+write path, from the link input register through the encoder to the check
+bytes' register file, keeps 22.9 ps at SS, and the worst from the half-word
+register 35.4 ps.
 
 Insertion delays and spreads below are taken without a driving cell at the
 clock pin, as the abstract gives them, and slacks with the functional
 constraints.
 
-.. list-table:: Partition tree at global route
+.. list-table:: Partition tree at global route, before the clock gates
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
      - Tree of run L4
-     - This tree
+     - Tree of run L5
    * - insertion delay L\ :sub:`p` at slow, typical and fast
      - 247, 191, 158 ps
      - 219, 168, 139 ps
@@ -1138,9 +1173,16 @@ These are estimates from global route parasitics, in which the partition's
 clock nets come out slower than routed: run L4's tree gave 247 ps at global
 route and 224 ps from its routed views, and a spread of 52 ps against 36 ps
 routed. The advance came out at 23 ps at global route against its target of
-20 ps, so the partition's pins spanned 42 ps there. The value of L\ :sub:`p` that the top
-balances to comes from the routed partition's abstract
-(``make link-abstract``).
+20 ps, so the partition's pins spanned 42 ps there. The value of
+L\ :sub:`p` that the top balances to comes from the routed partition's
+abstract (``make link-abstract``).
+
+The released partition carries the clock gates for idle power on the same
+tree. Routed in run R1, it gives L\ :sub:`p` of 254.0, 192.0 and 157.7 ps at
+slow, typical and fast, the register files 17.2 ps before the flops' mean
+at slow and 12.1 ps at fast, a worst hold slack at a register file input of
+10.9 ps at FF and a worst setup slack there of 22.9 ps at SS. Its sign-off
+passes with a setup slack of 13.5 ps at SS and a hold slack of 3.2 ps at FF.
 
 Power
 =====
@@ -1181,22 +1223,28 @@ Current
 -------
 
 Static drop is judged at the typical corner with the sustained workload's
-activity. Each register file then draws the Liberty's clock energy on every
-edge of both its clocks (6.1 mW) plus the specification's 3 mW, so a
-partition draws 96.4 mW (run L4: 5.2 mW of standard cells, 61.2 mW of
-register files from their Liberty and 30 mW added), or 137.7 mA at 0.7 V.
-The top's own cells draw 15.9 mW (22.7 mA), 57% of it in the north quarter
-of the spine around the output queue. The die draws 787 mW, 1.12 A per rail.
-Gating the register files' clocks by their enables (see Clock gating for
-idle power) lowers the partitions' figure.
+activity. With free-running register file clocks, each register file drew
+the Liberty's clock energy on every edge of both its clocks (6.1 mW) plus
+the specification's 3 mW, so a partition drew 96.4 mW (run L4: 5.2 mW of
+standard cells, 61.2 mW of register files from their Liberty and 30 mW
+added), or 137.7 mA at 0.7 V. The top grid below is derived for that
+current. Gating the register files' clocks by their enables (see Clock
+gating for idle power) lowers the figure, and in run R1 a partition draws
+44.3 mW (5.1 mW of standard cells and 39.2 mW of register files, 30 mW of
+it added), or 63.3 mA. The top's own cells draw 16.3 mW (23.2 mA), and the
+die draws 370.9 mW, 0.53 A per rail (run R1). In run T5, 57% of the top's
+own power lay in the north quarter of the spine around the output queue,
+and run R1 did not measure that share. The register files' figures rest on
+the kit's typical-only model and the specification's 3 mW, so they are
+estimates.
 
 The top's drop analysis draws a partition's current at the midpoint of each
-of its M6 straps, 27 a rail, about 5.1 mA each. In run T5 most of the drop
-(9 to 20 mV of 24 to 32 mV) lay along the 0.288 um M6 straps (1.32 ohm/um)
-between the top's M7 landings and those midpoints, then on M8 (4 to 9 mV)
-and M7 (3 to 6 mV). The east column was 7 mV worse, because the M7 and M9
-pitches counted from the die's edge put its landings 2.5 to 3.6 um from the
-midpoints, against 0.3 to 0.8 um in the west.
+of its M6 straps. In run T5, with 27 straps a rail at about 5.1 mA each,
+most of the drop (9 to 20 mV of 24 to 32 mV) lay along the 0.288 um M6
+straps (1.32 ohm/um) between the top's M7 landings and those midpoints, then
+on M8 (4 to 9 mV) and M7 (3 to 6 mV). The east column was 7 mV worse,
+because the M7 and M9 pitches counted from the die's edge put its landings
+2.5 to 3.6 um from the midpoints, against 0.3 to 0.8 um in the west.
 
 Top grid
 --------
@@ -1237,7 +1285,9 @@ and every partition, in either orientation, has a landing of each rail next
 to its straps' midpoints. The columns' centres stand 60.86 um from the die's
 centre, so the pitch is 60.86/22 = 2.766 um. The outer channels' rows get an
 M5 and an M7 pair of their own, which the mesh misses. The top's drop comes
-to about 3 mV at 137.7 mA, within the 10.5 mV of its share.
+to about 3 mV at 137.7 mA, within the 10.5 mV of its share. At the lower
+current of run R1, sign-off measures 2.49 mV (0.36%) on ``VDD`` and 3.64 mV
+(0.52%) on ``VSS`` at the top, and 5.70 mV (0.81%) inside a partition.
 
 At the mesh pitch the M7 pairs take 39% of M7. Over a partition that is what
 the partition's current needs, and the top routes few signals there. In run
@@ -1343,7 +1393,9 @@ gate's own delay d\ :sub:`g` on the launching register's clock. With run
 L4's 224 ps at slow and d\ :sub:`g` of about 40 ps, about 889 − 27 − 1.05 ×
 (224 + 40) = 585 ps remain for the clock-to-output delay, the pointer
 compare in ``rd_en``, an OR of 13 terms, the wire from either long edge of
-the partition and the gate's setup. The layout's timing holds this path.
+the partition and the gate's setup. With run R1's 254.0 ps the same sum
+leaves about 553 ps. The layout's timing holds this path, which keeps
+67.6 ps of setup slack at SS in run R1.
 
 The register files' model makes the read data unknown after a read clock
 edge without a read, as the kit's own model of these macros does. The
@@ -1364,10 +1416,10 @@ Port registers and insertion delay
 The gates add insertion delay. Registers behind the datapath gate see one
 more gate delay than those on ``core_clk``, and the banks and register files
 behind a second gate see two. Every port budget counts from the partition's
-mean arrival, and sign-off holds every port register within 30 ps of it, so
-the partition's tree must balance the registers of both domains, and their
-second-level gates, to that one mean. The port registers are clocked as
-follows:
+mean arrival, and sign-off holds every port register within 5% of the
+period (44.5 ps) of it (13.6 ps in run R1), so the partition's tree must
+balance the registers of both domains, and their second-level gates, to
+that one mean. The port registers are clocked as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1413,51 +1465,61 @@ clock buffer stood in run L4.
 Idle estimate
 ~~~~~~~~~~~~~
 
-The change has not been laid out yet, so the ratio below is an estimate from
-the per-cell figures of run T5 at the typical corner. An idle flop there
-takes about 1.4 uW of clock power, and the first two levels of the
-partition's tree with their delay buffers about 0.19 mW. The estimate keeps
-the top's figures as measured and the workload power of each partition
-unchanged, although its register files are now clocked only when they are
-written or read (one cycle in nine in the workload run).
+Before the change was laid out, the idle ratio was estimated from the
+per-cell figures of run T5 at the typical corner. An idle flop there takes
+about 1.4 uW of clock power, and the first two levels of the partition's
+tree with their delay buffers about 0.19 mW. The estimate kept the top's
+figures as measured and the workload power of each partition unchanged,
+although its register files are now clocked only when they are written or
+read (one cycle in nine in the workload run). Run R1 measured the released
+layout of both levels with ``scripts/idle_power.sh``, on the testbench's
+idle and workload runs.
 
-.. list-table::
+.. list-table:: Standard-cell power at the typical corner
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 36 16 16 16 16
 
    * - Figure
-     - T5 (mW)
+     - T5 idle (mW)
      - Estimate (mW)
-     - Workload (mW)
+     - R1 idle (mW)
+     - R1 workload (mW)
    * - partition, flops (115 in T5, 48 now)
      - 0.18
      - 0.07
-     - 1.09
+     - 0.08
+     - 1.10
    * - partition, clock tree and gates
      - 1.00
      - 0.19
-     - 1.67
+     - 0.19
+     - 1.64
    * - partition, logic
      - 0.01
      - 0.01
-     - 3.02
+     - 0.01
+     - 3.07
    * - eight partitions
      - 9.49
      - 2.16
-     - 46.22
+     - 2.25
+     - 46.51
    * - top
      - 1.73
      - 1.73
-     - 17.95
+     - 2.24
+     - 18.31
    * - both levels
      - 11.21
      - 3.89
-     - 64.17
+     - 4.50
+     - 64.82
 
-The estimated idle ratio is 3.89 / 64.17 = 0.061. It stays under 0.10 if a
-partition's idle power is twice the estimate. At the estimate, the top makes
-almost half of the idle power that is left. The figure that counts is the
-one that ``scripts/idle_power.sh`` measures on the next layout.
+The estimated ratio was 3.89 / 64.17 = 0.061 against run T5's workload
+power. Run R1 measures 4.50 / 64.82 = 0.0694, within the specification's
+0.15. The partitions came out close to the estimate (2.25 against 2.16 mW),
+and the top's idle power rose from 1.73 to 2.24 mW, 1.64 mW of it in its
+clock tree, so the top now makes half of the idle power.
 
 Test
 ====
