@@ -181,6 +181,37 @@ proc rsq_move_loads {terms net_name} {
   }
 }
 
+# Move a group's tap input to the given position on its branch's line and
+# return the number of changes. The line grows where the group needs more
+# delay than it gives: a new stage is a branch off the end that carries only
+# this group, so the loads already on the line keep their delay.
+set padding 0
+proc rsq_move_group {branch load wanted} {
+  set block [ord::get_db_block]
+  set loads [list $load]
+  set changes 0
+  while {$wanted > [llength [dict get $::rsq_clock_lines $branch]] - 1} {
+    set end [lindex [dict get $::rsq_clock_lines $branch] end]
+    if {[rsq_line_position $branch $load] != [llength [dict get $::rsq_clock_lines $branch]] - 1} {
+      rsq_move_loads $loads $end
+    }
+    set end_driver ""
+    foreach term [[$block findNet $end] getITerms] {
+      if {[$term isOutputSignal]} {
+        set end_driver [$term getInst]
+      }
+    }
+    set net [rsq_add_stage $loads clock_${branch}_pad_[incr ::padding] $end_driver]
+    dict lappend ::rsq_clock_lines $branch [$net getName]
+    incr changes
+  }
+  if {[rsq_line_position $branch $load] != $wanted} {
+    rsq_move_loads $loads [lindex [dict get $::rsq_clock_lines $branch] $wanted]
+    incr changes
+  }
+  return $changes
+}
+
 rsq_report_groups "arrivals after the tree"
 
 # Balance the spine's groups to the partitions. Each branch's tree and each
@@ -201,7 +232,6 @@ rsq_report_groups "arrivals after the tree"
 # did not settle in ten passes.
 set queue_lead 0.0
 set output_lag_stages 0.0
-set padding 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set groups [rsq_clock_groups]
 
@@ -238,43 +268,18 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     if {$kind eq "partition"} {
       set steps [rsq_best_steps $short_slow $short_fast $stage_slow $stage_fast 0]
       for {set step 0} {$step < $steps} {incr step} {
-        rsq_add_stage [list $load] clock_link_pad_[incr padding]
+        rsq_add_stage [list $load] clock_link_pad_[incr ::padding]
         incr changes
       }
       continue
     }
-    set loads [list $load]
-    set position [rsq_line_position $branch [lindex $loads 0]]
+    set position [rsq_line_position $branch $load]
     set steps [rsq_best_steps $short_slow $short_fast $stage_slow $stage_fast [expr {-$position}]]
     if {$steps == 0} continue
     # Move at most three stages a pass, so that the line's delays are timed
     # again before a group goes further.
     set steps [expr {max(-3, min(3, $steps))}]
-    set wanted [expr {$position + $steps}]
-
-    # grow the line where the group needs more delay than it gives
-    # A new stage is a branch off the end that carries only this group, so
-    # the loads already on the line keep their delay.
-    while {$wanted > [llength [dict get $::rsq_clock_lines $branch]] - 1} {
-      set end [lindex [dict get $::rsq_clock_lines $branch] end]
-      if {[rsq_line_position $branch [lindex $loads 0]] != [llength [dict get $::rsq_clock_lines $branch]] - 1} {
-        rsq_move_loads $loads $end
-      }
-      set end_driver ""
-      foreach term [[$block findNet $end] getITerms] {
-        if {[$term isOutputSignal]} {
-          set end_driver [$term getInst]
-        }
-      }
-      set net [rsq_add_stage $loads clock_${branch}_pad_[incr padding] $end_driver]
-      dict lappend ::rsq_clock_lines $branch [$net getName]
-      incr changes
-    }
-    if {[rsq_line_position $branch [lindex $loads 0]] != $wanted} {
-      rsq_move_loads $loads [lindex [dict get $::rsq_clock_lines $branch] $wanted]
-      incr changes
-    }
-
+    incr changes [rsq_move_group $branch $load [expr {$position + $steps}]]
   }
   puts [format "cts_post: pass %d: stage %.1f ps slow, %.1f ps fast, target %.1f ps slow, %.1f ps fast, largest error %.1f ps slow, %.1f ps fast, %d changes" \
     $pass $stage_slow $stage_fast $target_slow $target_fast $worst_slow $worst_fast $changes]
@@ -284,6 +289,27 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   estimate_parasitics -placement
   report_worst_slack -max
 }
+# Useful skew: once balanced, the groups named here are moved further down
+# their line by whole stages. The spine stage registers capture the head
+# AND-OR chain, which crosses the four rows and missed setup by up to
+# 42.4 ps (run R1, 193 endpoints), while their own paths keep 426 ps of setup
+# slack at SS and hold into them 7.7 ps at FF (R1's routed database). Two
+# stages moved their clock 65.7 ps later at the slow corner and 32.2 ps at
+# the fast one (run T8), and the hold repair makes up the fast corner's
+# loss on the short row 1 paths.
+set ::rsq_lag_stages {g_spine_stage*.u_stage_gate* 2}
+foreach group [rsq_clock_groups] {
+  lassign $group kind name pins branch load
+  foreach {pattern lag} $::rsq_lag_stages {
+    if {$kind eq "gate" && [string match $pattern $name]} {
+      set position [rsq_line_position $branch $load]
+      rsq_move_group $branch $load [expr {$position + $lag}]
+      puts "cts_post: $name lagged $lag stages, from stage $position of the $branch line"
+    }
+  }
+}
+estimate_parasitics -placement
+
 # remove the line stages that no longer drive anything
 set removed 0
 dict for {branch line} $::rsq_clock_lines {

@@ -20,6 +20,86 @@ proc rsq_clock_buffer {name master x y input} {
   return $output
 }
 
+# Return the box (um) around the instances of the given pins.
+proc rsq_term_box {terms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box {}
+  foreach term $terms {
+    set inst_box [[$term getInst] getBBox]
+    set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2.0 / $dbu}]
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+  }
+  return $box
+}
+
+# Split pins in two across the longer side of their box: at its middle while
+# that side is longer than the given span, so that outlying registers get
+# short leaf nets of their own, and at the median below it, so that dense
+# groups split into equal counts.
+proc rsq_split_halves {terms span} {
+  lassign [rsq_term_box $terms] x0 y0 x1 y1
+  set vertical [expr {($y1 - $y0) >= ($x1 - $x0)}]
+  set axis [expr {$vertical ? "yMin" : "xMin"}]
+  set keyed [lmap term $terms {list [[[$term getInst] getBBox] $axis] $term}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  if {max($x1 - $x0, $y1 - $y0) > $span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set middle [expr {($vertical ? ($y0 + $y1) : ($x0 + $x1)) / 2.0 * $dbu}]
+    set half 0
+    foreach pair [lsort -integer -index 0 $keyed] {
+      if {[lindex $pair 0] < $middle} {
+        incr half
+      }
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Return the largest leaf that splitting the pins to the given depth leaves.
+proc rsq_largest_leaf {terms depth span} {
+  if {$depth == 0} {
+    return [llength $terms]
+  }
+  set largest 0
+  foreach part [rsq_split_halves $terms $span] {
+    if {[llength $part]} {
+      set largest [expr {max($largest, [rsq_largest_leaf $part [expr {$depth - 1}] $span])}]
+    }
+  }
+  return $largest
+}
+
+# Build a clock tree by hand below the input net, a buffer at the centre of
+# each group's box and two halves below it, down to the given depth, where a
+# buffer drives the registers. Every register stands the same number of
+# buffers below the input. Return the number of leaves.
+proc rsq_split_tree {name master input terms depth span} {
+  lassign [rsq_term_box $terms] x0 y0 x1 y1
+  set net [rsq_clock_buffer $name $master [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $input]
+  if {$depth == 0} {
+    foreach term $terms {
+      $term connect $net
+    }
+    return 1
+  }
+  set leaves 0
+  set side 0
+  foreach part [rsq_split_halves $terms $span] {
+    if {[llength $part]} {
+      incr leaves [rsq_split_tree ${name}_$side $master $net $part [expr {$depth - 1}] $span]
+    }
+    incr side
+  }
+  return $leaves
+}
+
 # Return the instance that drives a net, or NULL.
 proc rsq_driver {net} {
   foreach term [$net getITerms] {
@@ -166,6 +246,10 @@ foreach term $sinks {
 # from the centre through trunk buffers up the spine.
 set line_length 10
 set gate_lead 4
+set hand_built {merge}
+set hand_leaf 12
+set hand_span 25.0
+set hand_master [$db findMaster BUFx12_ASAP7_75t_L]
 set ::rsq_clock_lines {}
 set ::rsq_clock_taps {}
 set tree_nets {}
@@ -204,8 +288,7 @@ foreach branch {merge queue spine} {
   set tap_y [expr {$end_y + 1.0}]
   set branch_net [rsq_clock_buffer clock_${branch}_tap $delay_master $tap_x $tap_y $net]
   dict set ::rsq_clock_taps clock_${branch}_tap [list branch $branch $branch]
-  lappend tree_nets [$branch_net getName]
-  set flops 0
+  set flops {}
   set gates 0
   foreach term $terms {
     set inst [$term getInst]
@@ -216,12 +299,31 @@ foreach branch {merge queue spine} {
       dict set ::rsq_clock_taps $tap [list gate [$inst getName] $branch]
       lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     } else {
-      $term connect $branch_net
-      incr flops
+      lappend flops $term
     }
   }
+  # The tree builder clusters the registers of a net under leaf buffers
+  # only above 200 of them (its HTreeBuilder's floor in this OpenROAD). The
+  # merge's branch has 168 in a column of 28 by 301 um, which it split into
+  # regions of 7 by 75 um whose leaf nets gave 210.2 ps of clock pin slew at
+  # TT against 60 (run R1). Its tree is built here instead, halved down to
+  # leaves of at most hand_leaf registers.
+  if {[lsearch -exact $hand_built $branch] >= 0} {
+    set depth 1
+    while {[rsq_largest_leaf $flops $depth $hand_span] > $hand_leaf} {
+      incr depth
+    }
+    set leaves [rsq_split_tree clock_${branch}_tree $hand_master $branch_net $flops $depth $hand_span]
+    puts [format "cts_pre: %s branch: tree built here, %d levels below the tap, %d leaves" \
+      $branch [expr {$depth + 1}] $leaves]
+  } else {
+    foreach term $flops {
+      $term connect $branch_net
+    }
+    lappend tree_nets [$branch_net getName]
+  }
   puts [format "cts_pre: %s branch: %d registers, %d clock gates, %d delay stages ending at y %.1f" \
-    $branch $flops $gates $line_length $end_y]
+    $branch [llength $flops] $gates $line_length $end_y]
 }
 
 # list the nets that get a tree: each branch's registers, every spine clock
@@ -235,11 +337,8 @@ foreach term [$hclk_net getITerms] {
   }
 }
 # The tree builder reads the net names as one string of database names.
-# Sinks are clustered at most 10 to a leaf buffer, within 25 um. Left to
-# size its leaves by the buffer's load alone, the builder split the merge
-# branch's 168 registers, which run 298 um along the spine, into regions of
-# 7 by 75 um, whose leaf nets were routed on M3 and gave clock pins 153 ps
-# of slew at TT against 60 (run T6).
+# On nets of over 200 registers it clusters them at most 10 to a leaf
+# buffer, within 25 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 10 \
   -sink_clustering_max_diameter 25 -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -clk_nets [join $tree_nets " "]]

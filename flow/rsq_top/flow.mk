@@ -79,11 +79,16 @@ top-final: top-route
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=8 finish
 
 # Timing ECO on the routed spine, on unless TOP_ECO=0. It works as the
-# partition's does (flow/rsq_link/flow.mk).
+# partition's does (flow/rsq_link/flow.mk), in two rounds: each is timed on
+# sign-off's extraction of the database before it. In run R1 one round
+# estimated +5.1 ps from -68.7 ps, and its 1,576 nets, routed again, came out
+# longer: sign-off read -50.7 ps. The second round repairs what the first
+# left, timed on its own extraction.
 TOP_ECO ?= 1
 TOP_ECO_BUILD := $(TOP_BUILD)/eco
+TOP_ECO2_BUILD := $(TOP_BUILD)/eco2
 ifeq ($(TOP_ECO),1)
-TOP_FINAL_RESULTS := $(TOP_ECO_BUILD)/results
+TOP_FINAL_RESULTS := $(TOP_ECO2_BUILD)/results
 TOP_DONE := top-eco
 else
 TOP_FINAL_RESULTS := $(TOP_BUILD)/results
@@ -95,11 +100,27 @@ TOP_SIGNOFF_VARS = $(LINK_SIGNOFF_VARS) -D top_results=$(patsubst $(CURDIR)/%,%,
 # allowance for paths inside a block, the spine's only the ECO's own error.
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_SPEF_DIR ?=
-TOP_ECO_SPEF = $(if $(TOP_ECO_SPEF_DIR),$(abspath $(TOP_ECO_SPEF_DIR)),$(TOP_ECO_BUILD)/base_signoff/parasitics)
-TOP_ECO_STAGE = $(call top_flow,$(TOP_ECO_BUILD)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) \
-  TOP_ECO_SPEF_DIR=$(TOP_ECO_SPEF) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) \
+  TOP_ECO_SPEF_DIR=$(1)/base_signoff/parasitics TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+
+# One ECO round in folder $(1) on the routed database in $(2), whose
+# detailed route report is $(3): sign-off extracts the base, the ECO repairs
+# and routes, and the platform writes the final reports and GDS.
+define top_eco_round
+	rm -rf $(1)
+	mkdir -p $(1)/results $(1)/logs $(1)/reports $(1)/objects
+	signoff run signoff/rsq_top.toml $(LINK_SIGNOFF_VARS) \
+	  -D top_results=$(patsubst $(CURDIR)/%,%,$(2)) \
+	  --only parasitics --out $(1)/base_signoff
+	cp $(2)/6_final.odb $(1)/results/6_eco_base.odb
+	cp $(2)/6_final.sdc $(1)/results/6_eco_base.sdc
+	cp $(3) $(1)/results/6_eco_base_drc.rpt
+	$(call TOP_ECO_STAGE,$(1)) RUN_SCRIPT=$(CURDIR)/flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(1)/results/6_1_fill.odb
+	$(call TOP_ECO_STAGE,$(1)) do-6_report do-gds
+	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
+endef
 
 # The spine's stages are targets of their own, so the routed GDS is brought
 # up to date by running them.
@@ -117,20 +138,12 @@ endif
 
 $(TOP_ECO_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/rsq_top/eco.tcl \
     flow/common/eco_util.tcl
-	rm -rf $(TOP_ECO_BUILD)
-	mkdir -p $(TOP_ECO_BUILD)/results $(TOP_ECO_BUILD)/logs $(TOP_ECO_BUILD)/reports $(TOP_ECO_BUILD)/objects
-	$(if $(TOP_ECO_SPEF_DIR),,signoff run signoff/rsq_top.toml $(LINK_SIGNOFF_VARS) \
-	  -D top_results=$(patsubst $(CURDIR)/%,%,$(TOP_BUILD)/results) \
-	  --only parasitics --out $(TOP_ECO_BUILD)/base_signoff)
-	cp $(TOP_BUILD)/results/6_final.odb $(TOP_ECO_BUILD)/results/6_eco_base.odb
-	cp $(TOP_BUILD)/results/6_final.sdc $(TOP_ECO_BUILD)/results/6_eco_base.sdc
-	cp $(TOP_BUILD)/reports/5_route_drc.rpt $(TOP_ECO_BUILD)/results/6_eco_base_drc.rpt
-	$(TOP_ECO_STAGE) RUN_SCRIPT=$(CURDIR)/flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -f $(TOP_ECO_BUILD)/results/6_1_fill.odb
-	$(TOP_ECO_STAGE) do-6_report do-gds
-	cp $(TOP_ECO_BUILD)/results/6_1_fill.sdc $(TOP_ECO_BUILD)/results/6_final.sdc
+	$(call top_eco_round,$(TOP_ECO_BUILD),$(TOP_BUILD)/results,$(TOP_BUILD)/reports/5_route_drc.rpt)
 
-top-eco: $(TOP_ECO_BUILD)/results/6_final.gds
+$(TOP_ECO2_BUILD)/results/6_final.gds: $(TOP_ECO_BUILD)/results/6_final.gds
+	$(call top_eco_round,$(TOP_ECO2_BUILD),$(TOP_ECO_BUILD)/results,$(TOP_ECO_BUILD)/reports/eco_route_drc.rpt)
+
+top-eco: $(TOP_ECO2_BUILD)/results/6_final.gds
 
 top-clean:
 	rm -rf $(TOP_BUILD)
