@@ -18,6 +18,13 @@ global_route -start_incremental
 
 # time the spine on sign-off's parasitics
 eco_read_parasitics $::env(TOP_ECO_SPEF_DIR)
+
+# Read the constraints again on those parasitics. The port budgets count
+# from the register nearest the mean clock arrival, which sign-off picks on
+# its extraction: picked on the first reading's estimates, the reference
+# differed, and noc_rdy's paths that the ECO left at +5.2 ps missed by
+# 11.4 ps at sign-off (run T8).
+source $::env(TOP_SDC_FILE)
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 set timing_report $::env(REPORTS_DIR)/eco_timing.rpt
