@@ -349,6 +349,13 @@ foreach group [rsq_clock_groups] {
     $name $slow_low $slow_high $fast_low $fast_high]
 }
 
+# Read the constraints again on the balanced tree. The port budgets count
+# from the register nearest the mean clock arrival, picked when they are
+# read: picked before the balance, the reference stood far from the mean
+# after it, and the repair saw noc_rdy's paths at -65.9 ps where a fresh
+# reading gives +1.8 ps (run T8, trial T8b).
+source $::env(TOP_SDC_FILE)
+
 # Repair setup and hold against the built tree, then legalise the new cells.
 repair_timing_helper -max_buffer_percent 40
 set_placement_padding -global \
