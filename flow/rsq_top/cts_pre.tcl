@@ -246,7 +246,7 @@ foreach term $sinks {
 # from the centre through trunk buffers up the spine.
 set line_length 10
 set gate_lead 4
-set hand_built {merge}
+set hand_built {merge spine}
 set hand_leaf 12
 set hand_span 25.0
 set hand_master [$db findMaster BUFx12_ASAP7_75t_L]
@@ -306,8 +306,9 @@ foreach branch {merge queue spine} {
   # only above 200 of them (its HTreeBuilder's floor in this OpenROAD). The
   # merge's branch has 168 in a column of 28 by 301 um, which it split into
   # regions of 7 by 75 um whose leaf nets gave 210.2 ps of clock pin slew at
-  # TT against 60 (run R1). Its tree is built here instead, halved down to
-  # leaves of at most hand_leaf registers.
+  # TT against 60 (run R1), and the spine branch's 127 gave 91.1 ps (run T8).
+  # Their trees are built here instead, halved down to leaves of at most
+  # hand_leaf registers.
   if {[lsearch -exact $hand_built $branch] >= 0} {
     set depth 1
     while {[rsq_largest_leaf $flops $depth $hand_span] > $hand_leaf} {
