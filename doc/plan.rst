@@ -1021,6 +1021,35 @@ leaf nets of up to 75 um on M3 to M6. The merge branch's clock pins reach
 210.2 ps of slew at TT, 67 of them over the specification's 60 ps, and this
 miss is open.
 
+Since run T8 the merge and spine branches no longer go to the tree builder,
+because it clusters registers under leaf buffers only on nets of over 200
+registers and these branches have 168 and 127. cts_pre builds their trees
+itself: the registers are halved across the longer side of their box, at
+its middle while that side is over 25 um and at the median below, down to
+leaves of at most 12, and every register stands the same number of BUFx12
+below its branch's tap. In run T8 the merge branch's registers spread over
+17.1 ps at SS at the tree step (R1: 50.5 ps), and its clock pins pass the
+slew limit. The spine branch, still built by the tree builder in T8, gave
+34 clock pins over it (91.1 ps at TT), and it is built by hand from run T9
+on.
+
+The spine stage registers capture the head AND-OR chain, which crosses all
+four rows and missed setup by up to 42.4 ps in run R1, while their own paths
+keep 426 ps of setup slack. After the balance their clock gate is therefore
+moved two stages further down the queue's line, 65.7 ps later at SS and
+32.2 ps at FF (run T8). Hold repair makes up the fast corner's loss on the
+short row 1 paths. In run T8 the chain and the merge's release loop pass
+setup at sign-off.
+
+The constraints are read again after the balance and again in the ECO after
+sign-off's parasitics. The port budgets count from the register nearest
+the mean arrival, which is picked when the constraints are read, so a
+reading before the balance or on estimated wires takes a register that no
+longer stands at the mean. Note that the pick also depends on the corners
+loaded: in run T8 the ECO's two-corner session and sign-off's slow-corner
+session took different registers, 4.3 ps apart on the worst ``noc_rdy``
+path.
+
 The output queue's branch is aimed at the same mean. Its output registers
 launch the NoC outputs and also capture ``noc_rdy``. Aimed 10 ps early, as
 first planned, the ``noc_rdy`` paths missed setup by 14 ps at global route,

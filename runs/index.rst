@@ -181,6 +181,26 @@ taken.
      - 0
      - 4,847
      - :doc:`r1_release`
+   * - T8
+     - rsq_top
+     - R1's placement: merge tree built by hand, spine stage lagged, three ECO rounds, whole sign-off of the top
+     - -10.6
+     - -313
+     - +5.7
+     - 0
+     - 0
+     - 4,926
+     - :doc:`t8_top_hand_tree`
+   * - T9
+     - rsq_top
+     - T8's placement: spine tree built by hand, constraints read after the balance; global route
+     - +0.2
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - :doc:`t9_top_spine_tree`
    * - B1
      - both
      - bench and mutants on RTL

@@ -48,6 +48,33 @@ runs). The project's checks ran on the release's final databases in the same `ma
 | mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R1 | met |
 | coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R1 | met |
 
+## After release 1.0
+
+Run T8 (runs/t8_top_hand_tree.rst) rebuilt the top from R1's placement with
+the merge branch's clock tree built by hand, the spine stage's clock lagged
+two delay stages for the head AND-OR chain, and the ECO in rounds timed on
+sign-off's extraction (commits a493d40 and fea992d). The project's checks
+ran on its final database with R1's partition. Run T9 has since reached
+global route with the spine branch's tree built by hand as well (commit
+15afd64) and the constraints read again after the clock balance (a8bc1df),
+and has not been signed off.
+
+| Target (specification) | R1 | T8 | State in T8 |
+|---|---|---|---|
+| core clock 889 ps at SS with OCV, setup | top -50.7 ps, 198 endpoints; flat -50.7 ps | top -10.6 ps, 109 endpoints, all from `noc_rdy` into the NoC output registers; flat -15.9 ps, 310 endpoints inside the top | open |
+| hold at FF | top +5.8 ps; flat +5.8 ps | top +5.7 ps; flat -6.3 ps on 5 boundary endpoints into the lagged spine stage | open (flat) |
+| core clock skew 100 ps across both levels | 84.9 ps at SS | 112.7 ps at SS (the lagged spine stage is latest), 70.9 ps at FF | open |
+| clock pin slew 60 ps at TT | 210.2 ps, 67 pins (merge branch) | 91.1 ps, 34 pins (spine branch) | open |
+| static IR drop 1.5% a level | top 0.52% | top 0.52% | met |
+| SLVT at most 32% | 3.56% | 3.33% | met |
+| idle power at most 15% | 0.0694 | 0.0829 (5.46 mW idle against 65.8 mW; the top's clock idles at 2.62 mW) | met |
+| scan shift, four-state reset | pass | pass | met |
+
+T8 moves the open items rather than closing them: the head chain and the
+merge's release loop pass, the merge branch's clock pins pass, and the
+lag that closed the chain takes the clock spread over 100 ps and the flat
+hold into the spine stage under zero.
+
 ## Status
 
 Closed: the specification, interface and integration notes (doc/), the
@@ -65,15 +92,25 @@ derived from the partitions' current and thinned over the spine, every port
 has a buffer in the outer channels' rows, and the idle power ratio and the
 skew across both levels pass on the assembled pair.
 
-Open, each with its figure and cause in signoff/pending:
+Open, each with its figure and cause in signoff/pending (figures from run
+T8, the latest):
 
-- the top's setup after its ECO, -50.7 ps on 198 endpoints: the ECO's repair
-  was timed on the wires before it, and the 1,576 nets that it routed again
-  came out longer; a second ECO round, timed on its own extraction, is next;
-- the clock pin slew on the merge branch, 210.2 ps against 60 ps at TT: the
-  tree builder clusters no sinks on a net of 168, and its leaf nets run up to
-  75 um;
-- the top's sign-off record, which waits for the two above.
+- the top's setup, -10.6 ps on 109 endpoints from `noc_rdy` into the NoC
+  output registers: the input delay counts from the register nearest the
+  mean clock arrival, which the ECO's two-corner session and sign-off's
+  one-corner session pick differently, so the ECO cannot judge these paths
+  to sign-off's figure;
+- the clock pin slew on the spine branch, 91.1 ps against 60 ps at TT on 34
+  pins: like the merge's before T8, its 127 registers are under the tree
+  builder's clustering floor (run T9 builds it by hand);
+- flat timing: setup -15.9 ps inside the top, hold -6.3 ps on 5 boundary
+  endpoints into the lagged spine stage, and a core clock spread of
+  112.7 ps at SS against 100 ps;
+- the top's sign-off record, which waits for the items above.
+
+A known weakness, not a sign-off item: scan capture can load unknown read
+data from the register files, whose read gates take `scan_en` (design
+review case G3). The release includes no capture patterns.
 
 The top is therefore not signed off, and neither is release 1.0.
 
@@ -95,7 +132,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
-| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off) |
+| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's in two rounds, each timed on sign-off's extraction of the one before; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
 | `make boundary` | doc/boundary_slack.rst, the flat worst slack through each pin group of each partition instance, from `make check-flat` |
