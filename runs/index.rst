@@ -193,12 +193,12 @@ taken.
      - :doc:`t8_top_hand_tree`
    * - T9
      - rsq_top
-     - T8's placement: spine tree built by hand, constraints read after the balance; global route
-     - +0.2
-     - 0
-     - +10.0
-     - 0
+     - T8's placement: spine tree built by hand, constraints read after the balance; routed, before its ECO (global route: +0.2)
+     - -55.5
      - -
+     - -
+     - 0
+     - 0
      - -
      - :doc:`t9_top_spine_tree`
    * - B1
