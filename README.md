@@ -54,10 +54,11 @@ Run T8 (runs/t8_top_hand_tree.rst) rebuilt the top from R1's placement with
 the merge branch's clock tree built by hand, the spine stage's clock lagged
 two delay stages for the head AND-OR chain, and the ECO in rounds timed on
 sign-off's extraction (commits a493d40 and fea992d). The project's checks
-ran on its final database with R1's partition. Run T9 has since reached
-global route with the spine branch's tree built by hand as well (commit
-15afd64) and the constraints read again after the clock balance (a8bc1df),
-and has not been signed off.
+ran on its final database with R1's partition. Run T9 (runs/t9_top_spine_tree.rst)
+has since been routed with the spine branch's tree built by hand as well
+(commit 15afd64) and the constraints read again after the clock balance
+(a8bc1df). Before its ECO it reads -55.5 ps (T8: -93.5 ps), with every
+register clock pin under 60 ps at TT. It has not been signed off.
 
 | Target (specification) | R1 | T8 | State in T8 |
 |---|---|---|---|
