@@ -52,8 +52,42 @@ set_load 5 [all_outputs]
 #   hrdata hreadyout hresp                 hclk      out   1250
 #   scan_in[9] scan_out[9]                 hclk      both  1000
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival hclk]
+
+# A session with one corner takes the register nearest the mean at that
+# corner; one with several takes the register whose largest distance from
+# the corners' means is least. The flow loads the slow and the fast corner
+# together, so it timed noc_rdy against another register than sign-off's
+# slow-corner session, 4.3 ps apart (run T8). A flow session names the
+# corner whose pick it takes in ::rsq_reference_corner; sign-off names none.
+proc rsq_outside {clock} {
+  if {![info exists ::rsq_reference_corner]} {
+    return [at_mean_arrival $clock]
+  }
+  set corner $::rsq_reference_corner
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  if {![dict exists $means $corner]} {
+    error "rsq_outside: no corner $corner among [dict keys $means]"
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    set off [expr {abs([dict get $rising $name $corner] - $mean)}]
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "rsq_outside: $name reaches no register upright at $corner"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "rsq_outside: $name counts from $label at the $corner corner"
+  return [list -clock $name -reference_pin $pin]
+}
+set core_outside [rsq_outside core_clk]
+set fabric_outside [rsq_outside hclk]
 
 # link interface
 set link_inputs [get_ports {lnk*_vld lnk*_sof lnk*_data[*]}]

@@ -1,5 +1,8 @@
 # Spine flow constraints
 
+# Count the port budgets from the register that sign-off's slow-corner
+# session takes, since the slow corner sets up these paths.
+set ::rsq_reference_corner slow
 source $::env(TOP_FUNC_SDC)
 
 # Free the test controls in the flow, so that scan_en gets a buffer tree to
