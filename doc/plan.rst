@@ -1036,19 +1036,35 @@ on.
 The spine stage registers capture the head AND-OR chain, which crosses all
 four rows and missed setup by up to 42.4 ps in run R1, while their own paths
 keep 426 ps of setup slack. After the balance their clock gate is therefore
-moved two stages further down the queue's line, 65.7 ps later at SS and
-32.2 ps at FF (run T8). Hold repair makes up the fast corner's loss on the
-short row 1 paths. In run T8 the chain and the merge's release loop pass
-setup at sign-off.
+moved further down the queue's line. Two stages (65.7 ps at SS, 32.2 ps at
+FF, run T8) closed the chain but put the latest register 112.7 ps after the
+earliest, against the specified skew of 100 ps over both levels, since the
+partitions' own registers already spread over 53 ps. The lag is one stage
+since run T9, and the timing ECO closes the rest of the chain: in T9 it
+took the chain from -80.0 ps to an estimated -1.1 ps in its first round.
+
+The tree step balances on placement estimates, and the routed groups come
+out earlier than those estimates, each by its own amount: in run T9 the
+queue's entry registers stood 20 to 25 ps before the partitions' mean on
+sign-off's extraction and the error counters 17 ps. A clock ECO on the
+routed database (flow/rsq_top/clock_eco.tcl) therefore reads the groups'
+arrivals on sign-off's extraction and moves each tap along its line by the
+same rule as the tree step, lag included; only the taps' input pins move,
+and only the line nets whose loads changed are routed again. In T9 it moved
+7 taps and routed 8 nets, and the groups then stood at 620.4 to 654.6 ps at
+SS against the partitions' 631.0 to 640.7 ps, with the spine stage at
+675.9 ps. The timing ECO rounds follow it.
 
 The constraints are read again after the balance and again in the ECO after
 sign-off's parasitics. The port budgets count from the register nearest
 the mean arrival, which is picked when the constraints are read, so a
 reading before the balance or on estimated wires takes a register that no
-longer stands at the mean. Note that the pick also depends on the corners
-loaded: in run T8 the ECO's two-corner session and sign-off's slow-corner
-session took different registers, 4.3 ps apart on the worst ``noc_rdy``
-path.
+longer stands at the mean. The pick also depends on the corners loaded: a
+session with several corners takes the register whose largest distance from
+the corners' means is least, and in run T8 the ECO's two-corner session and
+sign-off's slow-corner session took different registers, 4.3 ps apart on
+the worst ``noc_rdy`` path. The flow's sessions therefore take the slow
+corner's pick, as sign-off's setup session does.
 
 The output queue's branch is aimed at the same mean. Its output registers
 launch the NoC outputs and also capture ``noc_rdy``. Aimed 10 ps early, as

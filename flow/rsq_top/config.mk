@@ -124,5 +124,7 @@ export CAP_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+# clock balance procedures of cts_post and of the clock and timing ECOs
+export TOP_CLOCK_UTIL = $(TOP_FLOW_DIR)/clock_util.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)

@@ -25,6 +25,13 @@ eco_read_parasitics $::env(TOP_ECO_SPEF_DIR)
 # differed, and noc_rdy's paths that the ECO left at +5.2 ps missed by
 # 11.4 ps at sign-off (run T8).
 source $::env(TOP_SDC_FILE)
+
+# report the clock groups' arrivals on sign-off's extraction
+source $::env(TOP_CLOCK_UTIL)
+rsq_read_insertion $::env(LINK_VIEWS)
+rsq_recover_lines
+rsq_report_groups "clock arrivals on sign-off's extraction"
+
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 set timing_report $::env(REPORTS_DIR)/eco_timing.rpt
@@ -58,6 +65,7 @@ if {![llength $changed]} {
   global_route -end_incremental
   file copy -force $::env(RESULTS_DIR)/6_eco_base.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_eco_base_drc.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt
   puts "eco: nothing to change, the base database is the result"
   exit
 }

@@ -78,13 +78,15 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=8 finish
 
-# Timing ECO on the routed spine, on unless TOP_ECO=0. It works as the
+# Clock and timing ECO on the routed spine, on unless TOP_ECO=0. The clock
+# ECO moves clock taps only; the timing ECO works as the
 # partition's does (flow/rsq_link/flow.mk), in two rounds: each is timed on
 # sign-off's extraction of the database before it. In run R1 one round
 # estimated +5.1 ps from -68.7 ps, and its 1,576 nets, routed again, came out
 # longer: sign-off read -50.7 ps. The second round repairs what the first
 # left, timed on its own extraction.
 TOP_ECO ?= 1
+TOP_CLOCK_ECO_BUILD := $(TOP_BUILD)/clock_eco
 TOP_ECO_BUILD := $(TOP_BUILD)/eco
 TOP_ECO2_BUILD := $(TOP_BUILD)/eco2
 ifeq ($(TOP_ECO),1)
@@ -98,15 +100,19 @@ TOP_SIGNOFF_VARS = $(LINK_SIGNOFF_VARS) -D top_results=$(patsubst $(CURDIR)/%,%,
 
 # Margins in ps. The partition's hold margin also covers the flat timing
 # allowance for paths inside a block, the spine's only the ECO's own error.
-TOP_ECO_SETUP_MARGIN ?= 5
+# In run T8 the last round estimated +2.0 ps on noc_rdy's paths at a margin
+# of 5 ps, and the same session read -6.3 ps once its 73 nets were routed
+# again, so the setup margin covers that 8.3 ps.
+TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) \
   TOP_ECO_SPEF_DIR=$(1)/base_signoff/parasitics TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 # One ECO round in folder $(1) on the routed database in $(2), whose
-# detailed route report is $(3): sign-off extracts the base, the ECO repairs
-# and routes, and the platform writes the final reports and GDS.
+# detailed route report is $(3), with the script flow/rsq_top/$(4).tcl:
+# sign-off extracts the base, the ECO edits and routes, and the platform
+# writes the final reports and GDS.
 define top_eco_round
 	rm -rf $(1)
 	mkdir -p $(1)/results $(1)/logs $(1)/reports $(1)/objects
@@ -116,7 +122,7 @@ define top_eco_round
 	cp $(2)/6_final.odb $(1)/results/6_eco_base.odb
 	cp $(2)/6_final.sdc $(1)/results/6_eco_base.sdc
 	cp $(3) $(1)/results/6_eco_base_drc.rpt
-	$(call TOP_ECO_STAGE,$(1)) RUN_SCRIPT=$(CURDIR)/flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(call TOP_ECO_STAGE,$(1)) RUN_SCRIPT=$(CURDIR)/flow/rsq_top/$(4).tcl RUN_LOG_NAME_STEM=6_0_$(4) run
 	test -f $(1)/results/6_1_fill.odb
 	$(call TOP_ECO_STAGE,$(1)) do-6_report do-gds
 	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
@@ -136,12 +142,18 @@ $(TOP_BUILD)/results/6_final.gds: top-force
 	$(MAKE) top-final
 endif
 
-$(TOP_ECO_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/rsq_top/eco.tcl \
-    flow/common/eco_util.tcl
-	$(call top_eco_round,$(TOP_ECO_BUILD),$(TOP_BUILD)/results,$(TOP_BUILD)/reports/5_route_drc.rpt)
+# The clock ECO balances the spine's clock groups on the routed database
+# (flow/rsq_top/clock_eco.tcl) ahead of the timing ECO rounds.
+$(TOP_CLOCK_ECO_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flow/rsq_top/clock_eco.tcl \
+    flow/rsq_top/clock_util.tcl flow/common/eco_util.tcl
+	$(call top_eco_round,$(TOP_CLOCK_ECO_BUILD),$(TOP_BUILD)/results,$(TOP_BUILD)/reports/5_route_drc.rpt,clock_eco)
+
+$(TOP_ECO_BUILD)/results/6_final.gds: $(TOP_CLOCK_ECO_BUILD)/results/6_final.gds flow/rsq_top/eco.tcl \
+    flow/rsq_top/clock_util.tcl flow/common/eco_util.tcl
+	$(call top_eco_round,$(TOP_ECO_BUILD),$(TOP_CLOCK_ECO_BUILD)/results,$(TOP_CLOCK_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
 
 $(TOP_ECO2_BUILD)/results/6_final.gds: $(TOP_ECO_BUILD)/results/6_final.gds
-	$(call top_eco_round,$(TOP_ECO2_BUILD),$(TOP_ECO_BUILD)/results,$(TOP_ECO_BUILD)/reports/eco_route_drc.rpt)
+	$(call top_eco_round,$(TOP_ECO2_BUILD),$(TOP_ECO_BUILD)/results,$(TOP_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
 
 top-eco: $(TOP_ECO2_BUILD)/results/6_final.gds
 
