@@ -6,9 +6,12 @@ Run T9 started from the placed database of run T8 (itself R1's) with the
 spine branch's clock tree built by hand like the merge's (commit 15afd64)
 and the constraints read again after the clock balance (commit a8bc1df).
 It ran the platform's ``do-cts`` on four threads and ``do-route`` and
-``do-finish`` on eight, in a build folder of its own. It has been routed,
-and sign-off has extracted it (``--only parasitics``). The ECO rounds,
-sign-off and the project's checks have not run on it.
+``do-finish`` on eight, in a build folder of its own, with R1's partition.
+Its routed database then went through a clock ECO and timing ECO rounds
+(commits 506ea3d, 22ccdb2 and after, each named below), sign-off and the
+project's checks. Its tree step ran with the spine stage lagged two stages,
+as in T8; the clock ECO took the lag back to one stage, which the tree step
+now applies itself.
 
 Trial without the second reading
 ================================
@@ -86,6 +89,159 @@ ECO:
 The slew figure covers the registers' clock pins only. It is the project's
 own reading, and sign-off's clock check has not run on T9.
 
+Reference register
+==================
+
+The port budgets count from the register nearest the mean clock arrival,
+which a session picks over the corners that it has loaded. On T8's final
+database a two-corner session now reads -10.56 ps setup and +5.65 ps hold,
+as sign-off's one-corner sessions do, since the flow takes the slow
+corner's pick (commit 506ea3d). T9's first timing round read the same
+worst setup as sign-off then read on its result: -16.33 ps.
+
+Clock ECO
+=========
+
+On sign-off's extraction of the routed database, the spine's groups stood
+0 to 25 ps before the latest partition's mean at SS, each by its own amount,
+while the tree step had balanced them on placement estimates. The clock ECO
+(flow/rsq_top/clock_eco.tcl, commit 22ccdb2) moved 7 taps: four of the NoC
+queue's entry gates, the error counters' gate and the merge's first stage
+one stage later, and the spine stage's gate one stage earlier, from a lag of
+two stages to one. It routed 8 line nets again with no violation. The cfg
+crossing's gate wanted a stage past the end of the spine's line and stayed.
+
+.. list-table:: Mean register arrival at SS (ps), sign-off's extraction
+   :header-rows: 1
+
+   * - Group
+     - before the clock ECO
+     - after
+   * - partitions (clock pin and the view's late mean)
+     - 631.0 to 640.7
+     - 631.0 to 640.8
+   * - NoC entry registers, six gates
+     - 615.4 to 648.3
+     - 620.5 to 650.2
+   * - NoC output registers, eight gates
+     - 629.7 to 651.7
+     - 636.8 to 654.6
+   * - error counters
+     - 623.6
+     - 649.0
+   * - spine stage (lagged)
+     - 703.3
+     - 675.9
+
+Timing ECO rounds
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (setup, hold)
+     - Cells
+     - Estimate after
+     - Route
+   * - 1 (commit 22ccdb2)
+     - -79.97 ps, 767 endpoints under 10 ps; -24.39 ps, 246 under 5 ps
+     - 1,363
+     - -1.06 ps; +5.01 ps
+     - 2,564 nets, 31.6 minutes of detailed route, no violation
+   * - 2, first try
+     - -16.33 ps, 386 endpoints; +3.54 ps
+     - -
+     - -
+     - the rebuffering stopped on ``u_noc_out/net9620``, whose global route
+       it followed to 1 of its 11 pins (RSZ-0074)
+   * - 2, second try, sizing only
+     - -16.33 ps, 386 endpoints; +3.54 ps
+     - 273
+     - -12.39 ps; +5.04 ps
+     - the incremental global route ended with congestion (GRT-0116)
+
+The rounds' setup margin was 10 ps, against 5 in T8. Sizing alone, which the
+second try used, recovered 3.9 ps of the 16.3. The first round's result is
+the database that sign-off and the checks read below (T9 round 1).
+
+Sign-off of round 1
+===================
+
+``signoff run signoff/rsq_top.toml`` on the first round's result, with R1's
+partition: SIGNOFF FAIL, 27 items pass. The one failed item is the pending
+row for the clock pin slew, which no longer fails and has been removed. Open:
+slack and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T8 (round 3)
+     - T9 (round 1)
+   * - setup at SS
+     - -10.6 ps, 109 endpoints
+     - -16.3 ps, 161 endpoints (TNS -983 ps): ``noc_rdy`` into the NoC
+       output registers, then ``sel_q3`` into the spine stage
+   * - hold
+     - +5.7 ps
+     - +3.5 ps (SS), +4.2 ps (FF)
+   * - register clock pin slew at TT
+     - 91.1 ps on 34 pins
+     - 50.6 ps, every pin under 60 ps
+   * - port register skew
+     - 15.3 ps
+     - 35.2 ps
+   * - IR drop
+     - 0.52%
+     - 0.52%
+   * - power at TT
+     - 371.9 mW
+     - 373.1 mW
+
+Checks of round 1
+=================
+
+``make -k checks`` on the first round's result and R1's partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T8 (round 3)
+     - T9 (round 1)
+   * - flat setup at SS
+     - -15.9 ps, 310 endpoints
+     - -22.2 ps, 123 endpoints: ``spine_rst_n`` into ``u_link3``'s
+       ``rst_q_n`` (-22.2 ps; ``u_link0`` -12.6, ``u_link2`` -9.6), then
+       ``sel_q3`` into the spine stage (-15.5 ps)
+   * - flat hold
+     - -6.3 ps at FF, 5 boundary endpoints
+     - +3.5 ps at SS, +4.2 ps at FF; across the boundary +27.9 and +11.8
+   * - core clock spread over both levels
+     - 112.7 ps at SS (FAIL), 70.9 ps at FF
+     - 83.1 ps at SS (603.2 to 686.3 ps), 52.5 ps at FF: PASS
+   * - SLVT share
+     - 3.33%
+     - 3.22%
+   * - utilization
+     - 54.0%
+     - 54.0%
+   * - scan shift, four-state reset
+     - pass, pass
+     - pass, pass
+   * - idle power ratio
+     - 0.0829
+     - 0.0993 (6.64 mW idle against 66.9 mW)
+
+The reset path from the spine's reset register ``spine_rst_n`` to the
+partitions' reset registers reads +23.2 ps at ``u_link3``'s ``rst_n`` pin in
+a session like sign-off's slow-corner one (the view's setup time there is
+59.0 ps), and -22.2 ps in flat timing. Its net reaches the eight partitions
+through nine buffers and 540 ps at SS, and its last buffer, a BUFx3, drives
+the pin with 88.7 ps of delay. The 45 ps between the view and flat timing
+is not explained yet. Across the boundary T8 read +13.7 ps or better.
+
 What failed or was not run
 ==========================
 
@@ -96,3 +252,8 @@ global route database. The hand-built trees
 use 174 and 191 buffers for 168 and 127 registers, because every register
 stands eight buffers below its tap and small outlying groups keep their own
 chains. A tree with fewer, fuller leaves was not tried.
+
+.. image:: img/rsq_top_t9.png
+   :width: 200
+
+The routed top of run T9 at round 1, M1 to M4 (scripts/layout_image.py).

@@ -53,28 +53,29 @@ runs). The project's checks ran on the release's final databases in the same `ma
 Run T8 (runs/t8_top_hand_tree.rst) rebuilt the top from R1's placement with
 the merge branch's clock tree built by hand, the spine stage's clock lagged
 two delay stages for the head AND-OR chain, and the ECO in rounds timed on
-sign-off's extraction (commits a493d40 and fea992d). The project's checks
-ran on its final database with R1's partition. Run T9 (runs/t9_top_spine_tree.rst)
-has since been routed with the spine branch's tree built by hand as well
-(commit 15afd64) and the constraints read again after the clock balance
-(a8bc1df). Before its ECO it reads -55.5 ps (T8: -93.5 ps), with every
-register clock pin under 60 ps at TT. It has not been signed off.
+sign-off's extraction. Run T9 (runs/t9_top_spine_tree.rst) built the spine
+branch's tree by hand as well, and its routed database went through a clock
+ECO that balances the clock groups again on sign-off's extraction, with the
+spine stage's lag taken back to one stage, and one timing ECO round. Since
+commit 506ea3d the flow takes the port budgets' reference register that
+sign-off's slow-corner session takes, and the ECO and sign-off read the same
+worst path. Sign-off and the project's checks ran on T9's round 1 with R1's
+partition.
 
-| Target (specification) | R1 | T8 | State in T8 |
-|---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | top -50.7 ps, 198 endpoints; flat -50.7 ps | top -10.6 ps, 109 endpoints, all from `noc_rdy` into the NoC output registers; flat -15.9 ps, 310 endpoints inside the top | open |
-| hold at FF | top +5.8 ps; flat +5.8 ps | top +5.7 ps; flat -6.3 ps on 5 boundary endpoints into the lagged spine stage | open (flat) |
-| core clock skew 100 ps across both levels | 84.9 ps at SS | 112.7 ps at SS (the lagged spine stage is latest), 70.9 ps at FF | open |
-| clock pin slew 60 ps at TT | 210.2 ps, 67 pins (merge branch) | 91.1 ps, 34 pins (spine branch) | open |
-| static IR drop 1.5% a level | top 0.52% | top 0.52% | met |
-| SLVT at most 32% | 3.56% | 3.33% | met |
-| idle power at most 15% | 0.0694 | 0.0829 (5.46 mW idle against 65.8 mW; the top's clock idles at 2.62 mW) | met |
-| scan shift, four-state reset | pass | pass | met |
+| Target (specification) | R1 | T8 | T9 round 1 | State in T9 |
+|---|---|---|---|---|
+| core clock 889 ps at SS with OCV, setup | top -50.7 ps, 198 endpoints; flat -50.7 ps | top -10.6 ps, 109 endpoints; flat -15.9 ps | top -16.3 ps, 161 endpoints (`noc_rdy` into the NoC output registers, the head chain into the spine stage); flat -22.2 ps, 123 endpoints (the spine's reset register into three partitions' reset registers, which the top's own timing reads at +23.2 ps) | open |
+| hold at FF | top +5.8 ps; flat +5.8 ps | top +5.7 ps; flat -6.3 ps | top +4.2 ps (+3.5 ps at SS); flat +4.2 ps | met |
+| core clock skew 100 ps across both levels | 84.9 ps at SS | 112.7 ps at SS, 70.9 ps at FF | 83.1 ps at SS, 52.5 ps at FF | met |
+| clock pin slew 60 ps at TT | 210.2 ps, 67 pins | 91.1 ps, 34 pins | 50.6 ps | met |
+| static IR drop 1.5% a level | top 0.52% | top 0.52% | top 0.52% | met |
+| SLVT at most 32% | 3.56% | 3.33% | 3.22% | met |
+| idle power at most 15% | 0.0694 | 0.0829 | 0.0993 (6.64 mW idle against 66.9 mW) | met |
+| scan shift, four-state reset | pass | pass | pass | met |
 
-T8 moves the open items rather than closing them: the head chain and the
-merge's release loop pass, the merge branch's clock pins pass, and the
-lag that closed the chain takes the clock spread over 100 ps and the flat
-hold into the spine stage under zero.
+T9 closes the clock pin slew, the spread across both levels and the flat
+hold. The top's setup stays open, and its second ECO round stopped in the
+tool twice (runs/t9_top_spine_tree.rst).
 
 ## Status
 
@@ -94,19 +95,16 @@ has a buffer in the outer channels' rows, and the idle power ratio and the
 skew across both levels pass on the assembled pair.
 
 Open, each with its figure and cause in signoff/pending (figures from run
-T8, the latest):
+T9 round 1, the latest):
 
-- the top's setup, -10.6 ps on 109 endpoints from `noc_rdy` into the NoC
-  output registers: the input delay counts from the register nearest the
-  mean clock arrival, which the ECO's two-corner session and sign-off's
-  one-corner session pick differently, so the ECO cannot judge these paths
-  to sign-off's figure;
-- the clock pin slew on the spine branch, 91.1 ps against 60 ps at TT on 34
-  pins: like the merge's before T8, its 127 registers are under the tree
-  builder's clustering floor (run T9 builds it by hand);
-- flat timing: setup -15.9 ps inside the top, hold -6.3 ps on 5 boundary
-  endpoints into the lagged spine stage, and a core clock spread of
-  112.7 ps at SS against 100 ps;
+- the top's setup, -16.3 ps on 161 endpoints: `noc_rdy` into the NoC output
+  registers, whose 544 enables take the input's whole budget, and the head
+  AND-OR chain into the spine stage, whose clock lags one stage since the
+  clock spread allows no more;
+- flat setup, -22.2 ps from the spine's reset register into three
+  partitions' reset registers, which the top's timing through the
+  partition's view reads at +23.2 ps (the 45 ps between them is not yet
+  explained), and the head chain at -15.5 ps;
 - the top's sign-off record, which waits for the items above.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
@@ -133,7 +131,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
-| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's in two rounds, each timed on sign-off's extraction of the one before; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off) |
+| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then in two rounds, each timed on sign-off's extraction of the one before; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
 | `make boundary` | doc/boundary_slack.rst, the flat worst slack through each pin group of each partition instance, from `make check-flat` |
