@@ -22,8 +22,10 @@ source $::env(TOP_CLOCK_UTIL)
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
+# Route every net globally first, as the timing ECO does (eco.tcl).
 remove_fillers
 source $::env(FASTROUTE_TCL)
+global_route
 global_route -start_incremental
 eco_read_parasitics $::env(TOP_ECO_SPEF_DIR)
 source $::env(TOP_SDC_FILE)

@@ -270,5 +270,12 @@ proc rsq_recover_lines {} {
 # 100 ps across both levels, since the partitions' own registers already
 # spread over 53 ps. One stage leaves the rest to the timing ECO, which took
 # the chain from -55.5 ps to an estimated +10.2 ps with 240 cells (run T9).
-set ::rsq_lag_stages {g_spine_stage*.u_stage_gate* 1}
+#
+# The NoC output registers capture noc_rdy, whose 544 enables take the
+# input's whole budget: after the first timing ECO round of run T9 those
+# paths missed setup by up to 16.3 ps at SS, while the registers' own paths
+# to the NoC pins had kept about 100 ps (run T6). Their clock gates stand one
+# stage late. The reference register of the port budgets stays near the
+# mean, since these are 600 of the spine's 5,695 registers.
+set ::rsq_lag_stages {g_spine_stage*.u_stage_gate* 1 u_noc_out/g_out* 1}
 

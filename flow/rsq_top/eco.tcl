@@ -12,8 +12,13 @@ source $::env(TOP_SDC_FILE)
 # Take the fillers out and open the incremental global route before the
 # parasitics are read, because the repair refuses to start on nets that an
 # edit has left without parasitics (EST-0104).
+# Route every net globally first. The second round of run T9, which
+# opened the incremental route on the first round's stored guides, ended it
+# with congestion (GRT-0116) after 752 nets; the detailed wires stay as
+# they are.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+global_route
 global_route -start_incremental
 
 # time the spine on sign-off's parasitics
@@ -51,9 +56,31 @@ puts "eco: $electrical slew and capacitance violations"
 if {$electrical > 0} {
   repair_design
 }
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 2 \
-  -skip_pin_swap -skip_buffer_removal -skip_last_gasp
+# The rebuffering builds its trees from the global routes, and in the
+# second round of run T9 it stopped the repair on a net whose route it
+# followed to 1 of its 11 pins (RSZ-0074). Such a net is held with
+# dont_touch and the repair runs again, up to ten times; each is logged.
+set held_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  # The error's text reaches only the log, so the log is copied as well.
+  utl::teeStringBegin
+  set failed [catch {repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 2 \
+      -skip_pin_swap -skip_buffer_removal -skip_last_gasp} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 10 || $message ne "RSZ-0074"
+      || ![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> net_name]} {
+    error $message
+  }
+  set_dont_touch [get_nets $net_name]
+  lappend held_nets $net_name
+  puts "eco: the rebuffering could not follow the global route of $net_name (RSZ-0074), held and repaired again"
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 2
+
+foreach net_name $held_nets {
+  unset_dont_touch [get_nets $net_name]
+}
 
 # list every cell that was added or resized
 set changed [eco_changed_insts $block $before]
