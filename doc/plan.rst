@@ -1069,7 +1069,10 @@ corner's pick, as sign-off's setup session does.
 The output queue's branch is aimed at the same mean. Its output registers
 launch the NoC outputs and also capture ``noc_rdy``. Aimed 10 ps early, as
 first planned, the ``noc_rdy`` paths missed setup by 14 ps at global route,
-while the paths to the NoC pins kept 100 ps (run T6).
+while the paths to the NoC pins kept 100 ps (run T6). After the balance
+their eight clock gates therefore stand one stage late, like the spine
+stage's: ``noc_rdy`` reaches 544 enables through the input's whole budget,
+and it missed setup by 16.3 ps after T9's first timing round.
 
 On-chip variation is charged only on the part of a path's clock that is not
 common to launch and capture. For a path inside one branch that is the
