@@ -188,7 +188,11 @@ proc eco_route {block nets base_drc_report} {
   eco_destroy_wires $nets
   puts "eco: [dict size $nets] nets routed again"
 
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  # Congestion left by the incremental global route goes on to the detailed
+  # router, whose result is checked below: the spine's third round in run
+  # T9 stopped here (GRT-0116) on 1,661 nets.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
   # Take the non-default rule off the clock nets that keep their wires, and
   # put it back after the route. The router reads their narrowed ends at the

@@ -105,7 +105,8 @@ TOP_SIGNOFF_VARS = $(LINK_SIGNOFF_VARS) -D top_results=$(patsubst $(CURDIR)/%,%,
 # again, so the setup margin covers that 8.3 ps.
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) \
+# The ECO's detailed route runs on eight threads, as the route stage's does.
+TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) NUM_CORES=8 \
   TOP_ECO_SPEF_DIR=$(1)/base_signoff/parasitics TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
