@@ -1053,7 +1053,9 @@ same rule as the tree step, lag included; only the taps' input pins move,
 and only the line nets whose loads changed are routed again. In T9 it moved
 7 taps and routed 8 nets, and the groups then stood at 620.4 to 654.6 ps at
 SS against the partitions' 631.0 to 640.7 ps, with the spine stage at
-675.9 ps. The timing ECO rounds follow it.
+675.9 ps. The timing ECO rounds follow it. With the output registers'
+lag below and a third round, the top of run T9 gave SIGNOFF PASS, with the
+core clock spread over both levels at 86.2 ps at SS.
 
 The constraints are read again after the balance and again in the ECO after
 sign-off's parasitics. The port budgets count from the register nearest

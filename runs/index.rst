@@ -193,13 +193,13 @@ taken.
      - :doc:`t8_top_hand_tree`
    * - T9
      - rsq_top
-     - T8's placement: spine tree built by hand, constraints read after the balance; clock ECO (spine stage lag two stages to one), one timing ECO round, whole sign-off and checks (routed, before the ECOs: -55.5)
-     - -16.3
-     - -983
-     - +3.5
+     - T8's placement: spine tree built by hand, constraints read after the balance; two clock ECOs (spine stage lag two stages to one, NoC output registers one), timing ECO rounds 1 and 3, whole sign-off of the top and checks (routed, before the ECOs: -55.5; round 1: -16.3)
+     - +0.7
+     - 0
+     - +4.7
      - 0
      - 0
-     - 4,981
+     - 4,996
      - :doc:`t9_top_spine_tree`
    * - B1
      - both

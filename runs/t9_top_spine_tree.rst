@@ -165,6 +165,46 @@ The rounds' setup margin was 10 ps, against 5 in T8. Sizing alone, which the
 second try used, recovered 3.9 ps of the 16.3. The first round's result is
 the database that sign-off and the checks read below (T9 round 1).
 
+Second clock ECO and round 3
+============================
+
+The NoC output registers' clock gates then got a lag of one stage (commit
+3779c4a), and a second clock ECO on round 1's result moved their 8 taps and
+one entry gate's, and routed 4 nets again with no violation (35 minutes with
+its extraction and GDS). The spine stage, whose tap did not move, came out
+12.8 ps earlier at SS (665.2 ps), since the output gates' taps had left its
+stage of the line.
+
+Round 3 ran on that result with eco.tcl of commit 3779c4a, which routes
+every net globally before it opens the incremental route and holds a net
+that the rebuffering cannot follow (no net needed it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (setup, hold)
+     - Cells
+     - Estimate after
+     - Route
+   * - 3, first try (four threads)
+     - -24.66 ps, 268 endpoints under 10 ps; -12.96 ps, 128 under 5 ps
+     - 801
+     - +10.13 ps; +5.07 ps
+     - the incremental global route ended with congestion on 1,661 nets
+       (GRT-0116)
+   * - 3, second try (eight threads, commit 11b6387)
+     - the same
+     - 801
+     - +10.13 ps; +5.07 ps
+     - the congestion went on to the detailed router (GRT-0115), which ended
+       with no violation in 16.2 minutes (180, 19, then 0 violations)
+
+A rebuild with the flow as committed runs the tree step with both lags, one
+clock ECO and two timing rounds; T9 instead had its lags set by two clock
+ECOs around its first round, and its two later rounds on different scripts,
+so its figures are not a rebuild's.
+
 Sign-off of round 1
 ===================
 
@@ -242,6 +282,85 @@ through nine buffers and 540 ps at SS, and its last buffer, a BUFx3, drives
 the pin with 88.7 ps of delay. The 45 ps between the view and flat timing
 is not explained yet. Across the boundary T8 read +13.7 ps or better.
 
+Sign-off of round 3
+===================
+
+``signoff run signoff/rsq_top.toml`` on round 3's result, with R1's
+partition: 28 items pass, among them every setup and hold check; the only
+failed item was the pending row for the top's slack, which no longer fails,
+and the record was open. Both rows have been removed, and a second run with
+``--record`` wrote the top's rows of runs/signoff.csv: SIGNOFF PASS, 29
+items pass (record not applicable in a recording run), in 23 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T9 round 1
+     - T9 round 3
+   * - setup at SS
+     - -16.3 ps, 161 endpoints
+     - +0.7 ps
+   * - hold
+     - +3.5 ps (SS), +4.2 ps (FF)
+     - +6.2 ps (SS), +4.7 ps (FF)
+   * - register clock pin slew at TT
+     - 50.6 ps
+     - 50.6 ps
+   * - port register skew
+     - 35.2 ps
+     - 38.2 ps
+   * - IR drop
+     - 0.52%
+     - 0.52%
+   * - power at TT
+     - 373.1 mW
+     - 373.1 mW
+   * - standard-cell area
+     - 4,981 um2
+     - 4,996 um2
+
+The round's estimate, +10.1 ps, came out 9.4 ps lower once its 1,661 nets
+were routed, within the 10 ps margin.
+
+Checks of round 3
+=================
+
+``make -k checks`` on round 3's result and R1's partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T9 round 1
+     - T9 round 3
+   * - flat setup at SS
+     - -22.2 ps, 123 endpoints
+     - -22.2 ps on 3 endpoints, all from ``spine_rst_n`` into the reset
+       registers of ``u_link3`` (-22.2 ps), ``u_link0`` (-13.2 ps) and
+       ``u_link2`` (-9.6 ps); inside the top +9.5 ps
+   * - flat hold
+     - +3.5 ps (SS), +4.2 ps (FF)
+     - +6.2 ps (SS), +4.7 ps (FF)
+   * - core clock spread over both levels
+     - 83.1 ps at SS, 52.5 ps at FF
+     - 86.2 ps at SS (603.1 to 689.3 ps), 53.6 ps at FF: PASS
+   * - SLVT share
+     - 3.22%
+     - 3.54%
+   * - utilization
+     - 54.0%
+     - 54.0%
+   * - scan shift, four-state reset
+     - pass, pass
+     - pass, pass
+   * - idle power ratio
+     - 0.0993
+     - 0.0993 (6.65 mW idle against 67.0 mW)
+
+The reset paths are the three that flat timing reads 45 ps worse than the
+top's timing through the partition's view (round 1, above); they are open.
+
 What failed or was not run
 ==========================
 
@@ -253,7 +372,17 @@ use 174 and 191 buffers for 168 and 127 registers, because every register
 stands eight buffers below its tap and small outlying groups keep their own
 chains. A tree with fewer, fuller leaves was not tried.
 
+Round 2 stopped twice in the tool (RSZ-0074, then GRT-0116 with sizing
+only), and round 3's first try stopped at the end of its incremental global
+route (GRT-0116); the records above give each. The hold that eco.tcl now
+puts on a net that the rebuffering cannot follow was not needed in round 3,
+so that path of the script has not run. The sign-off runs of rounds 1 and 3
+and the recording run were whole; round 2 has no sign-off, since it wrote
+no database. The three flat reset paths into ``u_link3``, ``u_link0`` and
+``u_link2`` are open, and the cause of the 45 ps between flat timing and the
+view has not been found. No clean-clone rebuild of T9 was made.
+
 .. image:: img/rsq_top_t9.png
    :width: 200
 
-The routed top of run T9 at round 1, M1 to M4 (scripts/layout_image.py).
+The routed top of run T9 at round 3, M1 to M4 (scripts/layout_image.py).

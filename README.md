@@ -54,28 +54,30 @@ Run T8 (runs/t8_top_hand_tree.rst) rebuilt the top from R1's placement with
 the merge branch's clock tree built by hand, the spine stage's clock lagged
 two delay stages for the head AND-OR chain, and the ECO in rounds timed on
 sign-off's extraction. Run T9 (runs/t9_top_spine_tree.rst) built the spine
-branch's tree by hand as well, and its routed database went through a clock
-ECO that balances the clock groups again on sign-off's extraction, with the
-spine stage's lag taken back to one stage, and one timing ECO round. Since
-commit 506ea3d the flow takes the port budgets' reference register that
-sign-off's slow-corner session takes, and the ECO and sign-off read the same
-worst path. Sign-off and the project's checks ran on T9's round 1 with R1's
-partition.
+branch's tree by hand as well. Its routed database went through a clock ECO
+that balances the clock groups again on sign-off's extraction, with the
+spine stage's lag taken back to one stage, a first timing round, a second
+clock ECO that lags the NoC output registers one stage, and a third timing
+round. Since commit 506ea3d the flow takes the port budgets' reference
+register that sign-off's slow-corner session takes, so the ECO and sign-off
+read the same worst path. Sign-off and the project's checks ran on T9's
+round 3 with R1's partition: the top's sign-off gives **SIGNOFF PASS**
+(recorded in runs/signoff.csv), as the partition's does at its level.
 
-| Target (specification) | R1 | T8 | T9 round 1 | State in T9 |
+| Target (specification) | R1 | T8 | T9 round 3 | State in T9 |
 |---|---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | top -50.7 ps, 198 endpoints; flat -50.7 ps | top -10.6 ps, 109 endpoints; flat -15.9 ps | top -16.3 ps, 161 endpoints (`noc_rdy` into the NoC output registers, the head chain into the spine stage); flat -22.2 ps, 123 endpoints (the spine's reset register into three partitions' reset registers, which the top's own timing reads at +23.2 ps) | open |
-| hold at FF | top +5.8 ps; flat +5.8 ps | top +5.7 ps; flat -6.3 ps | top +4.2 ps (+3.5 ps at SS); flat +4.2 ps | met |
-| core clock skew 100 ps across both levels | 84.9 ps at SS | 112.7 ps at SS, 70.9 ps at FF | 83.1 ps at SS, 52.5 ps at FF | met |
+| core clock 889 ps at SS with OCV, setup | top -50.7 ps, 198 endpoints; flat -50.7 ps | top -10.6 ps, 109 endpoints; flat -15.9 ps | top +0.7 ps; flat -22.2 ps on 3 endpoints, the spine's reset register into three partitions' reset registers, which the top's timing through the partition's view reads at +23.2 ps; inside the top +9.5 ps | met at the top; open flat |
+| hold at FF | top +5.8 ps; flat +5.8 ps | top +5.7 ps; flat -6.3 ps | top +4.7 ps (+6.2 ps at SS); flat +4.7 ps | met |
+| core clock skew 100 ps across both levels | 84.9 ps at SS | 112.7 ps at SS, 70.9 ps at FF | 86.2 ps at SS, 53.6 ps at FF | met |
 | clock pin slew 60 ps at TT | 210.2 ps, 67 pins | 91.1 ps, 34 pins | 50.6 ps | met |
 | static IR drop 1.5% a level | top 0.52% | top 0.52% | top 0.52% | met |
-| SLVT at most 32% | 3.56% | 3.33% | 3.22% | met |
-| idle power at most 15% | 0.0694 | 0.0829 | 0.0993 (6.64 mW idle against 66.9 mW) | met |
+| SLVT at most 32% | 3.56% | 3.33% | 3.54% | met |
+| idle power at most 15% | 0.0694 | 0.0829 | 0.0993 (6.65 mW idle against 67.0 mW) | met |
 | scan shift, four-state reset | pass | pass | pass | met |
 
-T9 closes the clock pin slew, the spread across both levels and the flat
-hold. The top's setup stays open, and its second ECO round stopped in the
-tool twice (runs/t9_top_spine_tree.rst).
+T9's figures come from a sequence of ECOs that a rebuild with the committed
+flow does not repeat step for step (the record says how), and no clean-clone
+release run has been made since R1, so release 1.0 stays R1.
 
 ## Status
 
@@ -88,30 +90,32 @@ views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
 (`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
 routed database, and `make signoff` from a clean clone (run R1).
 
-The partition passes sign-off whole at its level (R1, as in run L7). The
-top's clock tree is built by function (doc/plan.rst, Top tree), its grid is
+The partition passes sign-off whole at its level (R1, as in run L7), and
+the top passes it whole at its level in run T9 round 3, with the ECO
+sequence that its record gives. The top's clock tree is built by function (doc/plan.rst, Top tree), its grid is
 derived from the partitions' current and thinned over the spine, every port
 has a buffer in the outer channels' rows, and the idle power ratio and the
 skew across both levels pass on the assembled pair.
 
 Open, each with its figure and cause in signoff/pending (figures from run
-T9 round 1, the latest):
+T9 round 3, the latest):
 
-- the top's setup, -16.3 ps on 161 endpoints: `noc_rdy` into the NoC output
-  registers, whose 544 enables take the input's whole budget, and the head
-  AND-OR chain into the spine stage, whose clock lags one stage since the
-  clock spread allows no more;
-- flat setup, -22.2 ps from the spine's reset register into three
-  partitions' reset registers, which the top's timing through the
-  partition's view reads at +23.2 ps (the 45 ps between them is not yet
-  explained), and the head chain at -15.5 ps;
-- the top's sign-off record, which waits for the items above.
+- flat setup, -22.2 ps on 3 endpoints from the spine's reset register into
+  three partitions' reset registers, which the top's timing through the
+  partition's view reads at +23.2 ps; the 45 ps between them is not yet
+  explained;
+- a release run with the flow as it now stands, whose top would be signed
+  off again on its own databases: T9 ran its clock ECOs and timing rounds in
+  an order that `make top-eco` does not repeat, and two of its rounds
+  stopped in the tool before the scripts were changed.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
 data from the register files, whose read gates take `scan_en` (design
 review case G3). The release includes no capture patterns.
 
-The top is therefore not signed off, and neither is release 1.0.
+T9 round 3's top is signed off at its level (SIGNOFF PASS), beside R1's
+partition, which passes at its own; flat timing of the pair still misses
+on the three reset paths above. Release 1.0 (R1) is not signed off.
 
 ## Using the repository
 
