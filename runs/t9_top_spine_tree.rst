@@ -360,6 +360,13 @@ Checks of round 3
 
 The reset paths are the three that flat timing reads 45 ps worse than the
 top's timing through the partition's view (round 1, above); they are open.
+Flat timing's worst path (build/checks/flat/func_SS/setup.rpt) shows where
+the time goes inside ``u_link3``: its ``rst_n`` pin drives two hold delay
+cells in series, HB4xp67 at 146.5 ps with an input slew of 84.9 ps, and
+HB3xp67 at 72.8 ps, ahead of ``rst_q_n``. The top's last buffer on the net,
+a BUFx3, gives that slew. Whether the view's arc for ``rst_n`` was
+characterised at a faster slew, which would account for the gap, has not
+been checked.
 
 What failed or was not run
 ==========================
