@@ -76,11 +76,18 @@ signoff-link: link-abstract
 signoff-top: $(TOP_DONE)
 	signoff run signoff/rsq_top.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_top
 
-# The partition's sign-off runs beside the top's flow.
+# The partition's sign-off runs beside the top's flow, and the top's beside
+# the checks that read only the final databases, the views and the pins. Flat
+# timing reads the parasitics that sign-off extracts, so it runs after it,
+# and the boundary table after flat timing.
+SIGNOFF_BESIDE := $(filter-out check-flat,$(CHECKS)) views pins
 signoff:
 	$(MAKE) link-abstract
 	$(MAKE) -k -j2 signoff-link $(TOP_DONE)
-	$(MAKE) -k signoff-top checks views pins boundary TOP_BUILT=1
+	fail=0; \
+	$(MAKE) -k -j2 --output-sync=target signoff-top $(SIGNOFF_BESIDE) TOP_BUILT=1 || fail=1; \
+	$(MAKE) -k check-flat boundary TOP_BUILT=1 || fail=1; \
+	exit $$fail
 
 # the project's own checks on the final databases and netlists, after the
 # timing ECOs where they ran

@@ -44,7 +44,7 @@ set_load 5 [all_outputs]
 #   ports                          dir  outside  top  partition  reserve  max   min
 #   lnk_vld lnk_sof lnk_data       in       315   45        482       20  380   -20
 #   lnk_crd                        out      355   45        442       20  420   -20
-#   rst_n                          in         -  200        642       20  220     0
+#   rst_n                          in         -  640        202       20  660    80
 #   cfg_en cfg_pool rel            in         -  642        200       20  662     0
 #   head_vld head_seq head_bad     out        -  692        150       20  712     0
 #   head_held                      out        -  692        150       20  712     0
@@ -58,6 +58,13 @@ set_load 5 [all_outputs]
 # lie 20 ps from the partition's, so the partition holds these paths itself.
 # A port whose far end is a spine register keeps 0, and the top holds its
 # side of that path at the partition pin through the partition's views.
+# rst_n comes from one spine register that fans out to all eight partitions
+# across the die, and the partition registers it at once beside its pin, so
+# the top takes most of the period, and its route is long enough to promise
+# 80 ps: the partition then puts no delay cells on it. In run T9 the reset
+# reached the nearest partition 85 ps after its mean arrival at FF, and two
+# delay cells behind the pin (61 ps at FF, 219 ps at SS) cost flat setup
+# 22 ps at SS.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -69,8 +76,8 @@ set_output_delay {*}$outside -max 420 [get_ports {lnk_crd[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {lnk_crd[*]}]
 
 # reset
-set_input_delay {*}$outside -max 220 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 660 [get_ports rst_n]
+set_input_delay {*}$outside -min 80 [get_ports rst_n]
 
 # configuration and release strobe
 set spine_inputs [get_ports {cfg_en cfg_pool[*] rel}]

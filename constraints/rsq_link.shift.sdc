@@ -40,7 +40,8 @@ set_load 5 [all_outputs]
 #   ports                                  dir  outside   top  partition  max    min
 #   lnk_vld lnk_sof lnk_data scan_in       in      4000   980       4973  5000   -20
 #   lnk_crd scan_out                       out     4000   980       4973  5000   -20
-#   rst_n cfg_en cfg_pool rel              in         -  4980       4973  5000     0
+#   rst_n                                  in         -  4980       4973  5000    80
+#   cfg_en cfg_pool rel                    in         -  4980       4973  5000     0
 #   head_* evt_*                           out        -  4980       4973  5000     0
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -54,9 +55,11 @@ set_output_delay {*}$outside -max 5000 $port_outputs
 set_output_delay {*}$outside -min -20 $port_outputs
 
 # spine interface
-set spine_inputs [get_ports {rst_n cfg_en cfg_pool[*] rel}]
+set spine_inputs [get_ports {cfg_en cfg_pool[*] rel}]
 set_input_delay {*}$outside -max 5000 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -max 5000 [get_ports rst_n]
+set_input_delay {*}$outside -min 80 [get_ports rst_n]
 set spine_outputs [get_ports {head_vld[*] head_seq[*] head_bad[*] head_held head_data[*] head_stat[*] evt_*}]
 set_output_delay {*}$outside -max 5000 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs

@@ -734,8 +734,13 @@ of the period and the partition keeps its boundary flops next to its pins. The
 window pins leave 50 ps more to the top, because the merge compares them with
 next before its release flop. The link and credit pins reach the die edge
 across the 2.16 um outer channel, so the top needs only 45 ps for them.
-``rst_n`` fans out to every flop of the partition, which therefore takes most
-of its period. The reserve comes out of the side with room. The partition
+``rst_n`` comes from one spine register whose tree reaches all eight
+partitions across the die, and the partition registers it once beside its
+pin, so the top takes most of the period. In run T9 the top's route took
+540 ps at SS from that register to ``u_link3``'s pin; the old split (200 ps
+to the top, 642 to the partition, minimum 0) had let the partition put two
+delay cells behind the pin (61 ps at FF, 219 ps at SS), and flat setup missed
+by 22.2 ps where the top's timing through the view read +23.2 ps. The reserve comes out of the side with room. The partition
 gives it on the link, credit and reset pins, where its share kept 194 ps or
 more of setup slack at SS in run L4, when the split was made, and keeps
 66 ps or more in run R1. The top gives it on the spine pins, where the
@@ -773,11 +778,11 @@ partition's share is little more than the clock-to-output and the pin buffer
    * - ``rst_n``
      - in
      -
-     - 200
+     - 640
      - 20
-     - 642
-     - 220
-     - 0
+     - 202
+     - 660
+     - 80
    * - ``cfg_en``, ``cfg_pool``, ``rel``
      - in
      -
@@ -832,7 +837,13 @@ the partition's mean arrival, and each level mends hold on its own side of the
 pin. Where the far end is a top port, the port's own minimum delay of 0 counts
 from the top's mean, and the top's route to the pin is too short to count on.
 The minimum delay is then −20 ps, and the partition holds these paths itself.
-Where the far end is a spine register, the minimum delay is 0. The partition
+Where the far end is the spine's reset register (``rst_n``), the top's tree
+crosses the die to every partition and can promise 80 ps: in run T9 the reset
+reached the nearest partition (``u_link4``) 85 ps after its mean arrival at
+FF, with 153.8 ps or more of the top's own hold slack at each pin through the
+view. The partition then needs no delay cell behind that pin, and the top
+still holds the path against the view's own hold arc.
+Where the far end is another spine register, the minimum delay is 0. The partition
 holds its flops against data that changes at its mean and keeps its outputs
 from changing earlier than 8 ps after it. The top holds the rest at the
 partition pin through the views, where the clock-to-output of its registers
@@ -858,7 +869,8 @@ In ``shift`` mode the top's ports keep 4,000 ps of the 10,000 ps period
 outside. Every partition pin gets an SDC delay of 5,000 ps, which leaves the
 top 980 ps between one of its ports and a partition pin (4,980 ps between a
 spine register and a pin), 20 ps for the arrival error and 4,973 ps to the
-partition. The minimum delays are those of ``func``.
+partition. The minimum delays are those of ``func``, 80 ps on ``rst_n``
+included.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both sign-off
 modes (0 in ``func``, 1 in ``shift``). The flow frees them with the budget in

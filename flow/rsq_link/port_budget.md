@@ -24,7 +24,7 @@ arrival error stays within the 20 ps.
 |---|---|---|---|---|---|---|---|---|
 | `lnk_vld`, `lnk_sof`, `lnk_data` | in | top input port at the die edge | 315 | 45 | 20 | 482 | 380 | -20 |
 | `lnk_crd` | out | top output port at the die edge | 355 | 45 | 20 | 442 | 420 | -20 |
-| `rst_n` | in | reset pipeline flop beside the row | | 200 | 20 | 642 | 220 | 0 |
+| `rst_n` | in | spine reset register, fanned out to all eight partitions | | 640 | 20 | 202 | 660 | 80 |
 | `cfg_en`, `cfg_pool`, `rel` | in | configuration copy (south end), merge release flop (north end) | | 642 | 20 | 200 | 662 | 0 |
 | `head_vld`, `head_seq`, `head_bad`, `head_held` | out | merge compare and release flop (north end) | | 692 | 20 | 150 | 712 | 0 |
 | `head_data`, `head_stat` | out | row AND-OR, spine stage (north end) | | 642 | 20 | 200 | 662 | 0 |
@@ -44,8 +44,13 @@ partition rows (about 430 um) of spine, so the top takes most of the period and
 the partition keeps its boundary flops at the spine edge, next to their pins.
 The window pins leave the partition 50 ps earlier than the other spine outputs,
 because the merge compares them with the next sequence number before its release
-flop. `rst_n` fans out to every flop of the partition, so the partition takes
-most of its period for the buffer tree.
+flop. `rst_n` comes from one spine register whose buffer tree reaches all eight
+partitions across the die, and the partition registers it once beside its pin
+before its own tree fans it out, so the top takes most of the period. In run
+T9 the top's route took 540 ps at SS from that register to `u_link3`'s pin, and
+the old split (200 ps to the top, 642 ps to the partition) had let the partition
+put two delay cells behind the pin (61 ps at FF, 219 ps at SS), which made flat
+setup miss by 22.2 ps while the top's timing through the view read +23.2 ps.
 
 `scan_en` and `test_mode` are held at 0 by case analysis in this mode, so the
 scan ports carry no data in it. Their functional budgets are set by the top's
@@ -73,7 +78,13 @@ arrival.
   from the partition's, so the minimum delay is -20 ps and the partition holds
   these paths itself, with delay cells behind its input pins or in front of its
   output pins.
-- The far end is a spine register (`rst_n`, `cfg_*`, `rel`, `head_*`, `evt_*`). The
+- The far end is the spine's reset register (`rst_n`). Its tree crosses the die
+  to every partition, so the top can promise 80 ps: in run T9 the reset reached
+  the nearest partition (`u_link4`) 85 ps after that partition's mean arrival at
+  FF, and the top's own hold slack at the pin through the view was 153.8 ps or
+  more. With 80 ps the partition needs no delay cell behind the pin. The top's
+  timing still holds the path at the pin against the view's real hold arc.
+- The far end is another spine register (`cfg_*`, `rel`, `head_*`, `evt_*`). The
   minimum delay is 0 ps. The partition holds its own flops against data that
   changes at its mean arrival, and its outputs change no earlier than 8 ps after
   it. The top holds the rest of the path at the partition pin, where its own
@@ -88,8 +99,8 @@ In shift mode `core_clk` runs at 100 MHz (10,000 ps) and the top's ports keep
 which leaves the top 980 ps between one of its ports and the partition pin (the
 whole 4,980 ps between a spine register and the pin), 20 ps for the arrival
 error, and 4,973 ps to the partition. The minimum delays are those of the
-functional mode: -20 ps on `lnk_*`, `scan_in` and `scan_out`, and 0 ps on the
-others. `scan_en` and `test_mode` are held at 1 by case analysis.
+functional mode: -20 ps on `lnk_*`, `scan_in` and `scan_out`, 80 ps on `rst_n`,
+and 0 ps on the others. `scan_en` and `test_mode` are held at 1 by case analysis.
 
 ## Drive and load
 
