@@ -51,6 +51,13 @@ modes = ["shift"]
 input_ns = [-0.020, 5.0]
 output_ns = [-0.020, 5.0]
 
+# rst_n comes from the spine's one reset register, whose tree crosses the die,
+# so the top promises 80 ps in both modes
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.080, 5.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -66,7 +73,7 @@ output_ns = [-0.020, 0.420]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.220]
+input_ns = [0.080, 0.660]
 
 [[timing.port]]
 name = ["head_vld*", "head_seq*", "head_bad*", "head_held"]
