@@ -84,13 +84,19 @@ top-final: top-route
 # sign-off's extraction of the database before it. In run R1 one round
 # estimated +5.1 ps from -68.7 ps, and its 1,576 nets, routed again, came out
 # longer: sign-off read -50.7 ps. The second round repairs what the first
-# left, timed on its own extraction.
+# left, timed on its own extraction. A third round (TOP_ECO_ROUNDS = 3, the
+# default) repairs what the second left: run T9 passed sign-off only after
+# its third timing round, and in the release run R2 the first round
+# estimated -2.2 ps from -60.3 ps at its start.
 TOP_ECO ?= 1
+TOP_ECO_ROUNDS ?= 3
 TOP_CLOCK_ECO_BUILD := $(TOP_BUILD)/clock_eco
 TOP_ECO_BUILD := $(TOP_BUILD)/eco
 TOP_ECO2_BUILD := $(TOP_BUILD)/eco2
+TOP_ECO3_BUILD := $(TOP_BUILD)/eco3
+TOP_ECO_LAST := $(if $(filter 3,$(TOP_ECO_ROUNDS)),$(TOP_ECO3_BUILD),$(TOP_ECO2_BUILD))
 ifeq ($(TOP_ECO),1)
-TOP_FINAL_RESULTS := $(TOP_ECO2_BUILD)/results
+TOP_FINAL_RESULTS := $(TOP_ECO_LAST)/results
 TOP_DONE := top-eco
 else
 TOP_FINAL_RESULTS := $(TOP_BUILD)/results
@@ -156,7 +162,10 @@ $(TOP_ECO_BUILD)/results/6_final.gds: $(TOP_CLOCK_ECO_BUILD)/results/6_final.gds
 $(TOP_ECO2_BUILD)/results/6_final.gds: $(TOP_ECO_BUILD)/results/6_final.gds
 	$(call top_eco_round,$(TOP_ECO2_BUILD),$(TOP_ECO_BUILD)/results,$(TOP_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
 
-top-eco: $(TOP_ECO2_BUILD)/results/6_final.gds
+$(TOP_ECO3_BUILD)/results/6_final.gds: $(TOP_ECO2_BUILD)/results/6_final.gds
+	$(call top_eco_round,$(TOP_ECO3_BUILD),$(TOP_ECO2_BUILD)/results,$(TOP_ECO2_BUILD)/reports/eco_route_drc.rpt,eco)
+
+top-eco: $(TOP_ECO_LAST)/results/6_final.gds
 
 top-clean:
 	rm -rf $(TOP_BUILD)
