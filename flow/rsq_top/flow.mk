@@ -93,6 +93,7 @@ TOP_ECO_ROUNDS ?= 3
 TOP_CLOCK_ECO_BUILD := $(TOP_BUILD)/clock_eco
 TOP_ECO_BUILD := $(TOP_BUILD)/eco
 TOP_ECO2_BUILD := $(TOP_BUILD)/eco2
+TOP_SKEW_ECO_BUILD := $(TOP_BUILD)/skew_eco
 TOP_ECO3_BUILD := $(TOP_BUILD)/eco3
 TOP_ECO_LAST := $(if $(filter 3,$(TOP_ECO_ROUNDS)),$(TOP_ECO3_BUILD),$(TOP_ECO2_BUILD))
 ifeq ($(TOP_ECO),1)
@@ -111,10 +112,13 @@ TOP_SIGNOFF_VARS = $(LINK_SIGNOFF_VARS) -D top_results=$(patsubst $(CURDIR)/%,%,
 # again, so the setup margin covers that 8.3 ps.
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 5
+# The useful-skew ECO leaves hold misses down to this many ps for the third
+# round to mend.
+TOP_SKEW_ECO_HOLD_FLOOR ?= 30
 # The ECO's detailed route runs on eight threads, as the route stage's does.
 TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) NUM_CORES=8 \
   TOP_ECO_SPEF_DIR=$(1)/base_signoff/parasitics TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SKEW_ECO_HOLD_FLOOR=$(TOP_SKEW_ECO_HOLD_FLOOR)
 
 # One ECO round in folder $(1) on the routed database in $(2), whose
 # detailed route report is $(3), with the script flow/rsq_top/$(4).tcl:
@@ -162,8 +166,14 @@ $(TOP_ECO_BUILD)/results/6_final.gds: $(TOP_CLOCK_ECO_BUILD)/results/6_final.gds
 $(TOP_ECO2_BUILD)/results/6_final.gds: $(TOP_ECO_BUILD)/results/6_final.gds
 	$(call top_eco_round,$(TOP_ECO2_BUILD),$(TOP_ECO_BUILD)/results,$(TOP_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
 
-$(TOP_ECO3_BUILD)/results/6_final.gds: $(TOP_ECO2_BUILD)/results/6_final.gds
-	$(call top_eco_round,$(TOP_ECO3_BUILD),$(TOP_ECO2_BUILD)/results,$(TOP_ECO2_BUILD)/reports/eco_route_drc.rpt,eco)
+# Before the third round the useful-skew ECO (flow/rsq_top/skew_eco.tcl)
+# moves the taps of clock groups that capture setup misses later on their
+# lines, where their own paths and hold allow.
+$(TOP_SKEW_ECO_BUILD)/results/6_final.gds: $(TOP_ECO2_BUILD)/results/6_final.gds flow/rsq_top/skew_eco.tcl
+	$(call top_eco_round,$(TOP_SKEW_ECO_BUILD),$(TOP_ECO2_BUILD)/results,$(TOP_ECO2_BUILD)/reports/eco_route_drc.rpt,skew_eco)
+
+$(TOP_ECO3_BUILD)/results/6_final.gds: $(TOP_SKEW_ECO_BUILD)/results/6_final.gds
+	$(call top_eco_round,$(TOP_ECO3_BUILD),$(TOP_SKEW_ECO_BUILD)/results,$(TOP_SKEW_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
 
 top-eco: $(TOP_ECO_LAST)/results/6_final.gds
 

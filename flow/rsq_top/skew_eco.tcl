@@ -1,0 +1,181 @@
+# Useful-skew ECO on the routed spine
+#
+# After the timing rounds a few setup misses can remain on paths that the
+# repair cannot shorten. In the release run R2 three endpoints of the NoC
+# output registers behind u_noc_out/g_out[1] missed by 11.4 ps at SS, from
+# noc_rdy through nine buffers across the queue, in the second round both
+# before and after its repair. Their clock gate's tap stood one stage
+# earlier on the queue's delay line than those of the other output groups.
+#
+# This stage times the routed spine on sign-off's extraction, as the clock
+# ECO does, and moves the tap of each clock group that captures a setup miss
+# later along its branch's delay line, by the fewest whole stages that cover
+# the miss and the setup margin, where:
+#   - the paths that start at the group's registers keep the setup margin
+#     after the move at SS;
+#   - the hold slack into the group's registers, less the move at FF, stays
+#     above -TOP_SKEW_ECO_HOLD_FLOOR ps, so that the timing round after this
+#     stage mends it with a few delay cells;
+#   - the tap stays on its line.
+# Only the taps' input pins move, as in the clock ECO; the timing round that
+# follows repairs hold and setup on the new arrivals.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_base.odb 6_eco_base.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RSQ_ROOT)/flow/common/eco_util.tcl
+source $::env(TOP_CLOCK_UTIL)
+
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+# Route every net globally first, as the timing ECO does (eco.tcl).
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route
+global_route -start_incremental
+eco_read_parasitics $::env(TOP_ECO_SPEF_DIR)
+source $::env(TOP_SDC_FILE)
+report_worst_slack -max
+report_worst_slack -min
+
+rsq_read_insertion $::env(LINK_VIEWS)
+rsq_recover_lines
+
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+set hold_floor $::env(TOP_SKEW_ECO_HOLD_FLOOR)
+
+# one delay stage of a branch's line at each corner
+proc skew_stage {branch} {
+  set stages [llength [get_cells clock_${branch}_delay_*]]
+  set first [get_pins clock_${branch}_delay_1/A]
+  set last [get_pins clock_${branch}_delay_$stages/Y]
+  return [list \
+    [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / $stages}] \
+    [expr {([get_property $last arrival_min_rise] - [get_property $first arrival_min_rise]) / $stages}]]
+}
+
+# The slowest slack among the given pins, in ps.
+proc skew_worst {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack eq "INF" || $slack eq "-INF"} continue
+    set slack [sta::time_sta_ui $slack]
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# Each register clock pin's group.
+set groups [rsq_clock_groups]
+set group_of {}
+set index 0
+foreach group $groups {
+  foreach pin [lindex $group 2] {
+    dict set group_of $pin $index
+  }
+  incr index
+}
+
+# setup misses, each by its capturing register's group
+set misses {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [$path pin]
+  set inst [get_full_name [$endpoint instance]]
+  set slack [sta::time_sta_ui [$path slack]]
+  foreach clock_pin [list $inst/CLK $inst/clk] {
+    if {[dict exists $group_of $clock_pin]} {
+      set group [dict get $group_of $clock_pin]
+      if {![dict exists $misses $group] || $slack < [dict get $misses $group]} {
+        dict set misses $group $slack
+      }
+    }
+  }
+}
+puts "skew_eco: [dict size $misses] clock groups capture setup misses"
+
+set block [ord::get_db_block]
+set before [eco_note_insts $block]
+set before_nets [eco_note_nets $block]
+set moves {}
+dict for {index worst_miss} $misses {
+  lassign [lindex $groups $index] kind name pins branch load
+  if {$kind eq "partition"} {
+    puts [format "skew_eco: %-9s %-42s miss %6.1f ps: a partition's clock is not moved here" $kind $name $worst_miss]
+    continue
+  }
+  lassign [skew_stage $branch] stage_slow stage_fast
+  set registers [lmap pin $pins {file dirname $pin}]
+  set outputs {}
+  set inputs {}
+  foreach register $registers {
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == output"] {
+      lappend outputs $pin
+    }
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+      if {[lsearch -exact {CLK clk} [file tail [get_full_name $pin]]] < 0} {
+        lappend inputs $pin
+      }
+    }
+  }
+  set launch [skew_worst $outputs slack_max]
+  set hold [skew_worst $inputs slack_min]
+  set steps [expr {int(ceil(($setup_margin - $worst_miss) / $stage_slow))}]
+  set position [rsq_line_position $branch $load]
+  set end [expr {[llength [dict get $::rsq_clock_lines $branch]] - 1}]
+  set wanted [expr {$position + $steps}]
+  set verdict "moves"
+  if {$position < 0} {
+    set verdict "stays: its tap is not on its branch's line"
+  } elseif {$wanted > $end} {
+    set verdict "stays: the line ends at stage $end"
+  } elseif {$launch ne "" && $launch - $steps * $stage_slow < $setup_margin} {
+    set verdict [format "stays: its own paths would keep %.1f ps" [expr {$launch - $steps * $stage_slow}]]
+  } elseif {$hold ne "" && $hold - $steps * $stage_fast < -$hold_floor} {
+    set verdict [format "stays: hold into it would read %.1f ps" [expr {$hold - $steps * $stage_fast}]]
+  } else {
+    lappend moves [list $branch $load $wanted]
+  }
+  puts [format "skew_eco: %-9s %-42s miss %6.1f ps, launch %s ps, hold %s ps: stage %d to %d, %s" \
+    $kind $name $worst_miss [expr {$launch eq "" ? "-" : [format %.1f $launch]}] \
+    [expr {$hold eq "" ? "-" : [format %.1f $hold]}] $position $wanted $verdict]
+}
+if {[info exists ::env(TOP_CLOCK_ECO_PLAN)] && $::env(TOP_CLOCK_ECO_PLAN)} {
+  puts "skew_eco: plan only, [llength $moves] taps would move"
+  exit
+}
+foreach move $moves {
+  lassign $move branch load placed
+  rsq_move_loads [list $load] [lindex [dict get $::rsq_clock_lines $branch] $placed]
+}
+puts "skew_eco: [llength $moves] taps moved"
+
+# Only the taps' connections may differ: no cell is new, moved or resized.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [lrange [dict get $before $name] 0 3] ne [lrange [eco_signature $inst] 0 3]} {
+    incr changed
+  }
+}
+if {$changed} {
+  error "skew_eco: $changed cells are new, moved or resized where only tap pins were to move"
+}
+if {![llength $moves]} {
+  global_route -end_incremental
+  file copy -force $::env(RESULTS_DIR)/6_eco_base.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_eco_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_eco_base_drc.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt
+  puts "skew_eco: nothing to move, the base database is the result"
+  exit
+}
+
+# route the line nets whose loads changed
+eco_route $block [eco_changed_nets $block $before_nets $before] $::env(RESULTS_DIR)/6_eco_base_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
