@@ -66,25 +66,33 @@ proc skew_worst {pins property} {
   return $worst
 }
 
-# Each register clock pin's group.
+# Each register clock pin's group, by its name without the escapes that
+# the database's names carry and the timer's do not.
+proc skew_plain {name} {
+  return [string map {\\ ""} $name]
+}
 set groups [rsq_clock_groups]
 set group_of {}
 set index 0
 foreach group $groups {
   foreach pin [lindex $group 2] {
-    dict set group_of $pin $index
+    dict set group_of [skew_plain $pin] $index
   }
   incr index
 }
 
 # setup misses, each by its capturing register's group
 set misses {}
+set endpoints 0
+set grouped 0
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   set endpoint [$path pin]
-  set inst [get_full_name [$endpoint instance]]
+  set inst [skew_plain [get_full_name [$endpoint instance]]]
   set slack [sta::time_sta_ui [$path slack]]
+  incr endpoints
   foreach clock_pin [list $inst/CLK $inst/clk] {
     if {[dict exists $group_of $clock_pin]} {
+      incr grouped
       set group [dict get $group_of $clock_pin]
       if {![dict exists $misses $group] || $slack < [dict get $misses $group]} {
         dict set misses $group $slack
@@ -92,7 +100,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
     }
   }
 }
-puts "skew_eco: [dict size $misses] clock groups capture setup misses"
+puts "skew_eco: $endpoints setup misses, $grouped of them captured by [dict size $misses] clock groups"
 
 set block [ord::get_db_block]
 set before [eco_note_insts $block]
