@@ -54,13 +54,12 @@ proc skew_stage {branch} {
     [expr {([get_property $last arrival_min_rise] - [get_property $first arrival_min_rise]) / $stages}]]
 }
 
-# The slowest slack among the given pins, in ps.
+# The least slack among the given pins, in ps, as get_property gives it.
 proc skew_worst {pins property} {
   set worst ""
   foreach pin $pins {
     set slack [get_property $pin $property]
-    if {$slack eq "INF" || $slack eq "-INF"} continue
-    set slack [sta::time_sta_ui $slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
     set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
   }
   return $worst
