@@ -8,28 +8,26 @@ through the plan and kept only the faults that it could show (rows 1 to 9).
 The fixed plan was then reviewed again in independent passes, which gave five
 more cases (R1 to R5). Every fault that held has been answered in the
 specification, and the last two columns name the run or check that shows the
-fix and its status at release 1.0, whose release run is run R1.
+fix and its status at release 1.1, whose release run is run R2.
 
-At release 1.0 every case holds except three. R5 and C3 share the rule that
-the NoC output registers are clocked no later than the mean, which run R1
-does not meet. G3 is not fixed, because the release includes no capture
-patterns. The open items of the release are these:
+At release 1.1 every case holds except five. R5, C2 and C3 concern the NoC
+output registers, which run R2 clocks 45 to 69 ps after the top's mean at
+SS, over the port register window; C1's flat spread at SS is over 100 ps.
+G3 is not fixed, because the release includes no capture patterns. The
+open items of the release are these:
 
-* the top's setup after its ECO, −50.7 ps at SS on 198 endpoints (the head
-  AND-OR chain into the spine stage, the merge's release loop and two
-  ``noc_rdy`` paths),
-* flat timing across both levels, which gives the same −50.7 ps on 213
-  endpoints, 4 of them across the partitions' boundary at −21.5 ps,
-* the clock pin slew on the merge branch, 210.2 ps against 60 ps at TT on
-  67 pins,
-* the top's sign-off record, which waits for the items above.
+* the top's port register skew, 69.5 ps at SS against 44.5 ps, its only
+  failing sign-off item,
+* flat hold across the boundary, -13.1 ps at FF and -18.6 ps at SS, from
+  the partitions' head outputs into the spine stage,
+* the flat core clock spread at SS, 142.8 ps against 100 ps.
 
-Release 1.0 is therefore not signed off.
+Release 1.1 is therefore not signed off. Release 1.0 (run R1) was not either.
 
-The testbench has twelve runs. In run R1 all twelve pass on the RTL of both
+The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists
 of both levels in its gate-level check. Both Murphi models pass in run P1
-(``make model``). ``make signoff`` does not run them, so run R1 did not run
+(``make model``). ``make signoff`` does not run them, so run R2 did not run
 them again. These are the runs and the subtests that the tables cite.
 
 .. list-table::
@@ -106,10 +104,10 @@ to the credit.
      - ``noc_rdy`` drives the output register, read pointer and free-slot
        count at the north end. The queue holds the decision-to-handshake
        distance plus two (6 entries), one more per spine stage.
-     - ``workload`` (888.9 flits per 1,000 cycles in run R1),
+     - ``workload`` (888.9 flits per 1,000 cycles in run R2),
        ``backpressure_one_in_100`` (888.9), ``drain_after_stall`` (no
        bubble), merge pipeline model
-     - holds, bench passes on RTL and both netlists in run R1, model passes
+     - holds, bench passes on RTL and both netlists in run R2, model passes
        in run P1 (its queue-rate invariant is not exercised at its size)
    * - 2
      - Latency counted from the input register. Counted from the port, the
@@ -120,8 +118,8 @@ to the credit.
        register's output, which gives 9 cycles, and layout may add at most
        two spine stages. The layout uses one, which gives 10.
      - ``workload`` (``beat_to_release_cycles`` 10 with one spine stage,
-       run R1)
-     - holds, 10 cycles on RTL in run R1, and the netlist runs of both
+       run R2)
+     - holds, 10 cycles on RTL in run R2, and the netlist runs of both
        levels pass the same check
    * - 3
      - A disabled link's buffered flits were lost. The merge compared only
@@ -133,7 +131,7 @@ to the credit.
        every link that is enabled or still holds flits (``head_held``).
      - ``disable_next_in_beat``, ``disable_unstriped``, message model with
        a disable
-     - holds, bench passes on RTL and both netlists in run R1, model
+     - holds, bench passes on RTL and both netlists in run R2, model
        passes in run P1
    * - 4
      - Credits were not conserved across a disable and an enable. The enable
@@ -147,7 +145,7 @@ to the credit.
        an overflow, is dropped without a write and returns no credit.
      - ``full_link_pool_change``, ``overflow``, ``retrain_one_link``, the
        partition's credit assertion, message model credit invariants
-     - holds, bench passes on RTL and both netlists in run R1, model
+     - holds, bench passes on RTL and both netlists in run R2, model
        passes in run P1
    * - 5
      - A core reset alone granted credits again to a transmitter that still
@@ -160,7 +158,7 @@ to the credit.
        START_SEQ at the first enable.
      - ``core_reset_near_3000``, ``core_reset_near_1000``,
        ``core_reset_across_wrap``, ``enable_order_after_reset``
-     - holds, bench passes on RTL and both netlists in run R1
+     - holds, bench passes on RTL and both netlists in run R2
    * - 6
      - A fabric reset alone left the two configuration copies disagreeing,
        and a fabric reset in mid-handshake could let the core capture a mix
@@ -171,7 +169,7 @@ to the credit.
        changes only between handshakes and has no reset.
      - ``fabric_reset_mid_traffic``, ``ahb_registers``,
        ``fabric_reset_in_handshake``
-     - holds, bench passes on RTL and both netlists in run R1
+     - holds, bench passes on RTL and both netlists in run R2
    * - 7
      - A gap skip could jump back to a stale head. After a timeout skip from
        100 to 101, a late flit 100 became the oldest head and was released
@@ -182,7 +180,7 @@ to the credit.
      - ``late_after_skip``, ``duplicate_replay``, ``duplicate_late``,
        ``same_sequence_two_links``, message model with late and replayed
        flits
-     - holds, bench passes on RTL and both netlists in run R1, model
+     - holds, bench passes on RTL and both netlists in run R2, model
        passes in run P1
    * - 8
      - Macro pin channels too narrow. A 3 um channel beside a pin edge
@@ -215,7 +213,7 @@ to the credit.
        new transfer afterwards. The core reset's minimum length covers this.
      - ``core_reset_in_handshake``, ``both_resets_in_handshake``,
        ``random_reset``, message model with a core reset
-     - holds, bench passes on RTL and both netlists in run R1, model
+     - holds, bench passes on RTL and both netlists in run R2, model
        passes in run P1
    * - R2
      - The multi-cycle comparison discarded good flits behind a stale one.
@@ -228,7 +226,7 @@ to the credit.
        next has not moved.
      - ``late_after_skip``, ``late_near_timeout``, merge pipeline model
        with the comparison
-     - holds, bench passes on RTL and both netlists in run R1, model
+     - holds, bench passes on RTL and both netlists in run R2, model
        passes in run P1
    * - R3
      - An uncorrectable header merged two flits. A double upset turned 100
@@ -239,7 +237,7 @@ to the credit.
        out of matching and gap decisions and discards it, returning its
        credit and counting it.
      - ``ecc_header_double``, both models with an uncorrectable header
-     - holds, bench passes on RTL and both netlists in run R1, models pass
+     - holds, bench passes on RTL and both netlists in run R2, models pass
        in run P1
    * - R4
      - The gap rule skipped flits of links not enabled yet. After a core
@@ -251,7 +249,7 @@ to the credit.
        immediate skip.
      - ``enable_order_after_reset``, ``retrain_one_link``,
        ``disable_unstriped``, message model with a stripe mask removal
-     - holds, bench passes on RTL and both netlists in run R1, model
+     - holds, bench passes on RTL and both netlists in run R2, model
        passes in run P1
    * - R5
      - The NoC outputs were said to have no room for clock insertion. The
@@ -265,13 +263,13 @@ to the credit.
        these registers capture, to be the tighter side (runs T6 and T7);
        clocking them later did not help, because the constraints' reference
        register then moved with them, and the registers now load on
-       ``out_free`` (commit 7f2eb58). In run R1 the output registers sit
-       16 ps after the mean on average, so the rule is not met, the NoC
-       outputs keep 80.6 ps and two ``noc_rdy`` paths miss by up to 16.3 ps
-       (Goslarite-RSQ specification, Top tree).
+       ``out_free`` (commit 7f2eb58). Since run T9 the output groups are
+       clocked one delay stage after the aim, for ``noc_rdy``'s setup, so
+       the rule is given up for it (Goslarite-RSQ specification, Top tree).
      - signoff timing of the top's ports after its clock tree
-     - does not hold in run R1. The rule is added but not met, and the
-       two ``noc_rdy`` paths are open within the top's setup miss
+     - does not hold in run R2: ``noc_rdy`` keeps +0.5 ps at SS, but the
+       output registers stand 45 to 69 ps after the mean and break the
+       port register window (C2)
 
 The top's clock tree was redesigned after run T5, by function instead of by
 row (Goslarite-RSQ specification, Top tree), and the new section was
@@ -299,9 +297,10 @@ The review gave these cases (C1 to C6).
        differs by about 7 ps at fast. Each count minimises the larger corner
        error with both stage delays measured on the built tree.
      - the tree step's balance report; flat spread at SS and FF
-     - holds in run R1, with a largest error of 18.3 ps at slow and
-       19.3 ps at fast, and a flat spread of 84.9 ps at SS and 77.5 ps at
-       FF
+     - does not hold in run R2: the tree step's largest error was
+       19.3 ps at slow and 22.7 ps at fast, and the flat spread 142.8 ps at
+       SS (87.1 ps at FF), over 100 ps where the skew ECO moved one NoC
+       output group a stage later (R1: 84.9 and 77.5 ps)
    * - C2
      - With a 30 ps window at the port registers, a partition whose pin is
        20 ps late and whose own spread is 40 ps puts a credit register 43 ps
@@ -311,8 +310,9 @@ The review gave these cases (C1 to C6).
        registers are held to their own level's mean, so the pin error does
        not enter it. The plan's figure of 30 ps was wrong and is corrected.
      - signoff clocks at each level
-     - holds in run R1, with a port register skew of 13.6 ps in the
-       partition and 25.5 ps at the top, against 44.5 ps
+     - does not hold at the top in run R2: port register skew 13.9 ps in
+       the partition, but 69.5 ps at SS and 53.0 ps at TT at the top,
+       against 44.5 ps, from the NoC output registers (R1: 25.5 ps)
    * - C3
      - The trunk was said to cost no margin, yet a port path shares no clock
        with the outside. The queue branch was trimmed to the mean, so half
@@ -323,9 +323,9 @@ The review gave these cases (C1 to C6).
        ``noc_rdy`` paths into the same registers 14 ps of setup (run T6),
        so it is aimed at the mean, and the NoC outputs keep 100 ps (run T6).
      - signoff timing of the NoC ports; flat slack of the output registers
-     - does not hold in run R1, where the output registers sit 16 ps after
-       the mean, the NoC outputs keep 80.6 ps, and two ``noc_rdy`` paths
-       are open (see R5)
+     - does not hold in run R2, where the output groups stand one stage
+       after the clock ECO's aim for ``noc_rdy`` and 45 to 69 ps after the
+       top's mean at SS; ``noc_rdy`` keeps +0.5 ps (see R5)
    * - C4
      - A clock gate that joins the merge's line early splits the release
        loop into two trees, each charged OCV.
@@ -333,9 +333,8 @@ The review gave these cases (C1 to C6).
      - The release loop's registers are not gated, so the loop stays on the
        branch's one built tree. Gated merge registers lie off the loop.
      - signoff setup of the merge after the tree
-     - holds in run R1, where the loop stays on the merge branch's one
-       tree. Its setup misses by 50.7 ps on 3 endpoints for its wires, open
-       within the top's setup miss
+     - holds in run R2, where the loop stays on the merge branch's one
+       tree and keeps +1.9 ps of setup in flat timing (R1: -50.7 ps)
    * - C5
      - The opening paragraph still described spine registers on the row
        taps, the tree that failed in run T5 (134 ps of skew in the loop).
@@ -348,7 +347,7 @@ The review gave these cases (C1 to C6).
        range or the register files, and did not say which mean the top
        matches.
      - minor
-     - All three corners given, now from run R1's abstract; the top matches
+     - All three corners given, now from run R2's abstract; the top matches
        the flops' late mean at slow and early mean at fast.
      - abstract logs of each run
      - fixed
@@ -383,7 +382,7 @@ way. The review gave these cases (G1 to G3).
        load condition.
      - every bench run, whose port traces at both levels are identical to
        the frozen RTL's in every cycle
-     - holds, every bench run passes on RTL and both netlists in run R1
+     - holds, every bench run passes on RTL and both netlists in run R2
    * - G2
      - The enable path's budget of 647 ps used run L4's insertion without
        the derate, the root gate's own delay or a wire from either long
@@ -406,7 +405,7 @@ way. The review gave these cases (G1 to G3).
        unaffected.
      - scan shift run through every chain
      - not fixed, so a capture after shift can still load unknown read data.
-       Scan shift passes in run R1 (ten chains flushed), and release 1.0
+       Scan shift passes in run R2 (ten chains flushed), and release 1.1
        includes no capture patterns
 
 Resets

@@ -11,8 +11,8 @@ copy takes its own ``core_clk`` and ``hclk``, its own two resets, its own
 decodes only ``haddr[11:0]``, so the register map of the Goslarite-RSQ
 interface (Registers) applies to each copy inside the window that you give it.
 
-Figures come from the release run R1 (runs/r1_release.rst), ``make
-signoff`` from a clean clone, unless a figure names another run. The open
+Figures come from the release run R2 of release 1.1 (runs/r2_release.rst),
+``make signoff`` from a clean clone, unless a figure names another run. The open
 items at the end of this page say what is still missing.
 
 Outline and keep-outs
@@ -54,7 +54,7 @@ Pins
 
 Every signal pin stands on the outline and reaches 0.5 um into it. The
 Goslarite-RSQ pin assignment gives each bus with its edge, layer and position
-range, generated from the final databases of run R1. In outline:
+range, generated from the final databases of run R2. In outline:
 
 .. list-table::
    :header-rows: 1
@@ -154,21 +154,21 @@ power of the sustained workload.
      - Run
    * - each partition
      - 1.5%
-     - 0.81%
-     - R1
+     - 0.84%
+     - R2
    * - top, from M9 to the partitions' pins
      - 1.5%
-     - 0.36% ``VDD``, 0.52% ``VSS``
-     - R1
+     - 0.37% ``VDD``, 0.68% ``VSS``
+     - R2
    * - block, both levels added
      - 3%
-     - about 1.3% (partition and top added)
-     - R1
+     - about 1.5% (partition and top added)
+     - R2
 
 None of the 3% is left over for the chip, so the drop of your own package,
 bumps and grid down to the M9 straps comes on top, within your own budget.
 Sign-off's power for one copy at the typical corner in the sustained
-workload is 370.9 mW (run R1), of which 44.3 mW for each partition with
+workload is 372.6 mW (run R2), of which 44.3 mW for each partition with
 its register files and the rest for the top's own cells. The register
 files' share (39.2 mW a partition) rests on the kit's typical-only model of
 a macro with no layout and on the specification's assumption of 3 mW for
@@ -204,7 +204,7 @@ and fabric that face a copy at that mean, which means reaching the copy's
 clock pin earlier than them by the insertion below, at every corner. The
 views carry the same insertion in their timing arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R1)
+.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R2)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -212,14 +212,14 @@ views carry the same insertion in their timing arcs.
      - ``core_clk`` (ps)
      - ``hclk`` (ps)
    * - SS, 0.63 V, 100 C
-     - 611.9
-     - 169.9
+     - 624.2
+     - 173.7
    * - TT, 0.70 V, 25 C
-     - 466.8
-     - 124.4
+     - 472.9
+     - 127.1
    * - FF, 0.77 V, 0 C
-     - 383.1
-     - 100.4
+     - 385.8
+     - 102.5
 
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R``. The Liberty views
 of ``make views`` are written with no driving cell at the pin, and their
@@ -228,11 +228,12 @@ from an ideal edge at each corner; use the figure that matches the driver
 that you place at the pin.
 
 The partitions' registers are balanced to the same mean through each
-partition's insertion delay (254.0 ps at SS, 192.0 ps at TT and 157.7 ps at
-FF from the partition's clock pin to the mean of its flops, run R1). Over
+partition's insertion delay (253.8 ps at SS, 191.8 ps at TT and 157.5 ps at
+FF from the partition's clock pin to the mean of its flops, run R2). Over
 every ``core_clk`` flop and register-file clock pin of both levels, flat
-timing of run R1 gives a mean of 661.9 ps (624.3 to 709.1 ps) at SS and
-424.9 ps (385.3 to 462.8 ps) at FF, behind the BUFx4.
+timing of run R2 gives a mean of 653.1 ps (598.9 to 741.7 ps, late
+arrivals) at SS and 416.5 ps (371.6 to 458.8 ps) at FF, behind the BUFx4.
+The spread at SS is over the specified 100 ps (open items below).
 
 Resets
 ======
@@ -270,7 +271,7 @@ Scan and test
 Each copy has ten scan chains, and no chain mixes clocks. The chain files in
 the views give every scan flop in order.
 
-.. list-table:: Scan chains (run R1 netlists)
+.. list-table:: Scan chains (run R2 netlists)
    :header-rows: 1
    :widths: 26 16 16 16 26
 
@@ -297,7 +298,7 @@ the views give every scan flop in order.
 
 A flushed chain shows its input at its output after as many shift cycles as
 it has flops, inverted where the table says so. The scan shift run on the
-netlists of run R1 flushed all ten chains.
+netlists of run R2 flushed all ten chains.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -464,19 +465,19 @@ Each item is listed in signoff/pending with the run that measured it.
    * - Item
      - Figure and cause
      - Run
-   * - top setup
-     - -50.7 ps at SS on 198 endpoints after the top's ECO: the head AND-OR
-       chain into the spine stage (193) and the merge's release loop (3).
-       The ECO's repair was timed on the wires before it, and the nets that
-       it routed again came out longer. Flat timing gives the same -50.7 ps,
-       with 4 endpoints across the partitions' boundary at -21.5 ps (the window
-       pins into the merge, worst at ``u_link5``; doc/boundary_slack.rst).
-     - R1
-   * - top clock pin slew
-     - 210.2 ps against 60 ps at TT on 67 clock pins of the merge's
-       registers: the tree builder clustered none of the merge branch's 168
-       sinks, and its leaf nets run up to 75 um
-     - R1
-   * - record
-     - the top has no sign-off record until the two items above close
-     - R1
+   * - top port register skew
+     - 69.5 ps at SS and 53.0 ps at TT against 44.5 ps (43.8 ps at FF):
+       the NoC output registers stand one delay stage after the clock
+       ECO's aim for ``noc_rdy``'s setup, and the skew ECO moved
+       ``g_out[1]`` one stage further, so they stand 45 to 69 ps after the
+       mean of the top's registers. Your NoC-side registers see these
+       registers up to that much later than the insertion above.
+     - R2
+   * - flat hold
+     - -13.1 ps at FF (237 endpoints) and -18.6 ps at SS (127), from the
+       partitions' head outputs into the spine stage, which the top's
+       timing through the views reads at +5.0 ps
+     - R2
+   * - flat clock spread
+     - 142.8 ps at SS against 100 ps (87.1 ps at FF)
+     - R2

@@ -895,7 +895,7 @@ top's tree reaches each partition's clock pin at L\ :sub:`t` − L\ :sub:`p`, so
 the registers on both sides of every boundary see the same mean arrival, in
 both orientations. The root clock gate's delay lies within the top's part.
 
-.. list-table:: Partition insertion delay, routed, no driving cell (run R1)
+.. list-table:: Partition insertion delay, routed, no driving cell (run R2)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -904,17 +904,17 @@ both orientations. The root clock gate's delay lies within the top's part.
      - Typical (ps)
      - Fast (ps)
    * - flops, mean
-     - 254.0
-     - 192.0
-     - 157.7
+     - 253.8
+     - 191.8
+     - 157.5
    * - flops, late mean / early mean
-     - 276.6 / 231.5
-     - 208.6 / 175.3
-     - 170.9 / 144.4
+     - 276.3 / 231.2
+     - 208.4 / 175.2
+     - 170.7 / 144.2
    * - flops, range
-     - 223.6 to 286.5
-     - 167.9 to 218.1
-     - 136.7 to 181.1
+     - 223.5 to 286.5
+     - 167.9 to 218.6
+     - 136.6 to 182.1
    * - register files, mean
      - 236.8
      - 178.4
@@ -945,14 +945,17 @@ split as follows:
    * - total
      - 100
 
-In run R1 the partition's flops spread over 62.9 ps at slow from the
-earliest early to the latest late arrival, with the derates, and their late
-arrivals alone spread over 15.0 ps at the tree step. The register files are
-clocked 17.2 ps before the flops' mean (see Partition tree). The top's tree
-reaches the eight partition clock pins within 18.3 ps of their target at
-slow and 19.3 ps at fast. Flat timing over every ``core_clk`` flop and
-register-file clock pin of both levels gives a spread of 84.9 ps at SS and
-77.5 ps at FF (run R1), within the 100 ps.
+In run R2 the partition's flops spread over 63.0 ps at slow from the
+earliest early to the latest late arrival, with the derates. The register
+files are clocked 17.0 ps before the flops' mean (see Partition tree). The
+top's tree step balanced its groups to within 19.3 ps of their target at
+slow and 22.7 ps at fast, over the 20 ps at fast; on sign-off's extraction
+of the routed top the eight partitions' means stood at 629.4 to 657.4 ps at
+SS, ``u_link0`` to ``u_link3`` 18 to 28 ps before ``u_link4`` to ``u_link7``.
+Flat timing over every ``core_clk`` flop and register-file clock pin of
+both levels gives a spread of 142.8 ps at SS, over the 100 ps, and 87.1 ps
+at FF (run R2; run R1: 84.9 and 77.5 ps). The latest register at SS is one
+of the NoC output group that the useful-skew ECO moved a stage later.
 
 Top tree
 --------
@@ -1068,6 +1071,22 @@ SS against the partitions' 631.0 to 640.7 ps, with the spine stage at
 675.9 ps. The timing ECO rounds follow it. With the output registers'
 lag below and a third round, the top of run T9 gave SIGNOFF PASS, with the
 core clock spread over both levels at 86.2 ps at SS.
+
+Whole stages leave each group up to half a stage from its aim, and a group
+whose paths are long can miss where its siblings pass. In the release run
+R2 the second timing round left three endpoints of the output registers
+behind ``u_noc_out/g_out[1]`` at -11.4 ps at SS, from ``noc_rdy`` through
+nine buffers across the queue, the same before and after its repair; that
+gate's tap stood one stage earlier on the queue's line than those of the
+other output groups. A useful-skew ECO (flow/rsq_top/skew_eco.tcl) therefore
+runs before the third timing round. It moves the tap of each group that
+captures a setup miss later by the fewest whole stages that cover the miss
+and the setup margin, where the paths that start at the group keep that
+margin after the move and hold into it stays above -30 ps for the third
+round to mend. In R2 it moved ``g_out[1]``'s tap from stage 7 to 8 (its own
+paths kept 110.8 ps, hold 10.5 ps less 13.7 ps at FF); the groups of
+``g_out[5]`` and ``g_out[6]``, at -1.6 and -0.4 ps, stood at the end of the
+line already.
 
 The constraints are read again after the balance and again in the ECO after
 sign-off's parasitics. The port budgets count from the register nearest

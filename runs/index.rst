@@ -201,6 +201,16 @@ taken.
      - 0
      - 4,996
      - :doc:`t9_top_spine_tree`
+   * - R2
+     - both
+     - release run of 1.1: ``make signoff`` on a clean clone, rst_n's new budget, clock ECO, three timing rounds with the skew ECO before the third, whole sign-off of both levels (partition PASS; top FAIL on port register skew alone), checks (flat hold and SS spread open)
+     - +0.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,938
+     - :doc:`r2_release`
    * - B1
      - both
      - bench and mutants on RTL
