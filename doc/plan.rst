@@ -841,7 +841,8 @@ Where the far end is the spine's reset register (``rst_n``), the top's tree
 crosses the die to every partition and can promise 80 ps: in run T9 the reset
 reached the nearest partition (``u_link4``) 85 ps after its mean arrival at
 FF, with 153.8 ps or more of the top's own hold slack at each pin through the
-view. The partition then needs no delay cell behind that pin, and the top
+view. The partition's hold repair then puts no delay cell behind that pin
+(run R2; its input buffer is an HB3xp67), and the top
 still holds the path against the view's own hold arc.
 Where the far end is another spine register, the minimum delay is 0. The partition
 holds its flops against data that changes at its mean and keeps its outputs

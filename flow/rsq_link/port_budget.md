@@ -82,7 +82,8 @@ arrival.
   to every partition, so the top can promise 80 ps: in run T9 the reset reached
   the nearest partition (`u_link4`) 85 ps after that partition's mean arrival at
   FF, and the top's own hold slack at the pin through the view was 153.8 ps or
-  more. With 80 ps the partition needs no delay cell behind the pin. The top's
+  more. With 80 ps the partition's hold repair puts no delay cell behind the
+  pin (run R2; its input buffer is an HB3xp67). The top's
   timing still holds the path at the pin against the view's real hold arc.
 - The far end is another spine register (`cfg_*`, `rel`, `head_*`, `evt_*`). The
   minimum delay is 0 ps. The partition holds its own flops against data that
