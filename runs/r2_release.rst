@@ -258,8 +258,12 @@ partition's views reads +5.0 ps on the same pins. The spine stage is lagged
 one delay stage, and the clock ECO aims at the latest partition's mean, so
 the partitions whose clock pins stand early on the H-tree (``u_link0`` to
 ``u_link3``, 18 to 28 ps before ``u_link4`` to ``u_link7`` at SS at the
-clock ECO) launch that much before the stage captures. Why the views read
-18 ps more hold than flat timing on these pins has not been measured.
+clock ECO) launch that much before the stage captures. On the worst path at
+FF, ``u_link1/u_prefetch/head_data[412]`` is clocked at 349.7 ps (early
+arrival) and ``g_spine_stage[0].entry[380]`` at 433.0 ps (late), 83.4 ps
+apart, against 35.5 ps of data path and 15.3 ps of common-path credit. Why
+the views read 18 ps more hold than flat timing on these pins has not been
+measured.
 
 The flat spread at SS runs from ``u_merge/s2_dirty[3]`` (598.9 ps) to
 ``u_noc_out/g_out[1].value[47]`` (741.7 ps), the register that the skew ECO
