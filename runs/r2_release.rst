@@ -49,7 +49,7 @@ clone took on the way:
      - the partition's sign-off: **SIGNOFF PASS**, 28 items
    * - 05:23
      - 1ca261a
-     - resumed by hand with the rest of ``make signoff``'s recipe:
+     - resumed with the rest of ``make signoff``'s recipe as separate make calls:
        ``make top-eco``, which routed the top again from its global route
        and ran the clock ECO and two timing rounds
    * - 07:19
@@ -68,11 +68,11 @@ clone took on the way:
        fixed and run again
    * - 07:51
      - f0c20b6
-     - the skew ECO's session (22.6 GB) was stopped by the out-of-memory
+     - the skew ECO's openroad process (22.6 GB) was stopped by the out-of-memory
        killer, with CI running beside it; make's last step, which the resume
        script ran next, built it again from its start before the top's
        sign-off. Its checks that read the top's final database had already
-       failed on the missing files, and ran again by hand afterwards
+       failed on the missing files, and ran again afterwards as separate make calls
 
 Each fix above changed only the file named, so make rebuilt only the stage
 that reads it and the stages after. The partition was not rebuilt after
