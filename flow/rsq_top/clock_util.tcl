@@ -271,11 +271,11 @@ proc rsq_recover_lines {} {
 # spread over 53 ps. One stage leaves the rest to the timing ECO, which took
 # the chain from -55.5 ps to an estimated +10.2 ps with 240 cells (run T9).
 #
-# The NoC output registers capture noc_rdy, whose 544 enables take the
-# input's whole budget: after the first timing ECO round of run T9 those
-# paths missed setup by up to 16.3 ps at SS, while the registers' own paths
-# to the NoC pins had kept about 100 ps (run T6). Their clock gates stand one
-# stage late. The reference register of the port budgets stays near the
-# mean, since these are 600 of the spine's 5,695 registers.
-set ::rsq_lag_stages {g_spine_stage*.u_stage_gate* 1 u_noc_out/g_out* 1}
+# The NoC output registers stand at the aim, as the plan's rule for the NoC
+# outputs asks (no later than the mean). From run T9 to the release run R2
+# they stood one stage late for noc_rdy's setup, which put them 40 to 69 ps
+# after the top's mean at SS, over the 44.5 ps port register window (R2).
+# They are now placed beside their pins before global placement
+# (noc_place.tcl), which shortens noc_rdy's route to them instead.
+set ::rsq_lag_stages {g_spine_stage*.u_stage_gate* 1}
 

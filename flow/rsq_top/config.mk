@@ -79,7 +79,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 # location after global placement. The spine has one chain for each clock,
 # and each partition's chain passes straight from its scan ports.
 export POST_FLOORPLAN_TCL = $(RSQ_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(RSQ_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export SCAN_CHAINS = 8 core_clk 9 hclk
 export SCAN_BLOCK_CHAINS = 0 u_link0 core_clk 1 u_link1 core_clk 2 u_link2 core_clk \
   3 u_link3 core_clk 4 u_link4 core_clk 5 u_link5 core_clk 6 u_link6 core_clk \
@@ -106,6 +106,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
 
 # placement
+# The NoC output registers and the queue's control registers are fixed in a
+# band along the north edge, beside their pins, before global placement, and
+# each register's enable gates join it after global placement
+# (place_post.tcl, which then stitches the scan chains).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/noc_place.tcl
 export PLACE_DENSITY = 0.50
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
