@@ -115,10 +115,15 @@ TOP_ECO_HOLD_MARGIN ?= 5
 # The useful-skew ECO leaves hold misses down to this many ps for the third
 # round to mend.
 TOP_SKEW_ECO_HOLD_FLOOR ?= 30
+# ... and keeps each group of port registers this many ps inside the port
+# register window, for the spread within the group and the error of the
+# flow's estimate of sign-off's arrivals.
+TOP_SKEW_ECO_WINDOW_MARGIN ?= 8
 # The ECO's detailed route runs on eight threads, as the route stage's does.
 TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) NUM_CORES=8 \
   TOP_ECO_SPEF_DIR=$(1)/base_signoff/parasitics TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SKEW_ECO_HOLD_FLOOR=$(TOP_SKEW_ECO_HOLD_FLOOR)
+  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SKEW_ECO_HOLD_FLOOR=$(TOP_SKEW_ECO_HOLD_FLOOR) \
+  TOP_SKEW_ECO_WINDOW_MARGIN=$(TOP_SKEW_ECO_WINDOW_MARGIN)
 
 # One ECO round in folder $(1) on the routed database in $(2), whose
 # detailed route report is $(3), with the script flow/rsq_top/$(4).tcl:

@@ -16,7 +16,13 @@
 #   - the hold slack into the group's registers, less the move at FF, stays
 #     above -TOP_SKEW_ECO_HOLD_FLOOR ps, so that the timing round after this
 #     stage mends it with a few delay cells;
-#   - the tap stays on its line.
+#   - the tap stays on its line;
+#   - a group that holds port registers stays inside the port register
+#     window (5% of the period around the mean clock arrival of the top's
+#     registers, which sign-off holds port registers to) less
+#     TOP_SKEW_ECO_WINDOW_MARGIN ps, at the slow and the fast corner. In the
+#     release run R2 this stage moved u_noc_out/g_out[1] a stage later and
+#     put it 69.5 ps after the mean at SS, against 44.5 ps.
 # Only the taps' input pins move, as in the clock ECO; the timing round that
 # follows repairs hold and setup on the new arrivals.
 
@@ -43,6 +49,7 @@ rsq_recover_lines
 
 set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 set hold_floor $::env(TOP_SKEW_ECO_HOLD_FLOOR)
+set window_margin $::env(TOP_SKEW_ECO_WINDOW_MARGIN)
 
 # one delay stage of a branch's line at each corner
 proc skew_stage {branch} {
@@ -79,6 +86,57 @@ foreach group $groups {
   }
   incr index
 }
+
+# The port register window, as sign-off takes it: the registers of the top
+# (flops, not clock gates or partitions) on a path from or to a port, each
+# within 5% of the period of the mean arrival of all of them. The test
+# controls and scan ports, which the flow leaves free, reach every flop and
+# count as no port here; sign-off holds them constant. The flow's arrivals
+# carry the 5% derates, late at the slow corner and early at the fast one,
+# so their offsets from the mean are scaled back by them.
+set core_period [expr {[get_property [get_clocks core_clk] period]}]
+set window [expr {0.05 * $core_period}]
+set flops {}
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [$pin instance] ref_name]
+  if {[string match SDF* $master] || [string match DFF* $master]} {
+    lappend flops $pin
+  }
+}
+set sum_slow 0.0
+set sum_fast 0.0
+foreach pin $flops {
+  set sum_slow [expr {$sum_slow + [get_property $pin arrival_max_rise]}]
+  set sum_fast [expr {$sum_fast + [get_property $pin arrival_min_rise]}]
+}
+set mean_slow [expr {$sum_slow / [llength $flops]}]
+set mean_fast [expr {$sum_fast / [llength $flops]}]
+proc skew_free_port {port} {
+  set name [get_full_name $port]
+  foreach pattern {scan_en test_mode core_clk hclk scan_in* scan_out*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set port_inputs [lsearch -all -inline -not [lmap port [all_inputs] {expr {[skew_free_port $port] ? "" : $port}}] ""]
+set port_outputs [lsearch -all -inline -not [lmap port [all_outputs] {expr {[skew_free_port $port] ? "" : $port}}] ""]
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set end [$path pin]
+  if {[$end is_top_level_port]} continue
+  dict set port_registers [skew_plain [get_full_name [$end instance]]] 1
+}
+foreach path [find_timing_paths -to $port_outputs -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} continue
+  dict set port_registers [skew_plain [get_full_name [$start instance]]] 1
+}
+puts [format "skew_eco: %d flops, mean arrival %.1f ps slow and %.1f ps fast, %d port registers, window %.1f ps less %.1f ps" \
+  [llength $flops] $mean_slow $mean_fast [dict size $port_registers] $window $window_margin]
 
 # setup misses, each by its capturing register's group
 set misses {}
@@ -127,6 +185,16 @@ dict for {index worst_miss} $misses {
   }
   set launch [skew_worst $outputs slack_max]
   set hold [skew_worst $inputs slack_min]
+  # the group's latest port register after the move, from the mean
+  set latest_slow ""
+  set latest_fast ""
+  foreach pin $pins {
+    if {![dict exists $port_registers [skew_plain [file dirname $pin]]]} continue
+    set slow [expr {([get_property [get_pins $pin] arrival_max_rise] - $mean_slow) / 1.05}]
+    set fast [expr {([get_property [get_pins $pin] arrival_min_rise] - $mean_fast) / 0.95}]
+    set latest_slow [expr {$latest_slow eq "" ? $slow : max($latest_slow, $slow)}]
+    set latest_fast [expr {$latest_fast eq "" ? $fast : max($latest_fast, $fast)}]
+  }
   set steps [expr {int(ceil(($setup_margin - $worst_miss) / $stage_slow))}]
   set position [rsq_line_position $branch $load]
   set end [expr {[llength [dict get $::rsq_clock_lines $branch]] - 1}]
@@ -140,6 +208,11 @@ dict for {index worst_miss} $misses {
     set verdict [format "stays: its own paths would keep %.1f ps" [expr {$launch - $steps * $stage_slow}]]
   } elseif {$hold ne "" && $hold - $steps * $stage_fast < -$hold_floor} {
     set verdict [format "stays: hold into it would read %.1f ps" [expr {$hold - $steps * $stage_fast}]]
+  } elseif {$latest_slow ne ""
+            && max($latest_slow + $steps * $stage_slow / 1.05, $latest_fast + $steps * $stage_fast / 0.95)
+               > $window - $window_margin} {
+    set verdict [format "stays: its port registers would stand %.1f ps after the mean at slow, %.1f ps at fast" \
+      [expr {$latest_slow + $steps * $stage_slow / 1.05}] [expr {$latest_fast + $steps * $stage_fast / 0.95}]]
   } else {
     lappend moves [list $branch $load $wanted]
   }
