@@ -10,7 +10,8 @@
 # This stage times the routed spine on sign-off's extraction, as the clock
 # ECO does, and moves the tap of each clock group that captures a setup miss
 # later along its branch's delay line, by the fewest whole stages that cover
-# the miss and the setup margin, where:
+# the miss and the setup margin, or by as many of them as these conditions
+# allow:
 #   - the paths that start at the group's registers keep the setup margin
 #     after the move at SS;
 #   - the hold slack into the group's registers, less the move at FF, stays
@@ -195,25 +196,43 @@ dict for {index worst_miss} $misses {
     set latest_slow [expr {$latest_slow eq "" ? $slow : max($latest_slow, $slow)}]
     set latest_fast [expr {$latest_fast eq "" ? $fast : max($latest_fast, $fast)}]
   }
-  set steps [expr {int(ceil(($setup_margin - $worst_miss) / $stage_slow))}]
+  set wanted_steps [expr {int(ceil(($setup_margin - $worst_miss) / $stage_slow))}]
   set position [rsq_line_position $branch $load]
   set end [expr {[llength [dict get $::rsq_clock_lines $branch]] - 1}]
-  set wanted [expr {$position + $steps}]
-  set verdict "moves"
+  # Take the most stages, up to those wanted, that every condition allows,
+  # since part of the move still shortens the miss.
+  set steps 0
+  set verdict ""
   if {$position < 0} {
     set verdict "stays: its tap is not on its branch's line"
-  } elseif {$wanted > $end} {
-    set verdict "stays: the line ends at stage $end"
-  } elseif {$launch ne "" && $launch - $steps * $stage_slow < $setup_margin} {
-    set verdict [format "stays: its own paths would keep %.1f ps" [expr {$launch - $steps * $stage_slow}]]
-  } elseif {$hold ne "" && $hold - $steps * $stage_fast < -$hold_floor} {
-    set verdict [format "stays: hold into it would read %.1f ps" [expr {$hold - $steps * $stage_fast}]]
-  } elseif {$latest_slow ne ""
-            && max($latest_slow + $steps * $stage_slow / 1.05, $latest_fast + $steps * $stage_fast / 0.95)
-               > $window - $window_margin} {
-    set verdict [format "stays: its port registers would stand %.1f ps after the mean at slow, %.1f ps at fast" \
-      [expr {$latest_slow + $steps * $stage_slow / 1.05}] [expr {$latest_fast + $steps * $stage_fast / 0.95}]]
-  } else {
+  }
+  for {set try $wanted_steps} {$verdict eq "" && $try > 0} {incr try -1} {
+    set reason ""
+    if {$position + $try > $end} {
+      set reason "the line ends at stage $end"
+    } elseif {$launch ne "" && $launch - $try * $stage_slow < $setup_margin} {
+      set reason [format "its own paths would keep %.1f ps" [expr {$launch - $try * $stage_slow}]]
+    } elseif {$hold ne "" && $hold - $try * $stage_fast < -$hold_floor} {
+      set reason [format "hold into it would read %.1f ps" [expr {$hold - $try * $stage_fast}]]
+    } elseif {$latest_slow ne ""
+              && max($latest_slow + $try * $stage_slow / 1.05, $latest_fast + $try * $stage_fast / 0.95)
+                 > $window - $window_margin} {
+      set reason [format "its port registers would stand %.1f ps after the mean at slow, %.1f ps at fast" \
+        [expr {$latest_slow + $try * $stage_slow / 1.05}] [expr {$latest_fast + $try * $stage_fast / 0.95}]]
+    }
+    if {$try == $wanted_steps} {
+      set first_reason $reason
+    }
+    if {$reason eq ""} {
+      set steps $try
+      set verdict [expr {$steps < $wanted_steps
+        ? "moves $steps of $wanted_steps stages: at $wanted_steps $first_reason" : "moves"}]
+    } elseif {$try == 1} {
+      set verdict "stays: $reason"
+    }
+  }
+  set wanted [expr {$position + $steps}]
+  if {$steps > 0} {
     lappend moves [list $branch $load $wanted]
   }
   puts [format "skew_eco: %-9s %-42s miss %6.1f ps, launch %s ps, hold %s ps: stage %d to %d, %s" \
