@@ -24,6 +24,13 @@ open items of the release are these:
 
 Release 1.1 is therefore not signed off. Release 1.0 (run R1) was not either.
 
+Run T10 rebuilt the top after release 1.1, on R2's partition, with the NoC
+output registers beside their pins and clocked at the aim. There C2 holds
+and the flat spread passes (98.7 ps at SS), although the tree step's largest
+error in C1 grew to 44.9 ps at slow before the clock ECO. R5 and C3 still
+fail on ``noc_rdy``'s setup (-10.1 ps at SS), and the top's static IR drop
+in the new band (3.36%) is a new miss.
+
 The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists
 of both levels in its gate-level check. Both Murphi models pass in run P1
@@ -190,7 +197,7 @@ to the credit.
      - Channels of 5.032 um with 243 tracks, no M5 strap and no cell inside
        a channel, and macro rows of 66.96 um.
      - partition global route, partition floorplan check in CI
-     - holds, zero overflow at the partition's global route in run R1,
+     - holds, zero overflow at the partition's global route in run R2,
        check passes (after one tie cell per sixteen mask pins cleared an
        overflow of 2,500 in the channels in run L2)
    * - 9
@@ -200,8 +207,8 @@ to the credit.
      - Count corrected. The spine width is derived from the 546 pins and
        from its busiest cut.
      - the top's pin placement (546 NoC pins at the north end, 273 on M5
-       and 273 on M7, run R1)
-     - holds, pins placed in run R1. No script checks the top's pin sides,
+       and 273 on M7, run R2)
+     - holds, pins placed in run R2. No script checks the top's pin sides,
        because the floorplan check covers the partition only
    * - R1
      - A configuration handshake open at a core reset enabled untrained
@@ -269,7 +276,10 @@ to the credit.
      - signoff timing of the top's ports after its clock tree
      - does not hold in run R2: ``noc_rdy`` keeps +0.5 ps at SS, but the
        output registers stand 45 to 69 ps after the mean and break the
-       port register window (C2)
+       port register window (C2). In run T10, with the registers beside
+       their pins and clocked at the aim, they stand at most 38.7 ps after
+       the mean and the NoC outputs keep 138.7 ps, but ``noc_rdy`` misses
+       by 10.1 ps at SS, so the case still does not hold
 
 The top's clock tree was redesigned after run T5, by function instead of by
 row (Goslarite-RSQ specification, Top tree), and the new section was
@@ -312,7 +322,8 @@ The review gave these cases (C1 to C6).
      - signoff clocks at each level
      - does not hold at the top in run R2: port register skew 13.9 ps in
        the partition, but 69.5 ps at SS and 53.0 ps at TT at the top,
-       against 44.5 ps, from the NoC output registers (R1: 25.5 ps)
+       against 44.5 ps, from the NoC output registers (R1: 25.5 ps). Holds
+       in run T10 at the top: 38.7 ps at SS, 27.8 ps at TT, 20.9 ps at FF
    * - C3
      - The trunk was said to cost no margin, yet a port path shares no clock
        with the outside. The queue branch was trimmed to the mean, so half
@@ -325,7 +336,9 @@ The review gave these cases (C1 to C6).
      - signoff timing of the NoC ports; flat slack of the output registers
      - does not hold in run R2, where the output groups stand one stage
        after the clock ECO's aim for ``noc_rdy`` and 45 to 69 ps after the
-       top's mean at SS; ``noc_rdy`` keeps +0.5 ps (see R5)
+       top's mean at SS; ``noc_rdy`` keeps +0.5 ps (see R5). In run T10 the
+       groups are aimed at the mean again, and ``noc_rdy`` misses by
+       10.1 ps
    * - C4
      - A clock gate that joins the merge's line early splits the release
        loop into two trees, each charged OCV.
@@ -391,7 +404,7 @@ way. The review gave these cases (G1 to G3).
      - Restated as about 585 ps with the derate and 40 ps for the gate, and
        left to the layout's timing.
      - sign-off timing of the partition
-     - holds in run R1, where the enable path keeps 67.6 ps of setup
+     - holds in run R2, where the enable path keeps 67.0 ps of setup
        slack at SS
    * - G3
      - Scan: with the register files' read gates forced open in shift, a

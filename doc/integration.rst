@@ -227,6 +227,16 @@ logs (build/views/rsq_top/slow.log, fast.log, typ.log) give the insertion
 from an ideal edge at each corner; use the figure that matches the driver
 that you place at the pin.
 
+Each Liberty view carries one clock-to-output arc for each output pin, the
+slowest path's, without the derates: write_timing_model writes no separate
+early arc. At FF the partition's ``head_data[543]`` arc reads 225.2 ps where
+its derated early path reaches the pin at 201.8 ps (release run R2's
+partition). Hold read through the views is therefore optimistic by that
+much on paths from a block's outputs. The top's own flow derates the
+partitions' arcs by 0.85 early for this (flow/rsq_top/flow.sdc); flat
+timing (``make check-flat``) reads the real figure. Time hold at your level
+flat, or with a like early derate on the block's arcs.
+
 The partitions' registers are balanced to the same mean through each
 partition's insertion delay (253.8 ps at SS, 191.8 ps at TT and 157.5 ps at
 FF from the partition's clock pin to the mean of its flops, run R2). Over

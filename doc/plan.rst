@@ -102,10 +102,10 @@ specification's limit of 12. The CRC compare must use the input register's
 output in cycle 1 with no stage between, because a stage there would cost a
 cycle of that margin. The release strobe at the partition's ``rel`` pin
 (cycle 6) reaches ``lnk_crd`` in 2 cycles, against the limit of 5, and the
-testbench measures 2 cycles (run R1). At the top ports the credit shows
+testbench measures 2 cycles (run R2). At the top ports the credit shows
 before the flit's handshake, one cycle before it without a spine stage and
 two with the stage below. The testbench's handshake-to-credit figure is
-therefore −2 for an uncontended flit (run R1) and more negative under
+therefore −2 for an uncontended flit (run R2) and more negative under
 backpressure.
 
 Layout may add at most two pipeline stages on the spine's head path, which
@@ -115,7 +115,7 @@ to the output queue's 3,264 entry and output register inputs missed setup by
 up to 55 ps in a single cycle (runs T3 and T4). The stage register takes the
 chain's output at the end of cycle 8, so ``noc_vld`` rises in cycle 10 and
 the queue has 7 entries. The testbench measures 10 cycles from the last beat
-to ``noc_vld`` (run R1).
+to ``noc_vld`` (run R2).
 
 Merge
 =====
@@ -179,13 +179,13 @@ drains one flit per cycle, the merge sees the first freed slot two cycles
 later, and the flit it then decides is on the NoC port four cycles after
 that, just as the sixth stored flit has left. The stream therefore shows
 one handshake in every cycle after a stall, and ``drain_after_stall`` finds
-no bubble (run R1).
+no bubble (run R2).
 
 The merge releases at most one flit per cycle, and eight links that each
 deliver one flit every nine cycles offer 8/9 of a flit per cycle. The
 sustained rate is therefore 888.9 flits per 1,000 cycles, 512 Gb/s of
 payload. The workload run measures 888.9, and 888.9 again with ``noc_rdy``
-low one cycle in 100 (run R1).
+low one cycle in 100 (run R2).
 
 Discards and gaps
 -----------------
@@ -509,10 +509,10 @@ estimate.
      - 2,089
      - 3,647
 
-``PREFETCH_DEPTH`` is 4, the depth nearest to the estimate. In run R1 a
+``PREFETCH_DEPTH`` is 4, the depth nearest to the estimate. In run R2 a
 partition has 12,619 cells at synthesis, with the clock gates added after
 freeze, and about 14,400 placed cells in its routed layout, tap and fill
-cells aside. The top's own logic has 22,192 cells at synthesis and 31,659 in
+cells aside. The top's own logic has 22,192 cells at synthesis and 32,182 in
 its routed layout. The block is therefore 8 × 12,619 + 22,192 = about
 123,000 cells at synthesis, not 8 × 25,000 + 14,000 = 214,000 as planned,
 with 80 macros.
@@ -566,7 +566,7 @@ of sites and of M3 and M5 tracks (166 × 0.432 um), and its height is
    * - utilization placed
      - 51.8% (run L2), not reported by run R1
    * - utilization routed
-     - 54.0% (run R1), 56.4% in run L2
+     - 54.0% (run R2), 56.4% in run L2
 
 The band between the macro rows holds the link strip along the outer edge
 (input register, framing and CRC), the encoders, decoders and prefetch in the
@@ -661,6 +661,26 @@ their 112 pins. Placement puts the output queue at the north end and the
 merge between rows 2 and 3, which shortens the window paths of the south
 rows.
 
+Left to the global placer, the output queue's 544 output registers spread
+over the whole queue, 90 um deep below the north edge, and its control
+registers (``noc_vld``, the pointers and counts) went to the queue's south
+end. ``noc_rdy`` then crossed the queue twice, from its pin to the OR gate of
+``out_free`` beside ``noc_vld`` and back to the enable gates, 348 ps from the
+port at SS in the release run R2. Since run T10 the flow fixes the output
+registers in a band along the north edge of the spine before global
+placement, in the order of their pins, on every other slot of 34 rows
+(flow/rsq_top/noc_place.tcl), with the 19 control registers that also
+capture ``noc_rdy`` at the band's end nearest its pin. After global
+placement each output register's enable gates (its AO21 and the OA211
+behind it, which take ``out_free`` and its complement) are moved beside it
+(flow/rsq_top/noc_cone.tcl), and detailed placement legalises them. The
+queue's head word then reaches them over a register-to-register path of a
+whole cycle. In run T10 ``noc_rdy``'s worst path took 275 ps from the port
+after the tree step, and the NoC outputs kept 138.7 ps at sign-off. The band
+packs 563 registers and 1,088 gates into the top 34 rows at the die edge,
+and there the static drop reached 1.80% on VDD and 3.36% on VSS, against
+1.5%. The band must be spread deeper before the next run.
+
 Each hop of the chain is a wire of about 143 um, one partition's height, from
 one row's AND-OR cell to the next. Routed in a bus of such nets, a hop's wire
 carries more capacitance than the flow's per-layer estimate, because its
@@ -668,10 +688,10 @@ neighbours run beside it the whole way: 32 to 35 fF at sign-off on the worst
 hops of run T6, against 23 to 25 fF at global route, and 151 and 224 ps for an
 AO221x2 to drive it. The flow therefore buffers every wire longer than 80 um
 after placement, so each hop is two or three driven segments whose delay
-depends less on its neighbours. In run R1 this put 2,089 buffers on 2,057
-wires. The chain still misses setup at sign-off after the top's ECO, on 169
-endpoints from ``sel_q3`` and 24 from row 4's ``head_data`` into the spine
-stage, within the top's worst slack of −50.7 ps at SS. This miss is open.
+depends less on its neighbours. In run R2 this put 2,140 buffers on 2,105
+wires. After the top's three timing rounds the chain meets setup at
+sign-off, with 10.2 ps of slack at SS from ``sel_q3`` and 10.3 ps from row
+4's ``head_data`` into the spine stage.
 
 RTL freeze
 ----------
@@ -685,7 +705,7 @@ At freeze the partition had 12,145 cells at synthesis. Placed with scan
 flops, taps and buffers it filled 51.8% of its core (run L4), against the
 specification's 52%, and 53.8% once routed. The outline therefore stays as
 derived above. With the clock gates added after freeze, the released
-partition fills 54.0% of its core routed (run R1), within the 49 to 55% that
+partition fills 54.0% of its core routed (run R2), within the 49 to 55% that
 the floorplan check allows. The die follows from it, with two columns of
 four partitions beside a 50 um spine, 2.16 um channels to the die edge and
 0.27 um of height so that every row starts on the M4 track grid:
@@ -743,9 +763,9 @@ delay cells behind the pin (61 ps at FF, 219 ps at SS), and flat setup missed
 by 22.2 ps where the top's timing through the view read +23.2 ps. The reserve comes out of the side with room. The partition
 gives it on the link, credit and reset pins, where its share kept 194 ps or
 more of setup slack at SS in run L4, when the split was made, and keeps
-66 ps or more in run R1. The top gives it on the spine pins, where the
+66 ps or more in run R2. The top gives it on the spine pins, where the
 partition's share is little more than the clock-to-output and the pin buffer
-(135 ps of the window's 150 ps in run L4, 134 ps in run R1).
+(135 ps of the window's 150 ps in runs L4 and R2).
 
 .. list-table:: Functional mode, in ps
    :header-rows: 1
@@ -848,14 +868,16 @@ Where the far end is another spine register, the minimum delay is 0. The partiti
 holds its flops against data that changes at its mean and keeps its outputs
 from changing earlier than 8 ps after it. The top holds the rest at the
 partition pin through the views, where the clock-to-output of its registers
-and its route cover its early spread (at least 24.8 ps of flat hold slack at
-FF on every such pin in run R1).
+and its route cover its early spread. In run R2's flat timing at FF every
+such pin keeps at least 22.7 ps of hold slack, except the ``head_data`` pins
+of ``u_link0`` and ``u_link1``, which miss by up to 13.1 ps (see Clock
+tree).
 
 The scan ports carry no data in ``func``, where ``scan_en`` is 0. Their
 functional budgets follow the top's route between its scan ports, which keep
-100 ps outside, and the farthest row (about 305 ps from ``scan_in[1]`` to
-``u_link1``'s pin and 377 ps from its pin to ``scan_out[1]`` at SS in
-run R1's flat timing of the shift mode). The rest is left to the partition
+100 ps outside, and the farthest row (about 343 ps from ``scan_in[0]`` to
+``u_link0``'s pin and 415 ps from its pin to ``scan_out[0]`` at SS in
+run R2's flat timing of the shift mode). The rest is left to the partition
 for the delay cells that ``scan_in`` needs for hold in ``shift``.
 
 At the top ports the specification's delays leave 889 − 315 − 27 = 547 ps
@@ -996,9 +1018,8 @@ Each register of the merge's release loop therefore shares the trunk, the
 merge's delay line and the tree builder's upper levels with every other, and
 the loop sees only the skew of one built tree. The output queue's 544 port
 registers share one branch, so their spread is that of one tree as well. In
-run R1 the loop still misses setup at SS by up to 50.7 ps, on 3 endpoints
-from ``next_seq`` to ``take_link``, where buffers drive 25 to 30 fF of wire
-across the merge's column after the top's ECO. This miss is open.
+run R2 the loop keeps 1.9 ps of setup slack at SS, from ``next_seq`` to
+``take_link``.
 
 A partition's registers stand its insertion delay L\ :sub:`p` after its clock
 pin, and the top's registers stand the built tree's depth after the end of
@@ -1021,9 +1042,10 @@ errors, with both stage delays measured on the built tree. Partitions that
 come early get BUFx4 stages ahead of their root gates. Each of a branch's
 clock gates joins its branch's line at the stage that minimises its
 registers' larger error in the same way. The registers of the release loop
-are not gated, so the whole loop stays on one built tree. In run R1 the
-balance settled in four passes, with a largest error of 18.3 ps at slow and
-19.3 ps at fast against the 20 ps of the split.
+are not gated, so the whole loop stays on one built tree. In run R2 the
+balance did not settle. From its third pass on it moved one tap back and
+forth, and it stopped at its limit of ten passes with a largest error of
+19.3 ps at slow and 22.7 ps at fast, against the 20 ps of the split.
 
 Below each tap the tree builder clusters at most 10 registers on a leaf
 buffer, within 25 um. The merge's registers run about 300 um along the
@@ -1033,9 +1055,8 @@ its leaves by the buffer's load, the builder cut that column into regions of
 at TT against the specification's 60 ps (run T6). The clustering limit did
 not take effect in run R1. On the merge's net of 168 sinks the builder
 clustered none, cut the column into the same 7 by 75 um regions, and left
-leaf nets of up to 75 um on M3 to M6. The merge branch's clock pins reach
-210.2 ps of slew at TT, 67 of them over the specification's 60 ps, and this
-miss is open.
+leaf nets of up to 75 um on M3 to M6. The merge branch's clock pins reached
+210.2 ps of slew at TT, 67 of them over the specification's 60 ps.
 
 Since run T8 the merge and spine branches no longer go to the tree builder,
 because it clusters registers under leaf buffers only on nets of over 200
@@ -1047,12 +1068,13 @@ below its branch's tap. In run T8 the merge branch's registers spread over
 17.1 ps at SS at the tree step (R1: 50.5 ps), and its clock pins pass the
 slew limit. The spine branch, still built by the tree builder in T8, gave
 34 clock pins over it (91.1 ps at TT), and it is built by hand from run T9
-on.
+on. In run R2 no clock pin of the top is over the limit, the worst reaching
+48.6 ps at TT.
 
 The spine stage registers capture the head AND-OR chain, which crosses all
-four rows and missed setup by up to 42.4 ps in run R1, while their own paths
-keep 426 ps of setup slack. After the balance their clock gate is therefore
-moved further down the queue's line. Two stages (65.7 ps at SS, 32.2 ps at
+four rows and missed setup by up to 42.4 ps in run R1, before any lag,
+while their own paths kept 426 ps of setup slack. After the balance their
+clock gate is therefore moved further down the queue's line. Two stages (65.7 ps at SS, 32.2 ps at
 FF, run T8) closed the chain but put the latest register 112.7 ps after the
 earliest, against the specified skew of 100 ps over both levels, since the
 partitions' own registers already spread over 53 ps. The lag is one stage
@@ -1088,6 +1110,12 @@ round to mend. In R2 it moved ``g_out[1]``'s tap from stage 7 to 8 (its own
 paths kept 110.8 ps, hold 10.5 ps less 13.7 ps at FF); the groups of
 ``g_out[5]`` and ``g_out[6]``, at -1.6 and -0.4 ps, stood at the end of the
 line already.
+That move put ``g_out[1]`` 69.5 ps after the top's mean at SS, over the
+port register window of 44.5 ps, which failed the top's sign-off. Since run
+T10 the ECO also keeps each group of port registers inside that window, less
+a margin of 8 ps, at the slow and fast corners, from the flow's own arrivals
+scaled back by the derates. On R2's second-round database it refuses the
+move on ``g_out[1]``, which it estimates at 66.7 ps after the mean.
 
 The constraints are read again after the balance and again in the ECO after
 sign-off's parasitics. The port budgets count from the register nearest
@@ -1107,15 +1135,19 @@ while the paths to the NoC pins kept 100 ps (run T6). After the balance
 their eight clock gates therefore stand one stage late, like the spine
 stage's: ``noc_rdy`` reaches 544 enables through the input's whole budget,
 and it missed setup by 16.3 ps after T9's first timing round.
+Since run T10 the output registers stand beside their pins (Floorplan) and
+their gates are aimed at the mean with no lag. In T10 they stood at most
+38.7 ps after the mean at SS, inside the window, but ``noc_rdy`` still missed
+setup by 10.1 ps into ``g_out[2]`` and ``g_out[4]`` after the third round.
 
 On-chip variation is charged only on the part of a path's clock that is not
 common to launch and capture. For a path inside one branch that is the
 built tree below the line. For a boundary path it is everything below C on
 both sides: from C to a partition's registers there are three H-tree stages,
 the root gate, any pad stages and L\ :sub:`p`, and the spine line matches
-that length. In run R1 this was about 450 ps at SS on the launching side
-and 420 ps on the capturing side of the window path from ``u_link5`` into
-the merge, which the 5% derates turn into about 44 ps on that path. Every
+that length. In run R2 this was about 450 ps at SS on the launching side
+and 440 ps on the capturing side of the window path from ``u_link5`` into
+the merge, which the 5% derates turn into about 45 ps on that path. Every
 picosecond taken out of L\ :sub:`p` also shortens the spine lines by one,
 so it takes two out of the uncommon clock of each boundary path. The
 partition's tree is therefore kept shallow. The trunk is common to every
@@ -1141,15 +1173,15 @@ clock edge passes its gate only while ``out_avail`` is high, and then
 ``out_load`` equals ``out_free``, so the register now loads on ``out_free``
 alone. ``noc_rdy`` reaches the 544 input muxes through one gate instead of
 two, and the registers hold the same value in every cycle as before. In the
-release run R1 two of these paths still miss, by 0.7 ps into an output
-register and by 16.3 ps into ``free_count``, against 470 endpoints in run T7
-at global route, and they stay open within the top's setup miss. The output
-registers sit 16 ps after the mean on average (run R1), so the rule above
-does not hold, while the NoC outputs keep 80.6 ps. The sign-off holds every
-register on a port path within 5% of the period (44.5 ps) of the mean
-arrival of its level's port registers, which run R1 meets with 25.5 ps at
-the top and 13.6 ps in the partition. The top's total insertion delay is
-handed to chip integration with the views.
+release run R2 these paths pass, with 0.5 ps of setup slack into an output
+register and 24.1 ps into ``free_count``, where 470 endpoints missed in run
+T7 at global route. The output registers stand up to 69.5 ps after the mean
+at SS (run R2), so the rule above does not hold, while the NoC outputs keep
+64.1 ps. The sign-off holds every register on a port path within 5% of the
+period (44.5 ps) of the mean arrival of its level's port registers. Run R2
+meets this with 13.9 ps in the partition, but the top fails it at SS and TT
+(69.5 and 53.0 ps). The top's total insertion delay is handed to chip
+integration with the views.
 
 Partition
 ---------
@@ -1190,7 +1222,7 @@ the flops' level.
 The advance follows from the register file's Liberty, which has a typical
 view only: 218 ps from clock to read data, and 50 ps of setup and of hold at
 every input. The read data go straight into the raw register, which keeps
-about 550 ps of setup slack (549.6 ps at SS in run R1), so the
+about 550 ps of setup slack (546.7 ps at SS in run R2), so the
 clock-to-output asks nothing of the tree.
 The hold binds. The shortest write path, from a flop of the half-word
 register through one inverter to a file's data input, takes 71 ps at the
@@ -1210,10 +1242,10 @@ on a few paths into the files, 19 within three cells of a file's input in
 run L5 against 3 with run L4's advance of 98 ps (run R1 did not count them).
 Every picosecond of the advance is taken from the write paths' setup slack.
 In run L5 the worst of them, from the half-word register through the SEC-DED
-encoder, kept 77 ps at the slow corner at global route. In run R1 the worst
+encoder, kept 77 ps at the slow corner at global route. In run R2 the worst
 write path, from the link input register through the encoder to the check
-bytes' register file, keeps 22.9 ps at SS, and the worst from the half-word
-register 35.4 ps.
+bytes' register file, keeps 7.6 ps at SS, and the worst from the half-word
+register 40.0 ps.
 
 Insertion delays and spreads below are taken without a driving cell at the
 clock pin, as the abstract gives them, and slacks with the functional
@@ -1260,11 +1292,11 @@ L\ :sub:`p` that the top balances to comes from the routed partition's
 abstract (``make link-abstract``).
 
 The released partition carries the clock gates for idle power on the same
-tree. Routed in run R1, it gives L\ :sub:`p` of 254.0, 192.0 and 157.7 ps at
-slow, typical and fast, the register files 17.2 ps before the flops' mean
-at slow and 12.1 ps at fast, a worst hold slack at a register file input of
-10.9 ps at FF and a worst setup slack there of 22.9 ps at SS. Its sign-off
-passes with a setup slack of 13.5 ps at SS and a hold slack of 3.2 ps at FF.
+tree. Routed in run R2, it gives L\ :sub:`p` of 253.8, 191.8 and 157.5 ps at
+slow, typical and fast, the register files 17.0 ps before the flops' mean
+at slow and 11.9 ps at fast, a worst hold slack at a register file input of
+12.5 ps at FF and a worst setup slack there of 7.6 ps at SS, the
+partition's worst. Its sign-off passes with a hold slack of 2.5 ps at FF.
 
 Power
 =====
@@ -1311,10 +1343,10 @@ the specification's 3 mW, so a partition drew 96.4 mW (run L4: 5.2 mW of
 standard cells, 61.2 mW of register files from their Liberty and 30 mW
 added), or 137.7 mA at 0.7 V. The top grid below is derived for that
 current. Gating the register files' clocks by their enables (see Clock
-gating for idle power) lowers the figure, and in run R1 a partition draws
+gating for idle power) lowers the figure, and in run R2 a partition draws
 44.3 mW (5.1 mW of standard cells and 39.2 mW of register files, 30 mW of
-it added), or 63.3 mA. The top's own cells draw 16.3 mW (23.2 mA), and the
-die draws 370.9 mW, 0.53 A per rail (run R1). In run T5, 57% of the top's
+it added), or 63.3 mA. The top's own cells draw 17.9 mW (25.6 mA), and the
+die draws 372.6 mW, 0.53 A per rail (run R2). In run T5, 57% of the top's
 own power lay in the north quarter of the spine around the output queue,
 and run R1 did not measure that share. The register files' figures rest on
 the kit's typical-only model and the specification's 3 mW, so they are
@@ -1368,8 +1400,8 @@ to its straps' midpoints. The columns' centres stand 60.86 um from the die's
 centre, so the pitch is 60.86/22 = 2.766 um. The outer channels' rows get an
 M5 and an M7 pair of their own, which the mesh misses. The top's drop comes
 to about 3 mV at 137.7 mA, within the 10.5 mV of its share. At the lower
-current of run R1, sign-off measures 2.49 mV (0.36%) on ``VDD`` and 3.64 mV
-(0.52%) on ``VSS`` at the top, and 5.70 mV (0.81%) inside a partition.
+current of run R2, sign-off measures 2.58 mV (0.37%) on ``VDD`` and 4.73 mV
+(0.68%) on ``VSS`` at the top, and 5.86 mV (0.84%) inside a partition.
 
 At the mesh pitch the M7 pairs take 39% of M7. Over a partition that is what
 the partition's current needs, and the top routes few signals there. In run
@@ -1475,9 +1507,9 @@ gate's own delay d\ :sub:`g` on the launching register's clock. With run
 L4's 224 ps at slow and d\ :sub:`g` of about 40 ps, about 889 − 27 − 1.05 ×
 (224 + 40) = 585 ps remain for the clock-to-output delay, the pointer
 compare in ``rd_en``, an OR of 13 terms, the wire from either long edge of
-the partition and the gate's setup. With run R1's 254.0 ps the same sum
+the partition and the gate's setup. With run R2's 253.8 ps the same sum
 leaves about 553 ps. The layout's timing holds this path, which keeps
-67.6 ps of setup slack at SS in run R1.
+67.0 ps of setup slack at SS in run R2.
 
 The register files' model makes the read data unknown after a read clock
 edge without a read, as the kit's own model of these macros does. The
@@ -1499,7 +1531,7 @@ The gates add insertion delay. Registers behind the datapath gate see one
 more gate delay than those on ``core_clk``, and the banks and register files
 behind a second gate see two. Every port budget counts from the partition's
 mean arrival, and sign-off holds every port register within 5% of the
-period (44.5 ps) of it (13.6 ps in run R1), so the partition's tree must
+period (44.5 ps) of it (13.9 ps in run R2), so the partition's tree must
 balance the registers of both domains, and their second-level gates, to
 that one mean. The port registers are clocked as follows:
 
@@ -1553,7 +1585,7 @@ about 1.4 uW of clock power, and the first two levels of the partition's
 tree with their delay buffers about 0.19 mW. The estimate kept the top's
 figures as measured and the workload power of each partition unchanged,
 although its register files are now clocked only when they are written or
-read (one cycle in nine in the workload run). Run R1 measured the released
+read (one cycle in nine in the workload run). Run R2 measured the released
 layout of both levels with ``scripts/idle_power.sh``, on the testbench's
 idle and workload runs.
 
@@ -1564,8 +1596,8 @@ idle and workload runs.
    * - Figure
      - T5 idle (mW)
      - Estimate (mW)
-     - R1 idle (mW)
-     - R1 workload (mW)
+     - R2 idle (mW)
+     - R2 workload (mW)
    * - partition, flops (115 in T5, 48 now)
      - 0.18
      - 0.07
@@ -1584,24 +1616,24 @@ idle and workload runs.
    * - eight partitions
      - 9.49
      - 2.16
-     - 2.25
+     - 2.26
      - 46.51
    * - top
      - 1.73
      - 1.73
-     - 2.24
-     - 18.31
+     - 3.78
+     - 19.94
    * - both levels
      - 11.21
      - 3.89
-     - 4.50
-     - 64.82
+     - 6.04
+     - 66.46
 
 The estimated ratio was 3.89 / 64.17 = 0.061 against run T5's workload
-power. Run R1 measures 4.50 / 64.82 = 0.0694, within the specification's
-0.15. The partitions came out close to the estimate (2.25 against 2.16 mW),
-and the top's idle power rose from 1.73 to 2.24 mW, 1.64 mW of it in its
-clock tree, so the top now makes half of the idle power.
+power. Run R2 measures 6.04 / 66.46 = 0.0908, within the specification's
+0.15. The partitions came out close to the estimate (2.26 against 2.16 mW),
+and the top's idle power rose from 1.73 to 3.78 mW, 3.21 mW of it in its
+clock tree, so the top now makes nearly two thirds of the idle power.
 
 Test
 ====

@@ -211,6 +211,16 @@ taken.
      - 0
      - 4,938
      - :doc:`r2_release`
+   * - T10
+     - rsq_top
+     - GDS, clock ECO, three timing rounds and the skew ECO, whole sign-off on R2's partition: the NoC output registers and their enable gates in a band beside their pins, no lag for the output groups, the window guard in the skew ECO, the partitions' arcs derated early in the flow (top FAIL on setup, hold, IR drop and the wire length record; port register skew passes; flat spread passes, flat misses only on ``noc_rdy``)
+     - -10.1
+     - -269.5
+     - -7.0
+     - 0
+     - 0
+     - 4,987
+     - :doc:`t10_top_noc_band`
    * - B1
      - both
      - bench and mutants on RTL

@@ -64,6 +64,17 @@ spread of 86.2 ps at SS, flat hold +4.7 ps and a port register skew of
 38.2 ps; R2's top differs in the useful-skew ECO's move and in the clock
 ECO's rounding of the NoC output groups (runs/r2_release.rst).
 
+Run T10 (runs/t10_top_noc_band.rst) rebuilt the top on R2's partition with
+the flow of main: the NoC output registers and their enable gates fixed in a
+band beside their pins, the output groups clocked at the aim, a port register
+window in the skew ECO, and an early derate on the partitions' arcs in the
+top's flow. Its port register skew passes (38.7 ps at SS), as do the flat
+spread (98.7 ps at SS, 66.7 ps at FF) and flat hold across the boundary
+(+0.7 ps at FF). Its top fails on four items: setup -10.1 ps at SS and hold
+-7.0 ps at FF, all on `noc_rdy`'s paths, static IR drop 3.36% on VSS in the
+band at the north edge, and the recorded wire length (6% more). T10 is not a
+release.
+
 ## Status
 
 Closed: the specification, interface and integration notes (doc/), the
@@ -75,7 +86,7 @@ views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
 (`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
 routed database, and `make signoff` from a clean clone (run R2).
 
-Open, each with its figure and cause in signoff/pending (run R2):
+Open in release 1.1 (run R2, runs/r2_release.rst):
 
 - the top's port register skew, 69.5 ps at SS against 44.5 ps: the NoC
   output registers stand one delay stage after the clock ECO's aim for
@@ -83,19 +94,27 @@ Open, each with its figure and cause in signoff/pending (run R2):
   so they stand 45 to 69 ps after the mean of the top's registers;
 - flat hold, -13.1 ps at FF and -18.6 ps at SS, from the partitions' head
   outputs into the spine stage, which the top's timing through the views
-  reads at +5.0 ps;
+  reads at +5.0 ps, because the views carry only the slowest
+  clock-to-output arc;
 - the flat core clock spread at SS, 142.8 ps against 100 ps, from the
-  merge's earliest register to `g_out[1]`;
-- doc/plan.rst and doc/design_review.rst still give many figures from run
-  R1, each named with its run; they have not all been brought to R2.
+  merge's earliest register to `g_out[1]`.
+
+Open on main, each with its figure and cause in signoff/pending (run T10):
+
+- `noc_rdy`'s setup into the output registers (-10.1 ps at SS) and its
+  hold into `free_count` (-7.0 ps at FF);
+- static IR drop, 3.36% on VSS against 1.5%, in the band of output
+  registers at the north die edge;
+- the recorded wire length, 610,751 um against 574,330 um.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
 data from the register files, whose read gates take `scan_en` (design
 review case G3). The release includes no capture patterns. A second: the
 partition's Liberty views carry scalar constraint arcs written at an ideal
-input edge, so the top's timing through them can differ from flat timing
-(45 ps on the reset path in run T9); flat timing is the check that covers
-it.
+input edge and one clock-to-output arc per pin, the slowest path's, so the
+top's timing through them can differ from flat timing (45 ps on the reset
+path in run T9, 18 ps of hold on the head outputs in run R2); flat timing is
+the check that covers it.
 
 Release 1.1 (run R2) is **not signed off**.
 
@@ -117,7 +136,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
-| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
+| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
 | `make boundary` | doc/boundary_slack.rst, the flat worst slack through each pin group of each partition instance, from `make check-flat` |
