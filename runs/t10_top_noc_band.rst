@@ -61,8 +61,11 @@ Changes
 How the run was made
 ====================
 
-The run used a clone of commit d2ee00a (df39808 from the skew ECO on) with
-its own build folder. R2's partition, whose files have not changed since
+The run used a clone of febca61 with its own build folder. The flow changes
+of ab74b49 to d2ee00a were copied into it before they were committed, and it
+took those commits at 10:39, during global route, and df39808 at 13:22,
+before the skew ECO ran again; the copied files and the commits were the
+same. R2's partition, whose files have not changed since
 f0c20b6, was copied in with its sign-off; its file times were moved past the
 clone's checkout so that make takes it as built. The top ran through the
 platform flow's stages on four threads (eight for routing), then ``make
@@ -170,7 +173,10 @@ now passes, and its pending row must go:
      - 0.0890
 
 The partition is R2's and keeps its SIGNOFF PASS. Scan shift, four-state
-reset, utilization (54.0%) and the channels pass.
+reset, utilization (54.0%) and the channels pass. Flat timing in the shift
+mode passes setup, and hold at SS (+20.1 ps); at FF it misses hold by
+14.0 ps on the same two ``free_count`` endpoints. CI passed on a clean clone
+of df39808 with an empty HOME in 610 s.
 
 The flat hold misses of R2 across the boundary are gone: the head outputs
 into the spine stage keep 152 ps at FF, more than the derate of 0.85 needed.
