@@ -676,10 +676,12 @@ behind it, which take ``out_free`` and its complement) are moved beside it
 (flow/rsq_top/noc_cone.tcl), and detailed placement legalises them. The
 queue's head word then reaches them over a register-to-register path of a
 whole cycle. In run T10 ``noc_rdy``'s worst path took 275 ps from the port
-after the tree step, and the NoC outputs kept 138.7 ps at sign-off. The band
-packs 563 registers and 1,088 gates into the top 34 rows at the die edge,
-and there the static drop reached 1.80% on VDD and 3.36% on VSS, against
-1.5%. The band must be spread deeper before the next run.
+after the tree step, and the NoC outputs kept 138.7 ps at sign-off. In T10 the band
+began in the channel between the partitions' top edge and the die edge,
+whose rows are fed only from the sides, and the static drop there reached
+23.5 mV on VSS (3.36%, against 1.5%) and 12.6 mV on VDD (1.80%), against
+3.7 mV in the rows just below. The band therefore starts below the
+partitions' top edge since T10; no layout has been run with that yet.
 
 Each hop of the chain is a wire of about 143 um, one partition's height, from
 one row's AND-OR cell to the next. Routed in a bus of such nets, a hop's wire

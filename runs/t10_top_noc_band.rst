@@ -197,11 +197,20 @@ What is open
   queue branch's late clock, and the repair left 2 endpoints in each round
   (RSZ-0064), since the first buffers after the port also carry the
   setup-critical enables.
-- IR drop. The band puts 563 registers and 1,088 gates in the top 34 rows of
-  the spine, at the north die edge, where the drop reaches 3.36% on VSS.
-  The band needs to be spread deeper or the grid there made denser; the
-  grid derivation in doc/plan.rst (Power) assumed the queue's current
-  spread over its whole area.
+- IR drop. The band began in the top row of the core, so its upper seven
+  rows lay in the channel between the partitions' top edge (575.9 um) and
+  the die edge, whose rails are fed only from the sides. The drop there
+  reached 23.5 mV on VSS (3.36%), against 3.7 mV in the spine's rows just
+  below, read from sign-off's VSS voltage map by 5 um of height in the
+  spine:
+
+  ::
+
+      y (um)   560   565   570   575
+      mV       0.9   3.5   3.7   23.5
+
+  noc_place.tcl now starts the band below the partitions' top edge; no
+  layout has been run with that yet.
 - The record of the wire length moved with the placement, 6% over R2's.
 
 The release stays 1.1 (run R2): T10 reuses R2's partition and came from

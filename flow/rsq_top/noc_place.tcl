@@ -68,12 +68,14 @@ set targets [lsort -integer -index 0 [lsort -integer -index 1 $targets]]
 # the band: the spine between the partition columns, below the core's top
 set west {}
 set east {}
+set top {}
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
+  set top [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
   if {[$box xMax] <= $middle} {
     set west [expr {$west eq "" ? [$box xMax] : max($west, [$box xMax])}]
   } else {
@@ -86,11 +88,15 @@ if {$west eq "" || $east eq ""} {
 set band_x0 $west
 set band_x1 $east
 
-# the rows of the band, from the top down, each cut to the spine
+# The rows of the band, from the top down, each cut to the spine. The band
+# starts below the partitions' top edge: the rows of the channel between
+# them and the die edge are fed only from the sides, and with the band in
+# them run T10 read 23.5 mV of static drop on VSS there (3.36%), against
+# 3.7 mV in the rows just below.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] > $middle || [$box xMax] < $middle} continue
+  if {[$box xMin] > $middle || [$box xMax] < $middle || [$box yMax] > $top} continue
   lappend rows [list [$box yMin] $row]
 }
 set rows [lsort -integer -decreasing -index 0 $rows]

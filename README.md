@@ -103,8 +103,10 @@ Open on main, each with its figure and cause in signoff/pending (run T10):
 
 - `noc_rdy`'s setup into the output registers (-10.1 ps at SS) and its
   hold into `free_count` (-7.0 ps at FF);
-- static IR drop, 3.36% on VSS against 1.5%, in the band of output
-  registers at the north die edge;
+- static IR drop, 3.36% on VSS against 1.5%, where the band of output
+  registers reached into the channel above the partitions, whose rails are
+  fed only from the sides; the band now starts below the partitions' top
+  edge, which no layout has run yet;
 - the recorded wire length, 610,751 um against 574,330 um.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
