@@ -130,7 +130,7 @@ It runs signoff's lock, design and bench checks on both levels with mutants
 and coverage on the top, the four-state reset run, the partition's flow
 through placement with its floorplan and scan chain checks, the top's
 synthesis, and signoff's early constraint check on both levels, as four jobs
-side by side (610 s on a clean clone of commit df39808, with an empty HOME).
+side by side (601 s on a clean clone of commit 3c4bd43, with an empty HOME).
 Other targets:
 
 | Command | What it does |
