@@ -78,6 +78,55 @@ for {set attempt 1} {1} {incr attempt} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 2
 
+# The hold repair can stop short of its margin (RSZ-0064): in run T10's
+# third round it left noc_rdy's paths into u_noc_out/free_count[2] at
+# -0.02 ps against 5 ps, with 249 ps of setup slack at SS, and sign-off read
+# -7.0 ps at FF. Each register data pin still short of the margin gets a
+# delay cell in front of it alone, where its own setup slack keeps room for
+# the cell, up to four cells a pin. Each insertion is logged.
+proc eco_hold_cells {hold_margin setup_margin cell room} {
+  set block [ord::get_db_block]
+  set inserted 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay min -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $hold_margin]
+    # note the pins first: an edit leaves the path objects stale
+    set short {}
+    foreach path $paths {
+      lappend short [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+    }
+    set progress 0
+    foreach {name hold} $short {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![string match {*DF*} [$master getName]]} continue
+      set net [$db_pin getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch]} continue
+      set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+      if {![llength $setup_paths]} continue
+      set setup [sta::time_sta_ui [[lindex $setup_paths 0] slack]]
+      if {$setup < $setup_margin + $room} {
+        puts [format "eco: hold %.2f ps at %s left, setup %.2f ps gives no room" $hold $name $setup]
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -buffer_name eco_hold -net_name eco_hold_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      puts [format "eco: hold %.2f ps, setup %.2f ps at %s, a %s in front" $hold $setup $name $cell]
+      incr inserted
+      set progress 1
+    }
+    if {!$progress} break
+  }
+  puts "eco: $inserted delay cells inserted in front of register data pins"
+}
+eco_hold_cells $hold_margin $setup_margin $::env(TOP_ECO_HOLD_CELL) $::env(TOP_ECO_HOLD_CELL_ROOM)
+
 foreach net_name $held_nets {
   unset_dont_touch [get_nets $net_name]
 }

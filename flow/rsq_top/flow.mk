@@ -119,11 +119,18 @@ TOP_SKEW_ECO_HOLD_FLOOR ?= 30
 # register window, for the spread within the group and the error of the
 # flow's estimate of sign-off's arrivals.
 TOP_SKEW_ECO_WINDOW_MARGIN ?= 8
+# The delay cell that the timing ECO puts in front of a register data pin
+# that its hold repair left short of the margin, and the setup slack in ps
+# beyond the setup margin that the pin must keep for it (the cell takes
+# about 25 ps at SS).
+TOP_ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
+TOP_ECO_HOLD_CELL_ROOM ?= 60
 # The ECO's detailed route runs on eight threads, as the route stage's does.
 TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=$(CURDIR) NUM_CORES=8 \
   TOP_ECO_SPEF_DIR=$(1)/base_signoff/parasitics TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SKEW_ECO_HOLD_FLOOR=$(TOP_SKEW_ECO_HOLD_FLOOR) \
-  TOP_SKEW_ECO_WINDOW_MARGIN=$(TOP_SKEW_ECO_WINDOW_MARGIN)
+  TOP_SKEW_ECO_WINDOW_MARGIN=$(TOP_SKEW_ECO_WINDOW_MARGIN) \
+  TOP_ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) TOP_ECO_HOLD_CELL_ROOM=$(TOP_ECO_HOLD_CELL_ROOM)
 
 # One ECO round in folder $(1) on the routed database in $(2), whose
 # detailed route report is $(3), with the script flow/rsq_top/$(4).tcl:
