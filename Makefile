@@ -69,12 +69,14 @@ four-state: check-four-state
 # and the target fails at the end if any did.
 .PHONY: signoff signoff-link signoff-top checks
 SIGNOFF_OUT := build/signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_ARGS ?=
 
 signoff-link: link-abstract
-	signoff run signoff/rsq_link.toml $(LINK_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_link
+	signoff run signoff/rsq_link.toml $(LINK_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_link $(SIGNOFF_ARGS)
 
 signoff-top: $(TOP_DONE)
-	signoff run signoff/rsq_top.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_top
+	signoff run signoff/rsq_top.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_top $(SIGNOFF_ARGS)
 
 # The partition's sign-off runs beside the top's flow, and the top's beside
 # the checks that read only the final databases, the views and the pins. Flat

@@ -31,6 +31,12 @@ error in C1 grew to 44.9 ps at slow before the clock ECO. R5 and C3 still
 fail on ``noc_rdy``'s setup (-10.1 ps at SS), and the top's static IR drop
 in the new band (3.36%) is a new miss.
 
+Run T11 rebuilt the top again on R2's partition, with the band below the
+partitions' top edge and the buffer trees into the band's enable gates built
+from the gates' new places. Its top gives SIGNOFF PASS and flat timing passes
+in both modes, with the core clock spread at 79.3 ps at SS and 64.8 ps at FF;
+R5, C2 and C3 hold there. T11 is not a release.
+
 The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists
 of both levels in its gate-level check. Both Murphi models pass in run P1
@@ -279,7 +285,10 @@ to the credit.
        port register window (C2). In run T10, with the registers beside
        their pins and clocked at the aim, they stand at most 38.7 ps after
        the mean and the NoC outputs keep 138.7 ps, but ``noc_rdy`` misses
-       by 10.1 ps at SS, so the case still does not hold
+       by 10.1 ps at SS, so the case still does not hold. Holds in run T11
+       (not a release): the output registers stand within 17.3 ps of the
+       top's mean at SS, ``noc_rdy`` keeps +11.9 ps and the NoC outputs
+       +193.2 ps at SS
 
 The top's clock tree was redesigned after run T5, by function instead of by
 row (Goslarite-RSQ specification, Top tree), and the new section was
@@ -310,7 +319,9 @@ The review gave these cases (C1 to C6).
      - does not hold in run R2: the tree step's largest error was
        19.3 ps at slow and 22.7 ps at fast, and the flat spread 142.8 ps at
        SS (87.1 ps at FF), over 100 ps where the skew ECO moved one NoC
-       output group a stage later (R1: 84.9 and 77.5 ps)
+       output group a stage later (R1: 84.9 and 77.5 ps). In run T11 the
+       tree step's largest error was 14.9 ps at slow and 23.3 ps at fast,
+       and the flat spread 79.3 ps at SS and 64.8 ps at FF
    * - C2
      - With a 30 ps window at the port registers, a partition whose pin is
        20 ps late and whose own spread is 40 ps puts a credit register 43 ps
@@ -323,7 +334,8 @@ The review gave these cases (C1 to C6).
      - does not hold at the top in run R2: port register skew 13.9 ps in
        the partition, but 69.5 ps at SS and 53.0 ps at TT at the top,
        against 44.5 ps, from the NoC output registers (R1: 25.5 ps). Holds
-       in run T10 at the top: 38.7 ps at SS, 27.8 ps at TT, 20.9 ps at FF
+       in run T10 at the top: 38.7 ps at SS, 27.8 ps at TT, 20.9 ps at FF,
+       and in run T11: 17.3 ps at SS, 12.0 ps at TT, 9.8 ps at FF
    * - C3
      - The trunk was said to cost no margin, yet a port path shares no clock
        with the outside. The queue branch was trimmed to the mean, so half
@@ -338,7 +350,8 @@ The review gave these cases (C1 to C6).
        after the clock ECO's aim for ``noc_rdy`` and 45 to 69 ps after the
        top's mean at SS; ``noc_rdy`` keeps +0.5 ps (see R5). In run T10 the
        groups are aimed at the mean again, and ``noc_rdy`` misses by
-       10.1 ps
+       10.1 ps. Holds in run T11: ``noc_rdy`` keeps +11.9 ps and the NoC
+       outputs +193.2 ps at SS
    * - C4
      - A clock gate that joins the merge's line early splits the release
        loop into two trees, each charged OCV.

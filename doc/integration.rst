@@ -466,7 +466,12 @@ few seconds.
 Open items
 ==========
 
-Each item is listed in signoff/pending with the run that measured it.
+These are the open items of release 1.1, each with the run that measured
+it. Run T11 (runs/t11_top_noc_trees.rst) closes all three on main: the top
+gives SIGNOFF PASS with a port register skew of 17.3 ps at SS, flat hold
+keeps +5.2 ps at FF (+6.3 ps across the boundary) and the flat spread is
+79.3 ps at SS and 64.8 ps at FF. T11 is not a release, so signoff/pending
+no longer lists them, and the figures above stay release 1.1's.
 
 .. list-table::
    :header-rows: 1

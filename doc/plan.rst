@@ -681,7 +681,20 @@ began in the channel between the partitions' top edge and the die edge,
 whose rows are fed only from the sides, and the static drop there reached
 23.5 mV on VSS (3.36%, against 1.5%) and 12.6 mV on VDD (1.80%), against
 3.7 mV in the rows just below. The band therefore starts below the
-partitions' top edge since T10; no layout has been run with that yet.
+partitions' top edge since T10.
+
+The timing-driven global placer buffers ``out_free`` and its complement
+while the enable gates still stand among the queue's entries, and its
+buffers stayed there when the gates moved: in T10 the last buffer before
+eight OA211 gates stood 108 um south of them, and ``noc_rdy``'s worst path
+ran 95 um south of the OR gate and back, with 82 ps of wire delay, to miss
+by 10.1 ps at sign-off. Since run T11, noc_cone.tcl therefore removes every
+buffer in front of the moved gates and builds the trees of the nets that
+fan out to them anew, by recursive bisection of their loads into groups of
+16, each driven by a buffer at its centre: two levels for ``out_free``, its
+complement and a NAND3 of the queue's count, 114 buffers in all. On the trial
+placement of the lowered band, ``noc_rdy``'s worst path at global placement,
+clocks ideal, went from -30.3 to +52.0 ps.
 
 Each hop of the chain is a wire of about 143 um, one partition's height, from
 one row's AND-OR cell to the next. Routed in a bus of such nets, a hop's wire
@@ -1182,8 +1195,11 @@ at SS (run R2), so the rule above does not hold, while the NoC outputs keep
 64.1 ps. The sign-off holds every register on a port path within 5% of the
 period (44.5 ps) of the mean arrival of its level's port registers. Run R2
 meets this with 13.9 ps in the partition, but the top fails it at SS and TT
-(69.5 and 53.0 ps). The top's total insertion delay is handed to chip
-integration with the views.
+(69.5 and 53.0 ps). In run T11, with the output registers in the band and
+their enable trees rebuilt beside them (Floorplan), the top's port
+registers stand within 17.3 ps of the mean at SS, ``noc_rdy`` keeps
++11.9 ps into an output register and the NoC outputs +193.2 ps. The top's
+total insertion delay is handed to chip integration with the views.
 
 Partition
 ---------

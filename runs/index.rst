@@ -221,6 +221,16 @@ taken.
      - 0
      - 4,987
      - :doc:`t10_top_noc_band`
+   * - T11
+     - rsq_top
+     - GDS, clock ECO, three timing rounds and the skew ECO, whole sign-off with ``--record`` on R2's partition: the NoC band below the partitions' top edge, the trees into its enable gates rebuilt from their new places (top SIGNOFF PASS; flat timing passes in both modes, spread 79.3 ps at SS)
+     - +11.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,964
+     - :doc:`t11_top_noc_trees`
    * - B1
      - both
      - bench and mutants on RTL

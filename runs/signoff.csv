@@ -33,16 +33,16 @@ rsq_top,bench_idle_to_ns,5597.1
 rsq_top,bench_release_to_credit_cycles,2
 rsq_top,bench_workload_from_ns,932.6
 rsq_top,bench_workload_to_ns,8933.6
-rsq_top,cell_area_um2,4996.45
+rsq_top,cell_area_um2,4963.82
 rsq_top,core_area_um2,113925
 rsq_top,die_area_um2,114310
 rsq_top,excepted_endpoints,570
 rsq_top,exceptions,20
-rsq_top,hold_slack_ns,0.004679
+rsq_top,hold_slack_ns,0.005151
 rsq_top,max_delays_ns,13.389
 rsq_top,period_ns,0.889
-rsq_top,power_mw,373.124
-rsq_top,setup_slack_ns,0.000703
-rsq_top,synth_cells,22192
+rsq_top,power_mw,373.307
+rsq_top,setup_slack_ns,0.010988
+rsq_top,synth_cells,22189
 rsq_top,timed_endpoints,25982
-rsq_top,wire_length_um,574333
+rsq_top,wire_length_um,603711

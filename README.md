@@ -75,6 +75,21 @@ spread (98.7 ps at SS, 66.7 ps at FF) and flat hold across the boundary
 band at the north edge, and the recorded wire length (6% more). T10 is not a
 release.
 
+Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) rebuilt the top on
+R2's partition from global placement, with the band below the partitions'
+top edge and the buffer trees into the band's enable gates rebuilt from the
+gates' new places. Its top gives **SIGNOFF PASS** in a whole `signoff run`
+with `--record` (28 items): setup +11.0 ps at SS, hold +5.2 ps at FF, port
+register skew 17.3 ps at SS, static IR drop 0.64% on VDD and 0.54% on VSS,
+power 373.3 mW. Flat timing passes in both modes: setup +7.7 ps at SS
+(+20.8 ps across the boundary), hold +5.2 ps at FF (+6.3 ps across the
+boundary), core clock spread 79.3 ps at SS and 64.8 ps at FF. Scan shift,
+four-state reset, utilization (54.0%), SLVT share (6.62%) and the idle
+ratio (0.0953) pass on the same databases. With R2's partition, which gives
+SIGNOFF PASS on the same GDS, both levels and flat timing pass on main. T11
+is not a release: it came from make's steps on a clone with R2's partition
+copied in, not from `make signoff` on a clean clone.
+
 ## Status
 
 Closed: the specification, interface and integration notes (doc/), the
@@ -99,15 +114,10 @@ Open in release 1.1 (run R2, runs/r2_release.rst):
 - the flat core clock spread at SS, 142.8 ps against 100 ps, from the
   merge's earliest register to `g_out[1]`.
 
-Open on main, each with its figure and cause in signoff/pending (run T10):
-
-- `noc_rdy`'s setup into the output registers (-10.1 ps at SS) and its
-  hold into `free_count` (-7.0 ps at FF);
-- static IR drop, 3.36% on VSS against 1.5%, where the band of output
-  registers reached into the channel above the partitions, whose rails are
-  fed only from the sides; the band now starts below the partitions' top
-  edge, which no layout has run yet;
-- the recorded wire length, 610,751 um against 574,330 um.
+Open on main: nothing in signoff/pending. Run T11 closed T10's four rows
+(`noc_rdy`'s setup and hold, the static IR drop in the band, the recorded
+wire length) and flat timing. A `make signoff` from a clean clone of main
+has not been run; it is what a release 1.2 needs.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
 data from the register files, whose read gates take `scan_en` (design
@@ -136,6 +146,7 @@ Other targets:
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` |
+| `make signoff-top TOP_BUILT=1 SIGNOFF_ARGS=--record` | the top's whole `signoff run` again on its built databases, writing its figures to runs/signoff.csv (`signoff-link` likewise); run T11 ran the same `signoff run` command by hand |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
 | `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
