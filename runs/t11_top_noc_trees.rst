@@ -106,6 +106,10 @@ last two steps, as run T10 did:
      - the top's sign-off again, whole, with ``--record``, after R2's
        partition sign-off was copied in; then flat timing, the boundary
        table and the pin list, to 19:28
+   * - 19:46
+     - the partition's sign-off again, whole, with ``--record``, on the
+       same R2 partition: SIGNOFF PASS, 27 items (setup +7.6 ps at SS,
+       hold +2.5 ps at FF); its rows in runs/signoff.csv are renewed
 
 The first sign-off at 18:22 ran without the partition's own sign-off in the
 clone's build folder, so ``levels`` failed ("no run of its own has judged
@@ -157,7 +161,8 @@ Results
 =======
 
 The top gives **SIGNOFF PASS** in a whole run, 28 items passing, with the
-record written (runs/signoff.csv):
+record written (runs/signoff.csv), and the partition, R2's, gives SIGNOFF
+PASS in its own whole run with ``--record`` (27 items):
 
 ::
 
