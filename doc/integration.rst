@@ -132,9 +132,16 @@ Each ``VDD`` strap has a ``VSS`` strap 0.35 um beside it, and the pairs
 repeat at 2.766 um from the block's vertical centre line, so the straps are
 mirror images about it.
 
-Connect every strap along its length. Sign-off feeds each net over its M9
-straps with the supply held at every point of them, so the block's figures
-assume that your bumps and grid hold the straps at the supply.
+Connect every strap along its length. Sign-off feeds each net at micro-bumps
+on its M9 straps, in the pattern that the design plan states (section Power,
+Bump feed): a checkerboard of 16 um pads, each rail's bumps every 50 um in x
+and y, the other rail's half a pitch away in both, the first ``VDD`` bump
+12.5 um from the block's lower left corner, 48 ``VDD`` and 44 ``VSS`` bumps
+on one copy. signoff/rsq_top.bumps.toml lists the feed points. Give the
+block power bumps of each rail at about this pitch over its whole area: in
+a probe on run T11's database, a 100 um pitch gave 1.80% on ``VDD`` and
+3.98% on ``VSS``, over the top's share. Re-run the analysis with your own
+bump map.
 
 The specification allows a static drop of 3% of the supply on each rail
 inside the block. Because the drops of the two levels add, it is split as

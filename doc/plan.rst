@@ -1324,7 +1324,8 @@ the macros' M4 supply pins. Its supply pins are its M6 straps, which run
 across its full width, so the top's grid lands on them in both orientations.
 The top's grid is an M7, M8 and M9 mesh that joins every partition's M6 pins,
 and the top's signals cross the partitions on M7 only. The chip feeds the
-block on its M9 straps. The drops of the two levels add, so the
+block through micro-bumps on its M9 straps (Bump feed, below). The drops of
+the two levels add, so the
 specification's 3% per rail is split as 1.5% (10.5 mV at 0.7 V) inside a
 partition and 1.5% at the top.
 
@@ -1394,7 +1395,7 @@ straps instead of wider ones.
      - Drop, worst partition strap
    * - M9
      - 1 um pairs, 0.35 um apart, at the mesh pitch
-     - none, the feed
+     - carries each bump's current to the straps around it (Bump feed)
    * - M8
      - 1 um pairs, 0.35 um apart, 2.7 um pitch (0.4 ohm/um)
      - 2.6 mA per strap into the centre M7 pairs, fed within 1.4 um by M9:
@@ -1420,6 +1421,33 @@ M5 and an M7 pair of their own, which the mesh misses. The top's drop comes
 to about 3 mV at 137.7 mA, within the 10.5 mV of its share. At the lower
 current of run R2, sign-off measures 2.58 mV (0.37%) on ``VDD`` and 4.73 mV
 (0.68%) on ``VSS`` at the top, and 5.86 mV (0.84%) inside a partition.
+
+Bump feed
+---------
+
+Sign-off judges the top's drop with the chip's supply held only at its
+bumps, not along the whole length of every M9 strap, which would leave M9
+and M8 carrying no current along the block. The stated bump pattern is a
+checkerboard of 16 um micro-bump pads: each rail has a bump every 50 um in x
+and y, and the other rail's bumps stand half a pitch away in both, 35.4 um
+diagonally. The first ``VDD`` bump stands 12.5 um from the die's lower left
+corner in x and y, and only bumps whose pad lies wholly on the die count: 48
+for ``VDD`` and 44 for ``VSS``. A feed point stands where a pad's centre row
+crosses each of its rail's M9 straps under the pad (five or six straps at
+the 2.766 um mesh pitch). scripts/bump_sources.tcl writes the points from
+the final database's M9 straps into the file that the top's sign-off
+configuration includes (``make bumps``).
+
+On run T11's database, fed this way, sign-off's drop analysis read 0.78% on
+``VDD`` and 1.06% on ``VSS`` (against 0.64% and 0.54% with every M9 strap
+held at the supply), within the top's 1.5%. Three probes outside make ran
+sign-off's own analysis script on the same database with other feed boxes
+(1 um tall on each strap under a pad, pads over the die's edge counted): at
+a 50 um pitch with a ``VSS`` bump at the die's corner, 0.84% and 0.84%; with
+``VDD`` at the corner, 0.97% and 0.74%; at a 100 um pitch, 1.80% and 3.98%,
+over the share. The block therefore needs power bumps of each rail at about
+a 50 um pitch over its whole area, which the chip's bump map must give; its
+exact alignment moves the drop by a few tenths of a percent.
 
 At the mesh pitch the M7 pairs take 39% of M7. Over a partition that is what
 the partition's current needs, and the top routes few signals there. In run

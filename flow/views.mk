@@ -4,7 +4,7 @@ VIEWS := $(CURDIR)/build/views
 VIEW_THREADS ?= 4
 VIEW_CORNERS := slow fast typ
 
-.PHONY: views link-views top-views pins
+.PHONY: views link-views top-views pins bumps
 
 views: link-views top-views
 
@@ -62,6 +62,12 @@ top-views: $(TOP_DONE)
 pins:
 	PINS_LINK_ODB=$(LINK_FINAL_RESULTS)/6_final.odb PINS_TOP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb \
 	  PINS_OUTPUT=$(CURDIR)/doc/pins.rst openroad -no_init -exit scripts/pin_assignment.tcl
+
+# the top's feed points for sign-off's static drop, from its M9 straps in the
+# final database; the file is committed, so run this when the top's grid moves
+bumps:
+	BUMP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb BUMP_OUT=$(CURDIR)/signoff/rsq_top.bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # the worst slack into and out of each partition instance, from the flat
 # timing run of check-flat, for the partition's port budgets

@@ -1,5 +1,5 @@
 # Top-level sign-off configuration
-include = "signoff/rsq_top.limits.toml"
+include = ["signoff/rsq_top.limits.toml", "signoff/rsq_top.bumps.toml"]
 design = "designs/rsq_top.json"
 # The top's runs read eight partitions' views and a 120,000-cell flat bench.
 patience = 3
