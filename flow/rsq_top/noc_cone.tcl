@@ -44,9 +44,47 @@ proc noc_cone_logic {inst} {
                 && ![string match ICG* $master] && [[$inst getMaster] getType] eq "CORE"}]
 }
 
+# a buffer that the removal below may take out
+proc noc_cone_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]
+                && ![$inst isDoNotTouch]}]
+}
+
+# The gate behind a cone gate's input, through any chain of buffers with one
+# load each, which the removal below takes out. In the release run R3 the
+# timing-driven global placer had put buffers between OA211 and AO21 gates
+# (101 buffers on the same placement, counted by this walk); this step then
+# moved such a buffer in place of its OA211, which stayed up to 114 um south
+# (u_noc_out/g_out[4].value[11], its OA211 at y = 454.4 um, the register at
+# 568.6 um), and noc_rdy's paths through it missed setup by 35.4 ps at
+# sign-off's extraction of the clock ECO's database. On R3's floorplan,
+# noc_rdy's worst path into an output register went from +26.4 ps to more
+# than +50 ps at placement, clocks ideal.
+proc noc_cone_behind {term} {
+  lassign [noc_cone_driver $term] behind loads
+  while {$behind ne "" && $loads == 1 && [noc_cone_buffer $behind]} {
+    set input ""
+    foreach pin [$behind getITerms] {
+      if {[$pin isInputSignal]} {
+        set input $pin
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    lassign [noc_cone_driver $input] behind loads
+    incr ::noc_cone_through
+  }
+  if {$behind ne "" && $loads == 1 && [noc_cone_logic $behind]} {
+    return $behind
+  }
+  return ""
+}
+
 set moved 0
 set registers 0
 set moved_gates {}
+set ::noc_cone_through 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {^u_noc_out/g_out\[\d+\]\.value\[\d+\]} $name]} continue
@@ -57,13 +95,13 @@ foreach inst [$block getInsts] {
   incr registers
   lassign [$inst getLocation] x y
   set x [expr {$x + [[$inst getMaster] getWidth]}]
-  lassign [noc_cone_driver $d] first loads
-  if {$first eq "" || $loads != 1 || ![noc_cone_logic $first]} continue
+  set first [noc_cone_behind $d]
+  if {$first eq ""} continue
   set cone [list $first]
   foreach term [$first getITerms] {
     if {![$term isInputSignal]} continue
-    lassign [noc_cone_driver $term] behind loads
-    if {$behind ne "" && $loads == 1 && [noc_cone_logic $behind]} {
+    set behind [noc_cone_behind $term]
+    if {$behind ne ""} {
       lappend cone $behind
     }
   }
@@ -78,7 +116,7 @@ foreach inst [$block getInsts] {
 if {$registers != 544} {
   error "noc_cone: found $registers NoC output registers, expected 544"
 }
-puts "noc_cone: moved $moved gates beside the $registers NoC output registers"
+puts "noc_cone: moved $moved gates beside the $registers NoC output registers, through $::noc_cone_through buffers"
 
 # The timing-driven global placer buffered the nets into the moved gates
 # where their loads stood among the queue's entries, and its trees stay
@@ -88,11 +126,7 @@ puts "noc_cone: moved $moved gates beside the $registers NoC output registers"
 # (noc_rdy to g_out[2].value[38], -10.1 ps at sign-off). So every buffer in
 # front of a moved gate, and every buffer behind it up to the first logic
 # gate, is removed. A buffer on a port's net, fixed, or held with dont_touch
-# stays.
-proc noc_cone_buffer {inst} {
-  return [expr {[string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]
-                && ![$inst isDoNotTouch]}]
-}
+# stays (noc_cone_buffer, above).
 
 # the input net of a one-input cell
 proc noc_cone_input_net {inst} {
