@@ -35,7 +35,18 @@ Run T11 rebuilt the top again on R2's partition, with the band below the
 partitions' top edge and the buffer trees into the band's enable gates built
 from the gates' new places. Its top gives SIGNOFF PASS and flat timing passes
 in both modes, with the core clock spread at 79.3 ps at SS and 64.8 ps at FF;
-R5, C2 and C3 hold there. T11 is not a release.
+R5, C2 and C3 hold there. T11 is not a release, and its top was synthesised
+with SLVT allowed, which make's synthesis bars, so its figures are not
+make's.
+
+The release run of 1.2, R3, built both levels by ``make signoff`` from a
+clean clone. Its partition gives SIGNOFF PASS with R2's figures, so every
+partition-level status below stands for R3 too. Its top missed ``noc_rdy``'s
+setup (-41.2 ps at SS after the third timing round's repair) through OA211
+enable gates that the placement step had left among the queue's entries,
+and the third round's route failed, so the top did not reach sign-off and no
+release was cut: R5 and C3 do not hold in R3, and C1 and C2 were not
+measured. Commit 91f297e fixes the placement step (judged at global route).
 
 The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists
@@ -288,7 +299,10 @@ to the credit.
        by 10.1 ps at SS, so the case still does not hold. Holds in run T11
        (not a release): the output registers stand within 17.3 ps of the
        top's mean at SS, ``noc_rdy`` keeps +11.9 ps and the NoC outputs
-       +193.2 ps at SS
+       +193.2 ps at SS. Does not hold in release run R3, built by make:
+       ``noc_rdy`` at -41.2 ps after the third timing round's repair,
+       through OA211 gates left among the queue's entries (fixed in
+       91f297e, not yet laid out to sign-off)
 
 The top's clock tree was redesigned after run T5, by function instead of by
 row (Goslarite-RSQ specification, Top tree), and the new section was
@@ -351,7 +365,7 @@ The review gave these cases (C1 to C6).
        top's mean at SS; ``noc_rdy`` keeps +0.5 ps (see R5). In run T10 the
        groups are aimed at the mean again, and ``noc_rdy`` misses by
        10.1 ps. Holds in run T11: ``noc_rdy`` keeps +11.9 ps and the NoC
-       outputs +193.2 ps at SS
+       outputs +193.2 ps at SS. Does not hold in release run R3 (see R5)
    * - C4
      - A clock gate that joins the merge's line early splits the release
        loop into two trees, each charged OCV.

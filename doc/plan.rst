@@ -696,6 +696,17 @@ complement and a NAND3 of the queue's count, 114 buffers in all. On the trial
 placement of the lowered band, ``noc_rdy``'s worst path at global placement,
 clocks ideal, went from -30.3 to +52.0 ps.
 
+The same placer also puts buffers between an OA211 and its AO21. Until
+commit 91f297e the cone step then moved the buffer in the OA211's place, the
+removal took the buffer out, and the OA211 stayed among the queue's entries:
+in release run R3 one stood 114 um south of its register, and ``noc_rdy``
+missed setup by 35.4 ps on sign-off's extraction through it, which no timing
+round could mend. The cone step now walks through chains of one-load buffers
+to the logic gate behind them (101 buffers on R3's netlist); in a trial on
+that netlist, ``noc_rdy``'s worst path into an output register at placement
+went from +26.4 ps to more than +50 ps, and setup after global route's
+repair from -10.5 to +1.5 ps, with no overflow.
+
 Each hop of the chain is a wire of about 143 um, one partition's height, from
 one row's AND-OR cell to the next. Routed in a bus of such nets, a hop's wire
 carries more capacitance than the flow's per-layer estimate, because its

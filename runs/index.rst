@@ -231,6 +231,16 @@ taken.
      - 0
      - 4,964
      - :doc:`t11_top_noc_trees`
+   * - R3
+     - both
+     - release run of 1.2: ``make signoff`` on a clean clone of bae0e00 (466a972 from the partition's ECO on), partition to GDS and whole sign-off (PASS, as R2), top to GDS, clock ECO, three timing rounds with the skew ECO; the third round's route fell back to routing every net and left 48 violations, so the run stopped before the top's sign-off and no release was cut. ``noc_rdy`` missed setup through OA211 gates that noc_cone.tcl had left among the queue's entries (fixed in 91f297e; a trial of it to global route on R3's netlist: +1.5 ps, overflow 0). WNS is the third round's estimate after its repair
+     - -41.2
+     - -
+     - +5.05
+     - 0
+     - 48 (failed ECO route)
+     - -
+     - :doc:`r3_release`
    * - B1
      - both
      - bench and mutants on RTL

@@ -111,6 +111,16 @@ last two steps, as run T10 did:
        same R2 partition: SIGNOFF PASS, 27 items (setup +7.6 ps at SS,
        hold +2.5 ps at FF); its rows in runs/signoff.csv are renewed
 
+The top's synthesised netlist in this clone was not the one that make
+writes. It came from the platform's synthesis step run at 14:56 with the
+cell list of the later stages (``TOP_DONT_USE``), which allows SLVT, where
+``make top-synth`` passes ``TOP_SYNTH_DONT_USE``, which bars it: T11's
+netlist mapped 7,594 of its 22,189 cells to SLVT, make's (run R3) none. T11's
+timing therefore rests on a mapping that ``make signoff`` does not repeat;
+the release run R3, built by make from the same flow, missed setup on
+``noc_rdy``'s paths (runs/r3_release.rst). T11 remains a record of that
+netlist, not of make's.
+
 The first sign-off at 18:22 ran without the partition's own sign-off in the
 clone's build folder, so ``levels`` failed ("no run of its own has judged
 this GDS") and the power check counted the partitions as nothing

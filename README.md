@@ -19,9 +19,21 @@ Release 1.1 is commit f0c20b6, as built by the release run R2
 (runs/r2_release.rst): `make signoff` on a clean clone started at commit
 5bcfedf. The clone took the commits up to f0c20b6 on the way, each named in
 the record with the stop that it fixed; neither the partition's layout nor
-the top's routed database was rebuilt on the way. Release 1.1 is **not signed off**: the partition gives SIGNOFF PASS, the
-top SIGNOFF FAIL on its port register skew alone, and flat timing misses
-hold across the boundary and the clock spread at SS (see Status).
+the top's routed database was rebuilt on the way. Release 1.1 is **not
+signed off**: the partition gives SIGNOFF PASS, the top SIGNOFF FAIL on its
+port register skew alone, and flat timing misses hold across the boundary
+and the clock spread at SS (see Status).
+
+The release run of 1.2, R3 (runs/r3_release.rst), was `make signoff` on a
+clean clone of bae0e00, which took 466a972 during the partition's ECO. The
+partition gave SIGNOFF PASS again, with R2's figures. The top did not reach
+sign-off: its timing rounds could not mend `noc_rdy`'s setup (-41.2 ps at SS
+after the third round's repair), because the step that places the NoC
+output registers' enable gates beside them had left some OA211 gates among
+the queue's entries, and the third round's route ended with 48 violations.
+No release 1.2 was cut. Commit 91f297e fixes the placement step (a trial to
+global route on R3's netlist: setup +1.5 ps, no overflow); the next release
+run, R4, is `make signoff` on a clean clone of it.
 
 Release 1.0 (commit 8d5b527, run R1) was not signed off: its top missed
 setup by 50.7 ps and the clock pin slew limit on 67 pins. The RTL was frozen
@@ -31,9 +43,12 @@ power (e3f2775) and the NoC output registers' enable (7f2eb58).
 
 ## Targets and results
 
-Figures are from run R2 at commit f0c20b6 (the partition's layout from
-5bcfedf, its sign-off at 1ca261a; runs/index.rst lists the runs). The
-project's checks ran on the release's final databases.
+Figures are from run R2 at commit f0c20b6, release 1.1 (the partition's
+layout from 5bcfedf, its sign-off at 1ca261a; runs/index.rst lists the
+runs). The project's checks ran on the release's final databases. Release
+run R3 rebuilt the same partition (its netlists are byte for byte R2's) and
+gave the same partition figures; it gave no top figures, since its top did
+not reach sign-off.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -47,7 +62,7 @@ project's checks ran on the release's final databases.
 | plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R2 | met |
 | core clock skew 100 ps across both levels | 142.8 ps at SS, 87.1 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R2 | open at SS |
 | port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 69.5 ps at SS, 53.0 ps at TT, 43.8 ps at FF | R2 | open at the top |
-| static IR drop 3% (1.5% a level) | partition 0.84%; top 0.37% VDD, 0.68% VSS | R2 | met at each level |
+| static IR drop 3% (1.5% a level) | partition 0.84%; top 0.37% VDD, 0.68% VSS fed along every M9 strap; fed at micro-bumps every 50 um a rail (since 466a972), 0.78% VDD and 1.06% VSS on run T11's top | R2, T11 | met at each level |
 | idle power at most 15% of full load | 0.0908: 6.04 mW idle against 66.46 mW in the workload, standard cells of both levels | R2 | met |
 | clock pin slew 60 ps at TT | partition 34.7 ps; top 48.6 ps | R2 | met |
 | mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R2 | met |
@@ -58,37 +73,16 @@ The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items).
 The top gives **SIGNOFF FAIL** on one item, `clocks` (port register skew),
 with the other 28 items passing, setup and hold included.
 
-Run T9 (runs/t9_top_spine_tree.rst), whose top passed sign-off with R1's
-partition but came from ECO steps that make did not repeat, gave a flat
-spread of 86.2 ps at SS, flat hold +4.7 ps and a port register skew of
-38.2 ps; R2's top differs in the useful-skew ECO's move and in the clock
-ECO's rounding of the NoC output groups (runs/r2_release.rst).
-
-Run T10 (runs/t10_top_noc_band.rst) rebuilt the top on R2's partition with
-the flow of main: the NoC output registers and their enable gates fixed in a
-band beside their pins, the output groups clocked at the aim, a port register
-window in the skew ECO, and an early derate on the partitions' arcs in the
-top's flow. Its port register skew passes (38.7 ps at SS), as do the flat
-spread (98.7 ps at SS, 66.7 ps at FF) and flat hold across the boundary
-(+0.7 ps at FF). Its top fails on four items: setup -10.1 ps at SS and hold
--7.0 ps at FF, all on `noc_rdy`'s paths, static IR drop 3.36% on VSS in the
-band at the north edge, and the recorded wire length (6% more). T10 is not a
-release.
-
-Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) rebuilt the top on
-R2's partition from global placement, with the band below the partitions'
-top edge and the buffer trees into the band's enable gates rebuilt from the
-gates' new places. Its top gives **SIGNOFF PASS** in a whole `signoff run`
-with `--record` (28 items): setup +11.0 ps at SS, hold +5.2 ps at FF, port
-register skew 17.3 ps at SS, static IR drop 0.64% on VDD and 0.54% on VSS,
-power 373.3 mW. Flat timing passes in both modes: setup +7.7 ps at SS
-(+20.8 ps across the boundary), hold +5.2 ps at FF (+6.3 ps across the
-boundary), core clock spread 79.3 ps at SS and 64.8 ps at FF. Scan shift,
-four-state reset, utilization (54.0%), SLVT share (6.62%) and the idle
-ratio (0.0953) pass on the same databases. With R2's partition, which gives
-SIGNOFF PASS on the same GDS, both levels and flat timing pass on main. T11
-is not a release: it came from make's steps on a clone with R2's partition
-copied in, not from `make signoff` on a clean clone.
+Runs T9 to T11 rebuilt the top after release 1.1 on R2's partition
+(runs/index.rst). Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) gave
+**SIGNOFF PASS** on the top with `--record` (setup +11.0 ps at SS, hold
++5.2 ps at FF, port register skew 17.3 ps at SS, static drop 0.64% and
+0.54%), and flat timing passed in both modes (core clock spread 79.3 ps at
+SS, 64.8 ps at FF). T11 is not a release, and its pass does not carry over
+to make's flow: its top was synthesised by the platform's synthesis step with
+the later stages' cell list, which allows SLVT (7,594 of its 22,189 cells),
+while `make` bars SLVT in synthesis; release run R3, built by make from the
+same flow, missed `noc_rdy`'s setup (above).
 
 ## Status
 
@@ -99,7 +93,8 @@ testbench (every reset at its minimum length, release to credit at the
 partition's pins), mutants and coverage in CI, the hand-off views (`make
 views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
 (`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
-routed database, and `make signoff` from a clean clone (run R2).
+routed database, and `make signoff` from a clean clone (runs R2 and R3;
+R3 stopped before the top's sign-off).
 
 Open in release 1.1 (run R2, runs/r2_release.rst):
 
@@ -114,10 +109,15 @@ Open in release 1.1 (run R2, runs/r2_release.rst):
 - the flat core clock spread at SS, 142.8 ps against 100 ps, from the
   merge's earliest register to `g_out[1]`.
 
-Open on main: nothing in signoff/pending. Run T11 closed T10's four rows
-(`noc_rdy`'s setup and hold, the static IR drop in the band, the recorded
-wire length) and flat timing. A `make signoff` from a clean clone of main
-has not been run; it is what a release 1.2 needs.
+Open on main (signoff/pending, from release run R3):
+
+- the top's setup on `noc_rdy`, -41.2 ps at SS after R3's third timing
+  round, from OA211 enable gates left among the queue's entries; fixed in
+  91f297e and judged at global route only;
+- the third timing round's route, which fell back to routing every net
+  after a pin with no access point (DRT-1231) and left 48 violations on
+  `head_bus` nets beside the partitions' pins; its cause is not found;
+- flat timing, which R3 did not reach.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
 data from the register files, whose read gates take `scan_en` (design
@@ -128,7 +128,8 @@ top's timing through them can differ from flat timing (45 ps on the reset
 path in run T9, 18 ps of hold on the head outputs in run R2); flat timing is
 the check that covers it.
 
-Release 1.1 (run R2) is **not signed off**.
+Release 1.1 (run R2) is **not signed off**, and no later release has been
+cut.
 
 ## Using the repository
 
@@ -152,6 +153,7 @@ Other targets:
 | `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
+| `make bumps` | signoff/rsq_top.bumps.toml, the micro-bump feed points of the top's static drop analysis, from its final database's M9 straps |
 | `make boundary` | doc/boundary_slack.rst, the flat worst slack through each pin group of each partition instance, from `make check-flat` |
 | `make link-place`, `make top-place` | one level's flow through placement, into build/ |
 | `make model` | the two Murphi protocol models (needs Debian's rumur; outside CI) |
