@@ -172,8 +172,9 @@ proc eco_legalise {block note} {
 
 # Route the given nets again, and the nets that the base route left with a
 # marker. If the router finds a pin with no access point (DRT-1231) on a net
-# that kept its wires, take every signal wire off and route the whole block
-# again along its guides. Fails on an unrouted net or a violation left.
+# that kept its wires, route the nets of that pin's cell again, up to three
+# times; if it still stops, take every signal wire off and route the whole
+# block again along its guides. Fails on an unrouted net or a violation left.
 proc eco_route {block nets base_drc_report} {
   if {[file exists $base_drc_report]} {
     set channel [open $base_drc_report]
@@ -210,7 +211,34 @@ proc eco_route {block nets base_drc_report} {
   set_propagated_clock [all_clocks]
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   set arguments [list -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
-  set failed [catch {detailed_route {*}$arguments} message]
+  set capture $::env(REPORTS_DIR)/eco_route.log
+  set failed [catch {tee -file $capture {detailed_route {*}$arguments}} message]
+  # A pin with no access point (DRT-1231) stops the router on a net that
+  # kept its wires. Take the wires off the nets of that pin's cell and route
+  # again, up to three times, before routing every net again: in release run
+  # R3 the whole route that followed one such stop left 48 violations.
+  set retries 0
+  while {$failed && [string match *DRT-1231* $message] && $retries < 3} {
+    set channel [open $capture]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set stuck [dict create]
+    foreach {all pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} continue
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set stuck [$net getName] $net
+        }
+      }
+    }
+    if {[dict size $stuck] == 0} break
+    incr retries
+    puts "eco: no access point on [expr {[llength $pins] / 2}] pins; [dict size $stuck] nets of their cells routed again (retry $retries)"
+    eco_destroy_wires $stuck
+    set failed [catch {tee -file $capture {detailed_route {*}$arguments}} message]
+  }
   dict for {name entry} $rules {
     lassign $entry net rule
     $net setNonDefaultRule $rule
