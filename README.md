@@ -141,7 +141,8 @@ It runs signoff's lock, design and bench checks on both levels with mutants
 and coverage on the top, the four-state reset run, the partition's flow
 through placement with its floorplan and scan chain checks, the top's
 synthesis, and signoff's early constraint check on both levels, as four jobs
-side by side (636 s on a clean clone of commit 5d478c2, with an empty HOME).
+side by side (874 s on a clean clone of commit 91f297e, with an empty HOME,
+while a layout run shared the machine; 636 s alone at commit 5d478c2).
 Other targets:
 
 | Command | What it does |
