@@ -212,7 +212,7 @@ proc eco_route {block nets base_drc_report} {
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   set arguments [list -output_drc $report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
   set capture $::env(REPORTS_DIR)/eco_route.log
-  set failed [catch {tee -file $capture {detailed_route {*}$arguments}} message]
+  set failed [catch {tee -file $capture [list detailed_route {*}$arguments]} message]
   # A pin with no access point (DRT-1231) stops the router on a net that
   # kept its wires. Take the wires off the nets of that pin's cell and route
   # again, up to three times, before routing every net again: in release run
@@ -237,7 +237,7 @@ proc eco_route {block nets base_drc_report} {
     incr retries
     puts "eco: no access point on [expr {[llength $pins] / 2}] pins; [dict size $stuck] nets of their cells routed again (retry $retries)"
     eco_destroy_wires $stuck
-    set failed [catch {tee -file $capture {detailed_route {*}$arguments}} message]
+    set failed [catch {tee -file $capture [list detailed_route {*}$arguments]} message]
   }
   dict for {name entry} $rules {
     lassign $entry net rule
