@@ -178,6 +178,15 @@ for test in "${!job[@]}"; do
   wait "${job[$test]}" || fail "the $test run gave no activity"
 done
 
+# OpenSTA's read_vcd takes a value change whose identifier code begins with
+# '#' for a time stamp and stops ("Error: stoll", run R4), and Verilator's
+# codes can begin with it: give every code a new one first.
+for test in idle workload; do
+  python3 scripts/vcd_ids.py "${dump[$test]}" "$work/$test.ids.vcd" \
+    || fail "cannot rewrite the identifier codes of ${dump[$test]}"
+  dump[$test]=$work/$test.ids.vcd
+done
+
 # Analyse each level with its own activity
 echo "idle_power: analysing power at the typical corner"
 scopes=""
