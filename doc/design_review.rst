@@ -48,6 +48,21 @@ and the third round's route failed, so the top did not reach sign-off and no
 release was cut: R5 and C3 do not hold in R3, and C1 and C2 were not
 measured. Commit 91f297e fixes the placement step (judged at global route).
 
+The release run of 1.2, R4 (runs/r4_release.rst), built both levels by
+``make signoff`` from a clean clone of 91f297e, resumed twice in the same
+clone. Its partition is R2's again (same final netlist, SIGNOFF PASS). Its
+top meets setup (+10.9 ps at SS, ``noc_rdy`` among the worst paths) and hold
+(+5.0 ps at FF) and its port register skew is 17.7 ps at SS, so R5, C2 and
+C3 hold at the top's sign-off. Flat timing passes setup and hold in both
+modes (hold +0.8 ps at FF across the boundary, against -13.1 ps in R2), but
+C1's flat spread at SS is 117.7 ps against 100 ps: the useful-skew ECO moved
+the spine stage one stage later for a 1.3 ps setup miss, and guards only the
+port register window. The top fails sign-off on one
+measured item outside these cases, the clock pin slew of the fabric reset
+synchroniser (60.3 ps at TT against 60 ps), so release 1.2 is not signed
+off. Its idle power ratio is 0.0890, measured once commit 75c9253 had fixed
+the check's reading of its activity files.
+
 The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists
 of both levels in its gate-level check. Both Murphi models pass in run P1

@@ -11,8 +11,11 @@ copy takes its own ``core_clk`` and ``hclk``, its own two resets, its own
 decodes only ``haddr[11:0]``, so the register map of the Goslarite-RSQ
 interface (Registers) applies to each copy inside the window that you give it.
 
-Figures come from the release run R2 of release 1.1 (runs/r2_release.rst),
-``make signoff`` from a clean clone, unless a figure names another run. The open
+Figures come from the release run R4 of release 1.2 (runs/r4_release.rst),
+``make signoff`` from a clean clone, where a figure names R4. Figures that
+name run R2 (release 1.1) are of the same partition (R4's final partition
+netlist is byte for byte R2's) and of R2's top, whose pins, outline and
+chains R4 keeps. The open
 items at the end of this page say what is still missing.
 
 Outline and keep-outs
@@ -161,21 +164,21 @@ power of the sustained workload.
      - Run
    * - each partition
      - 1.5%
-     - 0.84%
-     - R2
-   * - top, from M9 to the partitions' pins
+     - 0.78% ``VDD``, 0.84% ``VSS``
+     - R4
+   * - top, from micro-bumps every 50 um a rail to the partitions' pins
      - 1.5%
-     - 0.37% ``VDD``, 0.68% ``VSS``
-     - R2
+     - 0.68% ``VDD``, 0.93% ``VSS``
+     - R4
    * - block, both levels added
      - 3%
-     - about 1.5% (partition and top added)
-     - R2
+     - about 1.8% (partition and top added)
+     - R4
 
 None of the 3% is left over for the chip, so the drop of your own package,
 bumps and grid down to the M9 straps comes on top, within your own budget.
 Sign-off's power for one copy at the typical corner in the sustained
-workload is 372.6 mW (run R2), of which 44.3 mW for each partition with
+workload is 372.5 mW (run R4; 372.6 mW in R2), of which 44.3 mW for each partition with
 its register files and the rest for the top's own cells. The register
 files' share (39.2 mW a partition) rests on the kit's typical-only model of
 a macro with no layout and on the specification's assumption of 3 mW for
@@ -211,7 +214,7 @@ and fabric that face a copy at that mean, which means reaching the copy's
 clock pin earlier than them by the insertion below, at every corner. The
 views carry the same insertion in their timing arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R2)
+.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R4)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -219,14 +222,14 @@ views carry the same insertion in their timing arcs.
      - ``core_clk`` (ps)
      - ``hclk`` (ps)
    * - SS, 0.63 V, 100 C
-     - 624.2
-     - 173.7
+     - 613.3
+     - 183.7
    * - TT, 0.70 V, 25 C
-     - 472.9
-     - 127.1
+     - 469.7
+     - 136.2
    * - FF, 0.77 V, 0 C
-     - 385.8
-     - 102.5
+     - 387.2
+     - 110.8
 
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R``. The Liberty views
 of ``make views`` are written with no driving cell at the pin, and their
@@ -473,12 +476,10 @@ few seconds.
 Open items
 ==========
 
-These are the open items of release 1.1, each with the run that measured
-it. Run T11 (runs/t11_top_noc_trees.rst) closes all three on main: the top
-gives SIGNOFF PASS with a port register skew of 17.3 ps at SS, flat hold
-keeps +5.2 ps at FF (+6.3 ps across the boundary) and the flat spread is
-79.3 ps at SS and 64.8 ps at FF. T11 is not a release, so signoff/pending
-no longer lists them, and the figures above stay release 1.1's.
+These are the open items of release 1.2, each with the run that measured
+it. Of release 1.1's three, two are closed in R4: the top's port register
+skew (17.7 ps at SS) and flat hold across the boundary (+0.8 ps at FF, in
+both modes). The flat clock spread at SS stays open.
 
 .. list-table::
    :header-rows: 1
@@ -487,19 +488,17 @@ no longer lists them, and the figures above stay release 1.1's.
    * - Item
      - Figure and cause
      - Run
-   * - top port register skew
-     - 69.5 ps at SS and 53.0 ps at TT against 44.5 ps (43.8 ps at FF):
-       the NoC output registers stand one delay stage after the clock
-       ECO's aim for ``noc_rdy``'s setup, and the skew ECO moved
-       ``g_out[1]`` one stage further, so they stand 45 to 69 ps after the
-       mean of the top's registers. Your NoC-side registers see these
-       registers up to that much later than the insertion above.
-     - R2
-   * - flat hold
-     - -13.1 ps at FF (237 endpoints) and -18.6 ps at SS (127), from the
-       partitions' head outputs into the spine stage, which the top's
-       timing through the views reads at +5.0 ps
-     - R2
+   * - top clock pin slew
+     - 60.3 ps at TT against 60 ps on the two flops of
+       ``u_fabric_reset_sync``, at the die's bottom edge, which the clock
+       tree hung on an ``hclk`` leaf net about 100 um away; it does not
+       change your interface, but the copy is not signed off until it is
+       repaired
+     - R4
    * - flat clock spread
-     - 142.8 ps at SS against 100 ps (87.1 ps at FF)
-     - R2
+     - 117.7 ps at SS against 100 ps (72.6 ps at FF), from ``u_link5``'s
+       register file write clock at 608.9 ps to the spine stage at
+       726.6 ps, which the skew ECO moved one stage later; your own
+       registers facing a copy see the insertion in the table above, which
+       this spread does not change
+     - R4

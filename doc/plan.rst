@@ -14,6 +14,14 @@ the link for each flit that leaves. The block is built in ASAP7 with
 400 MHz. The ports, formats and registers are given in the Goslarite-RSQ
 interface, and this page derives the sizes, rules and margins behind them.
 
+Measured figures on this page name their run. The release run of 1.2 is R4
+(runs/r4_release.rst). Its partition is byte for byte the partition of
+release 1.1's run R2, so every partition figure that names R2 is also
+R4's. Figures of the top that name R2 are release 1.1's; R4's top figures
+(setup +10.9 ps at SS, hold +5.0 ps at FF, port register skew 17.7 ps at
+SS, static drop 0.68% and 0.93% at micro-bumps, clock pin slew 60.3 ps at
+TT, power 372.5 mW) are in its record and in the README's table of targets.
+
 Levels and units
 ================
 
@@ -705,7 +713,11 @@ round could mend. The cone step now walks through chains of one-load buffers
 to the logic gate behind them (101 buffers on R3's netlist); in a trial on
 that netlist, ``noc_rdy``'s worst path into an output register at placement
 went from +26.4 ps to more than +50 ps, and setup after global route's
-repair from -10.5 to +1.5 ps, with no overflow.
+repair from -10.5 to +1.5 ps, with no overflow. In release run R4, built
+by make with it, the cone step walked through the same 101 buffers; the top's
+global route ended at -15.5 ps (on the spine stage, not ``noc_rdy``), and
+after the three timing rounds sign-off read +10.9 ps at SS, the worst path
+``noc_rdy`` into the output queue's ``fifo_count[2]``.
 
 Each hop of the chain is a wire of about 143 um, one partition's height, from
 one row's AND-OR cell to the next. Routed in a bus of such nets, a hop's wire

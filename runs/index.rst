@@ -233,7 +233,7 @@ taken.
      - :doc:`t11_top_noc_trees`
    * - R3
      - both
-     - release run of 1.2: ``make signoff`` on a clean clone of bae0e00 (466a972 from the partition's ECO on), partition to GDS and whole sign-off (PASS, as R2), top to GDS, clock ECO, three timing rounds with the skew ECO; the third round's route fell back to routing every net and left 48 violations, so the run stopped before the top's sign-off and no release was cut. ``noc_rdy`` missed setup through OA211 gates that noc_cone.tcl had left among the queue's entries (fixed in 91f297e; a trial of it to global route on R3's netlist: +1.5 ps, overflow 0). WNS is the third round's estimate after its repair
+     - release run for 1.2: ``make signoff`` on a clean clone of bae0e00 (466a972 from the partition's ECO on), partition to GDS and whole sign-off (PASS, as R2), top to GDS, clock ECO, three timing rounds with the skew ECO; the third round's route fell back to routing every net and left 48 violations, so the run stopped before the top's sign-off and no release was cut. ``noc_rdy`` missed setup through OA211 gates that noc_cone.tcl had left among the queue's entries (fixed in 91f297e; a trial of it to global route on R3's netlist: +1.5 ps, overflow 0). WNS is the third round's estimate after its repair
      - -41.2
      - -
      - +5.05
@@ -241,6 +241,16 @@ taken.
      - 48 (failed ECO route)
      - -
      - :doc:`r3_release`
+   * - R4
+     - both
+     - release run of 1.2: ``make signoff`` on a clean clone of 91f297e, resumed twice in the same clone (the end of a working session; the fault in eco_util.tcl's route call, fixed in d74a5f2), partition to GDS and whole sign-off (PASS, as R2), top to GDS, clock ECO (no move), three timing rounds with the skew ECO, whole sign-off of the top (FAIL on clock pin slew, 60.3 ps on 2 pins, and on R3's two stale pending rows), checks (idle power did not read its activity file)
+     - +10.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,986
+     - :doc:`r4_release`
    * - B1
      - both
      - bench and mutants on RTL

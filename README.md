@@ -11,29 +11,32 @@ the link for each flit that leaves, and exposes enables, the credit pool and
 error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
-![The routed top of the release run R2, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r2.png)
+![The routed top of the release run R4, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r4.png)
 
 ## Release
 
-Release 1.1 is commit f0c20b6, as built by the release run R2
-(runs/r2_release.rst): `make signoff` on a clean clone started at commit
-5bcfedf. The clone took the commits up to f0c20b6 on the way, each named in
-the record with the stop that it fixed; neither the partition's layout nor
-the top's routed database was rebuilt on the way. Release 1.1 is **not
-signed off**: the partition gives SIGNOFF PASS, the top SIGNOFF FAIL on its
-port register skew alone, and flat timing misses hold across the boundary
-and the clock spread at SS (see Status).
+Release 1.2 is commit 75c9253, as built by the release run R4
+(runs/r4_release.rst): `make signoff` on a clean clone of 91f297e, which
+took the commits up to 75c9253 on the way; each is named in the record, with
+the two stops (the end of a working session, and a fault in the timing
+ECO's route call that d74a5f2 fixes) and what make rebuilt after them. The
+layout of both levels was built at d74a5f2 or earlier; 75c9253 changes only
+the idle power check, which then ran again on the same databases.
+Release 1.2 is **not signed off**: the partition gives SIGNOFF PASS (28
+items); the top gives SIGNOFF FAIL on one measured item, the clock pin slew
+at TT, 60.3 ps against 60 ps on two of its 5,851 clock pins, with setup
+(+10.9 ps at SS), hold (+5.0 ps at FF), port register skew, static drop and
+the other 26 items passing; and flat timing passes setup and hold in both
+modes but gives a core clock spread of 117.7 ps at SS against 100 ps (see
+Status). The top's `slack` and `routing` items also fail on their pending
+rows from R3, under which nothing fails now; those rows are removed on
+main.
 
-The release run of 1.2, R3 (runs/r3_release.rst), was `make signoff` on a
-clean clone of bae0e00, which took 466a972 during the partition's ECO. The
-partition gave SIGNOFF PASS again, with R2's figures. The top did not reach
-sign-off: its timing rounds could not mend `noc_rdy`'s setup (-41.2 ps at SS
-after the third round's repair), because the step that places the NoC
-output registers' enable gates beside them had left some OA211 gates among
-the queue's entries, and the third round's route ended with 48 violations.
-No release 1.2 was cut. Commit 91f297e fixes the placement step (a trial to
-global route on R3's netlist: setup +1.5 ps, no overflow); the next release
-run, R4, is `make signoff` on a clean clone of it.
+Release 1.1 is commit f0c20b6, as built by the release run R2
+(runs/r2_release.rst). It is not signed off: the top failed on its port
+register skew, and flat timing missed hold across the boundary and the
+clock spread at SS. The release run R3 (runs/r3_release.rst) stopped in the
+top's third timing round, and no release was cut from it.
 
 Release 1.0 (commit 8d5b527, run R1) was not signed off: its top missed
 setup by 50.7 ps and the clock pin slew limit on 67 pins. The RTL was frozen
@@ -43,35 +46,35 @@ power (e3f2775) and the NoC output registers' enable (7f2eb58).
 
 ## Targets and results
 
-Figures are from run R2 at commit f0c20b6, release 1.1 (the partition's
-layout from 5bcfedf, its sign-off at 1ca261a; runs/index.rst lists the
-runs). The project's checks ran on the release's final databases. Release
-run R3 rebuilt the same partition (its netlists are byte for byte R2's) and
-gave the same partition figures; it gave no top figures, since its top did
-not reach sign-off.
+Figures are from the release run R4 at commit 75c9253, release 1.2
+(runs/r4_release.rst; runs/index.rst lists the runs), on the release's final
+databases. Its partition is byte for byte R2's and R3's (same final
+netlist), with the same figures.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition +7.6 ps, top +0.5 ps (sign-off); flat +1.9 ps, the reset paths from the spine into the partitions at +102.5 ps or more | R2 f0c20b6 | met |
-| hold at FF | partition +2.5 ps, top +5.0 ps (sign-off); flat -13.1 ps at FF and -18.6 ps at SS on the partitions' head outputs into the spine stage | R2 | met at each level, open flat |
-| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R2 bench | met on RTL and netlists |
-| last beat to release, at most 12 cycles | 10 with one spine stage | R2 bench | met |
-| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R2 bench | met |
-| SLVT at most 32% of cells | 3.42% over both levels | R2 | met |
-| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R2 | met |
-| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R2 | met |
-| core clock skew 100 ps across both levels | 142.8 ps at SS, 87.1 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R2 | open at SS |
-| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 69.5 ps at SS, 53.0 ps at TT, 43.8 ps at FF | R2 | open at the top |
-| static IR drop 3% (1.5% a level) | partition 0.84%; top 0.37% VDD, 0.68% VSS fed along every M9 strap; fed at micro-bumps every 50 um a rail (since 466a972), 0.78% VDD and 1.06% VSS on run T11's top | R2, T11 | met at each level |
-| idle power at most 15% of full load | 0.0908: 6.04 mW idle against 66.46 mW in the workload, standard cells of both levels | R2 | met |
-| clock pin slew 60 ps at TT | partition 34.7 ps; top 48.6 ps | R2 | met |
-| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R2 | met |
-| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R2 | met |
-| scan shift, four-state reset | ten chains flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R2 | met |
+| core clock 889 ps at SS with OCV, setup | partition +7.6 ps, top +10.9 ps (sign-off); flat +7.7 ps, +27.1 ps on the paths across the boundary | R4 75c9253 | met |
+| hold at FF | partition +2.5 ps, top +5.0 ps (sign-off); flat +0.8 ps at FF and +5.9 ps at SS, the worst on `u_link1`'s head outputs into the spine stage, in both modes | R4 | met |
+| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R4 bench | met on RTL and netlists |
+| last beat to release, at most 12 cycles | 10 with one spine stage | R4 bench | met |
+| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R4 bench | met |
+| SLVT at most 32% of cells | 2.94% over both levels (4,351 of 147,865 logic cells) | R4 | met |
+| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R4 | met |
+| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R4 | met |
+| core clock skew 100 ps across both levels | **117.7 ps at SS** (105.9 ps on early arrivals), 72.6 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat); the latest sink is the spine stage, which the skew ECO moved one stage later | R4 | **open at SS** |
+| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 17.7 ps at SS, 11.9 ps at TT, 9.1 ps at FF | R4 | met |
+| static IR drop 3% (1.5% a level) | partition 0.78% VDD, 0.84% VSS; top 0.68% VDD, 0.93% VSS, fed at micro-bumps every 50 um a rail | R4 | met at each level |
+| idle power at most 15% of full load | 0.0890: 5.90 mW idle against 66.34 mW in the workload, standard cells of both levels (after 75c9253 fixed the check's reading of its activity files) | R4 | met |
+| clock pin slew 60 ps at TT | partition 34.7 ps; top **60.3 ps** on 2 of 5,851 pins (`u_fabric_reset_sync`) | R4 | **open at the top** |
+| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R4 | met |
+| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R4 | met |
+| scan shift, four-state reset | ten chains flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R4 | met |
 
 The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items).
-The top gives **SIGNOFF FAIL** on one item, `clocks` (port register skew),
-with the other 28 items passing, setup and hold included.
+The top gives **SIGNOFF FAIL** on `clocks` (the slew above) and on the
+`slack` and `routing` items' pending rows from R3, which no longer name a
+failure and are removed on main; its other 26 items pass, the record check
+among them (every main figure within 2% of runs/signoff.csv).
 
 Runs T9 to T11 rebuilt the top after release 1.1 on R2's partition
 (runs/index.rst). Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) gave
@@ -81,8 +84,9 @@ Runs T9 to T11 rebuilt the top after release 1.1 on R2's partition
 SS, 64.8 ps at FF). T11 is not a release, and its pass does not carry over
 to make's flow: its top was synthesised by the platform's synthesis step with
 the later stages' cell list, which allows SLVT (7,594 of its 22,189 cells),
-while `make` bars SLVT in synthesis; release run R3, built by make from the
-same flow, missed `noc_rdy`'s setup (above).
+while `make` bars SLVT in synthesis. Release run R4, built by make with
+noc_cone.tcl's fix (91f297e) and no SLVT in synthesis, met setup and hold at
+the top.
 
 ## Status
 
@@ -93,31 +97,38 @@ testbench (every reset at its minimum length, release to credit at the
 partition's pins), mutants and coverage in CI, the hand-off views (`make
 views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
 (`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
-routed database, and `make signoff` from a clean clone (runs R2 and R3;
-R3 stopped before the top's sign-off).
+routed database, and `make signoff` from a clean clone (runs R2, R3 and
+R4; R3 stopped before the top's sign-off). Setup and hold at both levels,
+the top's port register skew and its static drop at micro-bumps pass
+sign-off in R4.
 
-Open in release 1.1 (run R2, runs/r2_release.rst):
+Open in release 1.2 (run R4, runs/r4_release.rst; signoff/pending):
 
-- the top's port register skew, 69.5 ps at SS against 44.5 ps: the NoC
-  output registers stand one delay stage after the clock ECO's aim for
-  `noc_rdy`'s setup, and the skew ECO moved `g_out[1]` one stage further,
-  so they stand 45 to 69 ps after the mean of the top's registers;
-- flat hold, -13.1 ps at FF and -18.6 ps at SS, from the partitions' head
-  outputs into the spine stage, which the top's timing through the views
-  reads at +5.0 ps, because the views carry only the slowest
-  clock-to-output arc;
-- the flat core clock spread at SS, 142.8 ps against 100 ps, from the
-  merge's earliest register to `g_out[1]`.
+- the top's clock pin slew at TT, 60.3 ps against 60 ps on the two flops of
+  `u_fabric_reset_sync`: the clock tree hung them, at the die's bottom
+  edge, on an `hclk` leaf net whose driver and other loads stand about
+  100 um north of them, and no ECO stage repairs clock pin slew against the
+  60 ps limit;
+- the flat core clock spread at SS, 117.7 ps against 100 ps (105.9 ps on
+  early arrivals; 72.6 ps at FF passes): from a register file of
+  `u_link5` at 608.9 ps to the spine stage at 726.6 ps, which the skew ECO
+  moved one stage later (26.8 ps) for a 1.3 ps setup miss; the skew ECO
+  guards the port register window but not the spread across both levels.
 
-Open on main (signoff/pending, from release run R3):
+The idle power check first failed in R4: OpenSTA's read_vcd takes a value
+change whose identifier code begins with `#` for a time stamp ("Error:
+stoll"), and Verilator's codes for R4's netlists had such codes. 75c9253
+rewrites the codes first (scripts/vcd_ids.py); the check then passed on the
+same databases.
 
-- the top's setup on `noc_rdy`, -41.2 ps at SS after R3's third timing
-  round, from OA211 enable gates left among the queue's entries; fixed in
-  91f297e and judged at global route only;
-- the third timing round's route, which fell back to routing every net
-  after a pin with no access point (DRT-1231) and left 48 violations on
-  `head_bus` nets beside the partitions' pins; its cause is not found;
-- flat timing, which R3 did not reach.
+Closed since release 1.1: the top's port register skew (17.7 ps at SS in
+R4, against 69.5 ps in R2), flat hold across the boundary (+0.8 ps at FF in
+R4, against -13.1 ps in R2) and `noc_rdy`'s setup (R3's -41.2 ps; the top's
+worst setup path in R4, +10.9 ps, is `noc_rdy` into `fifo_count[2]`). R3's
+routing failure did not come back: R4's three rounds routed with no
+violation and never met DRT-1231, so the retry that eco_util.tcl now makes
+on it has not run on a real stop, and the cause of R3's 48 violations is
+not found.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
 data from the register files, whose read gates take `scan_en` (design
@@ -128,8 +139,7 @@ top's timing through them can differ from flat timing (45 ps on the reset
 path in run T9, 18 ps of hold on the head outputs in run R2); flat timing is
 the check that covers it.
 
-Release 1.1 (run R2) is **not signed off**, and no later release has been
-cut.
+Release 1.2 (run R4) is **not signed off**.
 
 ## Using the repository
 
@@ -141,8 +151,8 @@ It runs signoff's lock, design and bench checks on both levels with mutants
 and coverage on the top, the four-state reset run, the partition's flow
 through placement with its floorplan and scan chain checks, the top's
 synthesis, and signoff's early constraint check on both levels, as four jobs
-side by side (874 s on a clean clone of commit 91f297e, with an empty HOME,
-while a layout run shared the machine; 636 s alone at commit 5d478c2).
+side by side (1,021 s on a clean clone of commit d74a5f2, with an empty
+HOME, while a timing ECO round of run R4 shared the machine; 636 s alone at commit 5d478c2).
 Other targets:
 
 | Command | What it does |
