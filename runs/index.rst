@@ -243,7 +243,7 @@ taken.
      - :doc:`r3_release`
    * - R4
      - both
-     - release run of 1.2: ``make signoff`` on a clean clone of 91f297e, resumed twice in the same clone (the end of a working session; the fault in eco_util.tcl's route call, fixed in d74a5f2), partition to GDS and whole sign-off (PASS, as R2), top to GDS, clock ECO (no move), three timing rounds with the skew ECO, whole sign-off of the top (FAIL on clock pin slew, 60.3 ps on 2 pins, and on R3's two stale pending rows), checks (idle power did not read its activity file)
+     - release run of 1.2: ``make signoff`` on a clean clone of 91f297e, resumed twice in the same clone (every process on the machine ended at 00:57; the fault in eco_util.tcl's route call, fixed in d74a5f2), partition to GDS and whole sign-off (PASS, as R2), top to GDS, clock ECO (no move), three timing rounds with the skew ECO, whole sign-off of the top (FAIL on clock pin slew, 60.3 ps on 2 pins, and on R3's two stale pending rows), checks (idle power first failed to read its activity file, passed after 75c9253; flat fails on the SS spread alone, 117.7 ps)
      - +10.9
      - 0
      - +5.0

@@ -51,7 +51,7 @@ How the run went
        items passed: a mutant run timed out across the 48-minute hold
    * - 00:57
      - cdf67ce
-     - every process of the run ended with the machine's working session,
+     - every process on the machine was ended, the run's among them,
        in the first iteration of the top's detailed route
    * - 01:23
      - a2b38f8

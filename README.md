@@ -18,7 +18,7 @@ error counters on an AHB-Lite slave. The block is built in ASAP7 at
 Release 1.2 is commit 75c9253, as built by the release run R4
 (runs/r4_release.rst): `make signoff` on a clean clone of 91f297e, which
 took the commits up to 75c9253 on the way; each is named in the record, with
-the two stops (the end of a working session, and a fault in the timing
+the two stops (every process of the machine ended at 00:57, and a fault in the timing
 ECO's route call that d74a5f2 fixes) and what make rebuilt after them. The
 layout of both levels was built at d74a5f2 or earlier; 75c9253 changes only
 the idle power check, which then ran again on the same databases.
