@@ -119,6 +119,13 @@ TOP_SKEW_ECO_HOLD_FLOOR ?= 30
 # register window, for the spread within the group and the error of the
 # flow's estimate of sign-off's arrivals.
 TOP_SKEW_ECO_WINDOW_MARGIN ?= 8
+# The same stage puts a buffer in front of each register clock pin whose
+# slew exceeds this many ps at the slow corner (flow/rsq_top/clock_slew.tcl).
+# Sign-off's limit is 60 ps at the typical corner, which read 1.09 to 1.32
+# times less than the slow one on such pins in the release run R4; the rest
+# is margin for the estimate of the new wires.
+TOP_CLOCK_SLEW_LIMIT ?= 55
+TOP_CLOCK_SLEW_CELL ?= BUFx4_ASAP7_75t_L
 # The delay cell that the timing ECO puts in front of a register data pin
 # that its hold repair left short of the margin, and the setup slack in ps
 # beyond the setup margin that the pin must keep for it (the cell takes
@@ -130,6 +137,7 @@ TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=
   TOP_ECO_SPEF_DIR=$(1)/base_signoff/parasitics TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_SKEW_ECO_HOLD_FLOOR=$(TOP_SKEW_ECO_HOLD_FLOOR) \
   TOP_SKEW_ECO_WINDOW_MARGIN=$(TOP_SKEW_ECO_WINDOW_MARGIN) \
+  TOP_CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT) TOP_CLOCK_SLEW_CELL=$(TOP_CLOCK_SLEW_CELL) \
   TOP_ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) TOP_ECO_HOLD_CELL_ROOM=$(TOP_ECO_HOLD_CELL_ROOM)
 
 # One ECO round in folder $(1) on the routed database in $(2), whose
@@ -180,8 +188,10 @@ $(TOP_ECO2_BUILD)/results/6_final.gds: $(TOP_ECO_BUILD)/results/6_final.gds
 
 # Before the third round the useful-skew ECO (flow/rsq_top/skew_eco.tcl)
 # moves the taps of clock groups that capture setup misses later on their
-# lines, where their own paths and hold allow.
-$(TOP_SKEW_ECO_BUILD)/results/6_final.gds: $(TOP_ECO2_BUILD)/results/6_final.gds flow/rsq_top/skew_eco.tcl
+# lines, where their own paths, hold and the clock's spread allow, and
+# buffers register clock pins whose slew is over the limit.
+$(TOP_SKEW_ECO_BUILD)/results/6_final.gds: $(TOP_ECO2_BUILD)/results/6_final.gds flow/rsq_top/skew_eco.tcl \
+    flow/rsq_top/clock_slew.tcl
 	$(call top_eco_round,$(TOP_SKEW_ECO_BUILD),$(TOP_ECO2_BUILD)/results,$(TOP_ECO2_BUILD)/reports/eco_route_drc.rpt,skew_eco)
 
 $(TOP_ECO3_BUILD)/results/6_final.gds: $(TOP_SKEW_ECO_BUILD)/results/6_final.gds

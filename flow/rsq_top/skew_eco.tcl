@@ -24,14 +24,31 @@
 #     TOP_SKEW_ECO_WINDOW_MARGIN ps, at the slow and the fast corner. In the
 #     release run R2 this stage moved u_noc_out/g_out[1] a stage later and
 #     put it 69.5 ps after the mean at SS, against 44.5 ps.
+#   - the group's latest register stays no later, at the slow corner, than
+#     the latest core clock sink of both levels before the move: the top's
+#     flops, and each partition's clock pin plus the latest arrival inside
+#     it that its slow view's log gives. The core clock may spread over
+#     100 ps across both levels (flat timing's held figure), and this stage
+#     cannot see the partitions' earliest late arrivals, so it never widens
+#     the range at its late end. In the release run R4 this stage moved
+#     g_spine_stage[0].u_stage_gate one stage (26.8 ps at SS) for a miss of
+#     1.3 ps, and flat timing then read its registers 117.7 ps after the
+#     earliest register file clock pin of u_link5 at SS. The third round
+#     that followed took a miss of 3.9 ps to +11.9 ps.
 # Only the taps' input pins move, as in the clock ECO; the timing round that
 # follows repairs hold and setup on the new arrivals.
+#
+# After the moves this stage also repairs clock pin slew
+# (flow/rsq_top/clock_slew.tcl): each register clock pin over
+# TOP_CLOCK_SLEW_LIMIT ps at the slow corner, measured on sign-off's
+# extraction before any edit, gets a TOP_CLOCK_SLEW_CELL in front of it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_base.odb 6_eco_base.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RSQ_ROOT)/flow/common/eco_util.tcl
 source $::env(TOP_CLOCK_UTIL)
+source $::env(RSQ_ROOT)/flow/rsq_top/clock_slew.tcl
 
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
@@ -44,6 +61,7 @@ eco_read_parasitics $::env(TOP_ECO_SPEF_DIR)
 source $::env(TOP_SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
+set slew_pins [rsq_clock_slew_pins $::env(TOP_CLOCK_SLEW_LIMIT)]
 
 rsq_read_insertion $::env(LINK_VIEWS)
 rsq_recover_lines
@@ -139,6 +157,52 @@ foreach path [find_timing_paths -to $port_outputs -path_delay max \
 puts [format "skew_eco: %d flops, mean arrival %.1f ps slow and %.1f ps fast, %d port registers, window %.1f ps less %.1f ps" \
   [llength $flops] $mean_slow $mean_fast [dict size $port_registers] $window $window_margin]
 
+# The latest core clock arrival of both levels at the slow corner: the top's
+# flops, and each partition's clock pin plus the latest late arrival of its
+# flops and register files in its slow view's log.
+proc skew_view_latest {views} {
+  set log $views/slow.log
+  if {![file exists $log]} {
+    error "skew_eco: no partition view log $log"
+  }
+  set channel [open $log]
+  set latest ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^clock insertion core_clk slow: [0-9]+ (flops|register file clock pins), earliest [0-9.]+ ps, mean [0-9.]+ ps, latest ([0-9.]+) ps} \
+           $line -> kind value]} {
+      set latest [expr {$latest eq "" ? $value : max($latest, $value)}]
+    }
+  }
+  close $channel
+  if {$latest eq ""} {
+    error "skew_eco: no latest clock insertion at the slow corner in $log"
+  }
+  return $latest
+}
+set view_latest [skew_view_latest $::env(LINK_VIEWS)]
+set latest_sink ""
+set latest_name ""
+foreach pin $flops {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$latest_sink eq "" || $arrival > $latest_sink} {
+    set latest_sink $arrival
+    set latest_name [get_full_name $pin]
+  }
+}
+foreach group $groups {
+  lassign $group kind name pins
+  if {$kind ne "partition"} continue
+  foreach pin $pins {
+    set arrival [expr {[get_property [get_pins $pin] arrival_max_rise] + $view_latest}]
+    if {$arrival > $latest_sink} {
+      set latest_sink $arrival
+      set latest_name "$name (its latest sink)"
+    }
+  }
+}
+puts [format "skew_eco: latest core clock sink of both levels %.1f ps at the slow corner, %s; the partition's latest is %.1f ps after its pin" \
+  $latest_sink $latest_name $view_latest]
+
 # setup misses, each by its capturing register's group
 set misses {}
 set endpoints 0
@@ -187,6 +251,7 @@ dict for {index worst_miss} $misses {
   set launch [skew_worst $outputs slack_max]
   set hold [skew_worst $inputs slack_min]
   # the group's latest port register after the move, from the mean
+  set group_latest [lindex [rsq_arrival_range $pins 1] 1]
   set latest_slow ""
   set latest_fast ""
   foreach pin $pins {
@@ -214,6 +279,9 @@ dict for {index worst_miss} $misses {
       set reason [format "its own paths would keep %.1f ps" [expr {$launch - $try * $stage_slow}]]
     } elseif {$hold ne "" && $hold - $try * $stage_fast < -$hold_floor} {
       set reason [format "hold into it would read %.1f ps" [expr {$hold - $try * $stage_fast}]]
+    } elseif {$group_latest + $try * $stage_slow > $latest_sink} {
+      set reason [format "its latest register would stand %.1f ps after the latest core clock sink before the move, at slow" \
+        [expr {$group_latest + $try * $stage_slow - $latest_sink}]]
     } elseif {$latest_slow ne ""
               && max($latest_slow + $try * $stage_slow / 1.05, $latest_fast + $try * $stage_fast / 0.95)
                  > $window - $window_margin} {
@@ -240,7 +308,7 @@ dict for {index worst_miss} $misses {
     [expr {$hold eq "" ? "-" : [format %.1f $hold]}] $position $wanted $verdict]
 }
 if {[info exists ::env(TOP_CLOCK_ECO_PLAN)] && $::env(TOP_CLOCK_ECO_PLAN)} {
-  puts "skew_eco: plan only, [llength $moves] taps would move"
+  puts "skew_eco: plan only, [llength $moves] taps would move, [dict size $slew_pins] clock nets would get a buffer for slew"
   exit
 }
 foreach move $moves {
@@ -261,16 +329,29 @@ foreach inst [$block getInsts] {
 if {$changed} {
   error "skew_eco: $changed cells are new, moved or resized where only tap pins were to move"
 }
-if {![llength $moves]} {
+
+# clock pin slew, then legalise the new buffers with every other cell locked
+set slew_buffers [rsq_repair_clock_slew $slew_pins $::env(TOP_CLOCK_SLEW_CELL)]
+puts "skew_eco: $slew_buffers buffers for clock pin slew"
+if {$slew_buffers} {
+  eco_legalise $block $before
+  estimate_parasitics -placement
+  foreach name [concat {*}[dict values $slew_pins]] {
+    puts [format "skew_eco: slew %.1f ps at %s on the placement estimate" \
+      [get_property [get_pins $name] slew_max] $name]
+  }
+}
+
+if {![llength $moves] && !$slew_buffers} {
   global_route -end_incremental
   file copy -force $::env(RESULTS_DIR)/6_eco_base.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_base.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $::env(RESULTS_DIR)/6_eco_base_drc.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt
-  puts "skew_eco: nothing to move, the base database is the result"
+  puts "skew_eco: nothing to move or repair, the base database is the result"
   exit
 }
 
-# route the line nets whose loads changed
+# route the line nets whose loads changed, and the nets of the new buffers
 eco_route $block [eco_changed_nets $block $before_nets $before] $::env(RESULTS_DIR)/6_eco_base_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
