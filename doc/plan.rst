@@ -1155,6 +1155,35 @@ a margin of 8 ps, at the slow and fast corners, from the flow's own arrivals
 scaled back by the derates. On R2's second-round database it refuses the
 move on ``g_out[1]``, which it estimates at 66.7 ps after the mean.
 
+A move can also widen the core clock's spread across both levels, which
+the specification holds to 100 ps and which only flat timing reads. In the
+release run R4 the ECO moved the spine stage's gate from stage 3 to 4
+(26.8 ps at SS) for a 1.3 ps setup miss, and flat timing then read
+117.7 ps at SS, from a register file of ``u_link5`` at 608.9 ps to the
+spine stage at 726.6 ps. The ECO cannot see the partitions' earliest late
+arrivals, so since commit e281953 a group may move only where its latest
+register stays no later than the latest core clock sink of both levels
+before the move: the top's flops, and each partition's clock pin plus the
+latest insertion that the partition's slow view reports. In the release
+run R5, on the same second-round database as R4's, it keeps the spine
+stage's gate at stage 3 (the move would put it 31.8 ps after that sink),
+and the third timing round repairs the miss.
+
+The same stage repairs clock pin slew, which sign-off holds to 60 ps at the
+typical corner and no step of the platform holds the tree to. The tree
+builder hung the two flops of the fabric reset synchroniser, which stand at
+the die's bottom edge beside ``hresetn``'s pin, on an ``hclk`` leaf net
+whose driver stands 87 um above them: in R4 they read 60.3 ps at TT and
+66.0 ps at SS, and every other register clock pin of the top under 45 ps
+at SS. The flow's sessions load the slow and fast corners, so the stage
+takes the register clock pins over 55 ps at SS, measured on sign-off's
+extraction before its edits (flow/rsq_top/clock_slew.tcl), and puts a
+BUFx4 midway between each such net's driver and those pins' centre, in
+front of those pins. In R5 it put one at (83.6, 45.4) um in front of the two
+flops, whose slew the placement estimate then put at 44.8 ps at SS. Their
+own paths kept over 140 ps of hold and 1.9 ns of setup at SS in R4, so the
+buffer's delay costs nothing there; the third round times them again.
+
 The constraints are read again after the balance and again in the ECO after
 sign-off's parasitics. The port budgets count from the register nearest
 the mean arrival, which is picked when the constraints are read, so a
