@@ -79,16 +79,25 @@ signoff-top: $(TOP_DONE)
 	signoff run signoff/rsq_top.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_top $(SIGNOFF_ARGS)
 
 # The partition's sign-off runs beside the top's flow, and the top's beside
-# the checks that read only the final databases, the views and the pins. Flat
-# timing reads the parasitics that sign-off extracts, so it runs after it,
-# and the boundary table after flat timing.
-SIGNOFF_BESIDE := $(filter-out check-flat,$(CHECKS)) views pins
+# the checks that read only the final databases, the views and the pins. The
+# two checks that simulate the final netlists with Verilator run after it:
+# in run R5 the kernel ended sign-off's coverage compile (14.3 GB) for lack
+# of memory while they ran beside it. Flat timing reads the parasitics that
+# sign-off extracts, so it runs after it, and the boundary table after flat
+# timing. Both lists are expanded where they are used, since CHECKS is set
+# below: from commit 5bcfedf to e281953 SIGNOFF_BESIDE was expanded at once,
+# and make signoff ran views and pins beside the top's sign-off but none of
+# the checks other than flat timing (the runs R4 and R5 ran them by
+# separate make calls).
+SIGNOFF_AFTER = check-scan-shift check-idle-power
+SIGNOFF_BESIDE = $(filter-out check-flat $(SIGNOFF_AFTER),$(CHECKS)) views pins
 signoff:
 	$(MAKE) link-abstract
 	$(MAKE) -k -j2 signoff-link $(TOP_DONE)
 	fail=0; \
 	$(MAKE) -k -j2 --output-sync=target signoff-top $(SIGNOFF_BESIDE) TOP_BUILT=1 || fail=1; \
-	$(MAKE) -k check-flat boundary TOP_BUILT=1 || fail=1; \
+	$(MAKE) -k -j2 --output-sync=target $(SIGNOFF_AFTER) check-flat TOP_BUILT=1 || fail=1; \
+	$(MAKE) -k boundary TOP_BUILT=1 || fail=1; \
 	exit $$fail
 
 # the project's own checks on the final databases and netlists, after the
