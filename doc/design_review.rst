@@ -8,7 +8,8 @@ through the plan and kept only the faults that it could show (rows 1 to 9).
 The fixed plan was then reviewed again in independent passes, which gave five
 more cases (R1 to R5). Every fault that held has been answered in the
 specification, and the last two columns name the run or check that shows the
-fix and its status at release 1.1, whose release run is run R2.
+fix and its status, with the run that measured it: release 1.1's run R2,
+later runs, and release 1.3's run R5.
 
 At release 1.1 every case holds except five. R5, C2 and C3 concern the NoC
 output registers, which run R2 clocks 45 to 69 ps after the top's mean at
@@ -62,6 +63,18 @@ measured item outside these cases, the clock pin slew of the fabric reset
 synchroniser (60.3 ps at TT against 60 ps), so release 1.2 is not signed
 off. Its idle power ratio is 0.0890, measured once commit 75c9253 had fixed
 the check's reading of its activity files.
+
+The release run of 1.3, R5 (runs/r5_release.rst), continued R4 in R4's
+clone from the top's useful-skew ECO on, once commit e281953 had held that
+ECO to the clock's latest sink and added the clock pin slew repair. Both
+levels give SIGNOFF PASS, flat timing passes in both modes and every
+project check passes, so release 1.3 is signed off. At release 1.3 every
+case below holds except G3, which is not fixed because the release includes
+no capture patterns. The statuses in the tables name the runs that
+measured them; those of R5 are the release's. In R5's top sign-off the
+bench passes on the RTL and the gate-level check on the synthesised and
+final netlists of both levels, as in R2, so every status that cites the
+bench in run R2 stands for R5 too.
 
 The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists
@@ -317,7 +330,11 @@ to the credit.
        +193.2 ps at SS. Does not hold in release run R3, built by make:
        ``noc_rdy`` at -41.2 ps after the third timing round's repair,
        through OA211 gates left among the queue's entries (fixed in
-       91f297e, not yet laid out to sign-off)
+       91f297e). Holds in release run R5: the
+       output registers stand within 14.7 ps of the top's mean at SS
+       (sign-off), and in an STA run of its own on sign-off's
+       database, parasitics and constraints at SS, ``noc_rdy`` keeps
+       +12.0 ps and the NoC outputs +190.7 ps
 
 The top's clock tree was redesigned after run T5, by function instead of by
 row (Goslarite-RSQ specification, Top tree), and the new section was
@@ -350,7 +367,11 @@ The review gave these cases (C1 to C6).
        SS (87.1 ps at FF), over 100 ps where the skew ECO moved one NoC
        output group a stage later (R1: 84.9 and 77.5 ps). In run T11 the
        tree step's largest error was 14.9 ps at slow and 23.3 ps at fast,
-       and the flat spread 79.3 ps at SS and 64.8 ps at FF
+       and the flat spread 79.3 ps at SS and 64.8 ps at FF. Does not hold
+       in release run R4: 117.7 ps at SS, after the useful-skew ECO moved
+       the spine stage a stage later. Holds in release run R5, where that
+       ECO keeps each group within the clock's latest sink: 91.6 ps at SS
+       and 57.5 ps at FF
    * - C2
      - With a 30 ps window at the port registers, a partition whose pin is
        20 ps late and whose own spread is 40 ps puts a credit register 43 ps
@@ -364,7 +385,9 @@ The review gave these cases (C1 to C6).
        the partition, but 69.5 ps at SS and 53.0 ps at TT at the top,
        against 44.5 ps, from the NoC output registers (R1: 25.5 ps). Holds
        in run T10 at the top: 38.7 ps at SS, 27.8 ps at TT, 20.9 ps at FF,
-       and in run T11: 17.3 ps at SS, 12.0 ps at TT, 9.8 ps at FF
+       and in run T11: 17.3 ps at SS, 12.0 ps at TT, 9.8 ps at FF. Holds at
+       both levels in release run R5: 14.7 ps at SS, 9.7 ps at TT and
+       7.4 ps at FF at the top, 13.9 ps in the partition
    * - C3
      - The trunk was said to cost no margin, yet a port path shares no clock
        with the outside. The queue branch was trimmed to the mean, so half
@@ -380,7 +403,8 @@ The review gave these cases (C1 to C6).
        top's mean at SS; ``noc_rdy`` keeps +0.5 ps (see R5). In run T10 the
        groups are aimed at the mean again, and ``noc_rdy`` misses by
        10.1 ps. Holds in run T11: ``noc_rdy`` keeps +11.9 ps and the NoC
-       outputs +193.2 ps at SS. Does not hold in release run R3 (see R5)
+       outputs +193.2 ps at SS. Does not hold in release run R3 (see R5).
+       Holds in release run R5 (see R5)
    * - C4
      - A clock gate that joins the merge's line early splits the release
        loop into two trees, each charged OCV.

@@ -11,12 +11,14 @@ copy takes its own ``core_clk`` and ``hclk``, its own two resets, its own
 decodes only ``haddr[11:0]``, so the register map of the Goslarite-RSQ
 interface (Registers) applies to each copy inside the window that you give it.
 
-Figures come from the release run R4 of release 1.2 (runs/r4_release.rst),
-``make signoff`` from a clean clone, where a figure names R4. Figures that
-name run R2 (release 1.1) are of the same partition (R4's final partition
-netlist is byte for byte R2's) and of R2's top, whose pins, outline and
-chains R4 keeps. The open
-items at the end of this page say what is still missing.
+Figures come from the release run R5 of release 1.3 (runs/r5_release.rst),
+where a figure names R5. R5 continued the release run R4 (``make signoff``
+from a clean clone, runs/r4_release.rst) in its clone from the top's
+useful-skew ECO on, so the partition of R5 is R4's. Figures that name run
+R2 (release 1.1) are of the same partition (R4's final partition netlist is
+byte for byte R2's) and of R2's top, whose pins, outline and chains R4 and
+R5 keep. Release 1.3 is signed off at both levels; the open items at the
+end of this page say what is still missing.
 
 Outline and keep-outs
 =====================
@@ -165,20 +167,20 @@ power of the sustained workload.
    * - each partition
      - 1.5%
      - 0.78% ``VDD``, 0.84% ``VSS``
-     - R4
+     - R4 (R5's partition)
    * - top, from micro-bumps every 50 um a rail to the partitions' pins
      - 1.5%
      - 0.68% ``VDD``, 0.93% ``VSS``
-     - R4
+     - R5
    * - block, both levels added
      - 3%
      - about 1.8% (partition and top added)
-     - R4
+     - R5
 
 None of the 3% is left over for the chip, so the drop of your own package,
 bumps and grid down to the M9 straps comes on top, within your own budget.
 Sign-off's power for one copy at the typical corner in the sustained
-workload is 372.5 mW (run R4; 372.6 mW in R2), of which 44.3 mW for each partition with
+workload is 372.5 mW (run R5; 372.5 mW in R4, 372.6 mW in R2), of which 44.3 mW for each partition with
 its register files and the rest for the top's own cells. The register
 files' share (39.2 mW a partition) rests on the kit's typical-only model of
 a macro with no layout and on the specification's assumption of 3 mW for
@@ -214,7 +216,7 @@ and fabric that face a copy at that mean, which means reaching the copy's
 clock pin earlier than them by the insertion below, at every corner. The
 views carry the same insertion in their timing arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R4)
+.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R5)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -222,14 +224,14 @@ views carry the same insertion in their timing arcs.
      - ``core_clk`` (ps)
      - ``hclk`` (ps)
    * - SS, 0.63 V, 100 C
-     - 613.3
-     - 183.7
+     - 611.0
+     - 184.2
    * - TT, 0.70 V, 25 C
-     - 469.7
-     - 136.2
+     - 468.0
+     - 136.5
    * - FF, 0.77 V, 0 C
-     - 387.2
-     - 110.8
+     - 385.8
+     - 111.1
 
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R``. The Liberty views
 of ``make views`` are written with no driving cell at the pin, and their
@@ -476,10 +478,12 @@ few seconds.
 Open items
 ==========
 
-These are the open items of release 1.2, each with the run that measured
-it. Of release 1.1's three, two are closed in R4: the top's port register
-skew (17.7 ps at SS) and flat hold across the boundary (+0.8 ps at FF, in
-both modes). The flat clock spread at SS stays open.
+Release 1.3 has no open sign-off item: both levels give SIGNOFF PASS and
+flat timing passes in both modes (run R5). Release 1.2's two open items are
+closed in R5: the top's clock pin slew (28.4 ps at TT, against 60.3 ps on
+the two flops of ``u_fabric_reset_sync`` in R4) and the flat clock spread
+(91.6 ps at SS and 57.5 ps at FF, against 117.7 ps at SS in R4). These
+items remain, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -488,17 +492,14 @@ both modes). The flat clock spread at SS stays open.
    * - Item
      - Figure and cause
      - Run
-   * - top clock pin slew
-     - 60.3 ps at TT against 60 ps on the two flops of
-       ``u_fabric_reset_sync``, at the die's bottom edge, which the clock
-       tree hung on an ``hclk`` leaf net about 100 um away; it does not
-       change your interface, but the copy is not signed off until it is
-       repaired
-     - R4
-   * - flat clock spread
-     - 117.7 ps at SS against 100 ps (72.6 ps at FF), from ``u_link5``'s
-       register file write clock at 608.9 ps to the spine stage at
-       726.6 ps, which the skew ECO moved one stage later; your own
-       registers facing a copy see the insertion in the table above, which
-       this spread does not change
-     - R4
+   * - build record
+     - R5 built the top's last two ECO stages again in R4's clone; no
+       ``make signoff`` has run from a clean clone of release 1.3. If you
+       rebuild the views with ``make signoff``, compare them with the
+       release's figures above
+     - R5
+   * - scan capture
+     - capture can load unknown read data from the register files, whose
+       read gates take ``scan_en``; the release includes no capture
+       patterns (design review case G3)
+     - none

@@ -14,13 +14,17 @@ the link for each flit that leaves. The block is built in ASAP7 with
 400 MHz. The ports, formats and registers are given in the Goslarite-RSQ
 interface, and this page derives the sizes, rules and margins behind them.
 
-Measured figures on this page name their run. The release run of 1.2 is R4
-(runs/r4_release.rst). Its partition is byte for byte the partition of
-release 1.1's run R2, so every partition figure that names R2 is also
-R4's. Figures of the top that name R2 are release 1.1's; R4's top figures
-(setup +10.9 ps at SS, hold +5.0 ps at FF, port register skew 17.7 ps at
-SS, static drop 0.68% and 0.93% at micro-bumps, clock pin slew 60.3 ps at
-TT, power 372.5 mW) are in its record and in the README's table of targets.
+Measured figures on this page name their run. The release run of 1.3 is R5
+(runs/r5_release.rst), which continued the release run of 1.2, R4
+(runs/r4_release.rst), in R4's clone from the top's useful-skew ECO on.
+Their partition is byte for byte the partition of release 1.1's run R2, so
+every partition figure that names R2 is also R5's. Figures of the top that
+name R2 are release 1.1's, and those that name R4 are R5's up to the top's
+second timing round. R5's top figures (setup +7.6 ps at SS, hold +6.1 ps at
+FF, port register skew 14.7 ps at SS, static drop 0.68% and 0.93% at
+micro-bumps, clock pin slew 28.4 ps at TT, power 372.5 mW, core clock
+spread 91.6 ps at SS across both levels) are in its record and in the
+README's table of targets.
 
 Levels and units
 ================
@@ -1167,7 +1171,9 @@ before the move: the top's flops, and each partition's clock pin plus the
 latest insertion that the partition's slow view reports. In the release
 run R5, on the same second-round database as R4's, it keeps the spine
 stage's gate at stage 3 (the move would put it 31.8 ps after that sink),
-and the third timing round repairs the miss.
+and the third timing round repaired the miss: sign-off's worst setup path
+of the top ends on the spine stage at +7.6 ps at SS, and flat timing reads
+the spread at 91.6 ps.
 
 The same stage repairs clock pin slew, which sign-off holds to 60 ps at the
 typical corner and no step of the platform holds the tree to. The tree
@@ -1180,7 +1186,8 @@ takes the register clock pins over 55 ps at SS, measured on sign-off's
 extraction before its edits (flow/rsq_top/clock_slew.tcl), and puts a
 BUFx4 midway between each such net's driver and those pins' centre, in
 front of those pins. In R5 it put one at (83.6, 45.4) um in front of the two
-flops, whose slew the placement estimate then put at 44.8 ps at SS. Their
+flops, whose slew the placement estimate then put at 44.8 ps at SS, and
+sign-off's worst clock pin slew of the top at TT fell to 28.4 ps. Their
 own paths kept over 140 ps of hold and 1.9 ns of setup at SS in R4, so the
 buffer's delay costs nothing there; the third round times them again.
 

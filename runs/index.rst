@@ -251,6 +251,16 @@ taken.
      - 0
      - 4,986
      - :doc:`r4_release`
+   * - R5
+     - both
+     - release run of 1.3: R4's clone at e281953 (the useful-skew ECO held to the clock's latest sink, clock pin slew repair), make built the useful-skew ECO (no tap moved, one clock buffer) and timing round 3 again, then the top's whole sign-off (first FAIL on the stale pending row and on a coverage compile ended by the out-of-memory killer; again alone at 51992a0: SIGNOFF PASS, 29 items), checks all pass, flat timing passes in both modes (spread 91.6 ps at SS); partition R4's (PASS)
+     - +7.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 4,955
+     - :doc:`r5_release`
    * - B1
      - both
      - bench and mutants on RTL

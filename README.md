@@ -11,26 +11,37 @@ the link for each flit that leaves, and exposes enables, the credit pool and
 error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
-![The routed top of the release run R4, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r4.png)
+![The routed top of the release run R5, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r5.png)
 
 ## Release
 
-Release 1.2 is commit 75c9253, as built by the release run R4
-(runs/r4_release.rst): `make signoff` on a clean clone of 91f297e, which
-took the commits up to 75c9253 on the way; each is named in the record, with
-the two stops (every process of the machine ended at 00:57, and a fault in the timing
-ECO's route call that d74a5f2 fixes) and what make rebuilt after them. The
-layout of both levels was built at d74a5f2 or earlier; 75c9253 changes only
-the idle power check, which then ran again on the same databases.
-Release 1.2 is **not signed off**: the partition gives SIGNOFF PASS (28
-items); the top gives SIGNOFF FAIL on one measured item, the clock pin slew
-at TT, 60.3 ps against 60 ps on two of its 5,851 clock pins, with setup
-(+10.9 ps at SS), hold (+5.0 ps at FF), port register skew, static drop and
-the other 26 items passing; and flat timing passes setup and hold in both
-modes but gives a core clock spread of 117.7 ps at SS against 100 ps (see
-Status). The top's `slack` and `routing` items also fail on their pending
-rows from R3, under which nothing fails now; those rows are removed on
-main.
+Release 1.3 is commit e25e718, as built by the release run R5
+(runs/r5_release.rst). Its layout was built at e281953, and the top's
+sign-off ran at 51992a0, which empties signoff/pending; e25e718 changes
+only which checks `make signoff` runs beside the top's sign-off and which
+after it (see Status), no stage and no check. It is **signed off**: the partition and the top
+each give SIGNOFF PASS in a whole `signoff run` (28 and 29 items), flat
+timing passes in both modes with the core clock spread at 91.6 ps at SS,
+and every project check passes. signoff/pending is empty.
+
+R5 is not a `make signoff` from a clean clone. It continued the
+release run R4 in R4's clone (a clean clone of 91f297e; runs/r4_release.rst)
+once commit e281953 had changed the top's useful-skew ECO and added a clock
+pin slew repair to it: make built the useful-skew ECO and the third timing
+round again, then the top's sign-off, the checks, views and pins, flat
+timing and the boundary table ran. The partition and the top up to its
+second timing round are R4's; the partition's ECO and the top's clock ECO
+ran with 91f297e's eco_util.tcl, whose route call has no retry on DRT-1231,
+and no route of R4 or R5 met DRT-1231. The top's first sign-off in R5 failed only on
+the pending row of the fixed slew miss and on a coverage compile that the
+kernel ended for lack of memory; 51992a0 empties signoff/pending, and the
+top's whole sign-off ran again alone and passed.
+
+Release 1.2 is commit 75c9253, as built by the release run R4. It is not
+signed off: the top's clock pin slew was 60.3 ps at TT against 60 ps on the
+two flops of the fabric reset synchroniser, and flat timing read a core
+clock spread of 117.7 ps at SS against 100 ps, after the useful-skew ECO had
+moved the spine stage a stage later for a 1.3 ps setup miss.
 
 Release 1.1 is commit f0c20b6, as built by the release run R2
 (runs/r2_release.rst). It is not signed off: the top failed on its port
@@ -46,47 +57,42 @@ power (e3f2775) and the NoC output registers' enable (7f2eb58).
 
 ## Targets and results
 
-Figures are from the release run R4 at commit 75c9253, release 1.2
-(runs/r4_release.rst; runs/index.rst lists the runs), on the release's final
-databases. Its partition is byte for byte R2's and R3's (same final
-netlist), with the same figures.
+Figures are from the release run R5 of release 1.3, its layout built at
+e281953 and the top signed off at 51992a0 (runs/r5_release.rst;
+runs/index.rst lists the runs), on the release's final databases. Its partition is R4's, byte for byte R2's and R3's final netlist,
+with the same figures.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition +7.6 ps, top +10.9 ps (sign-off); flat +7.7 ps, +27.1 ps on the paths across the boundary | R4 75c9253 | met |
-| hold at FF | partition +2.5 ps, top +5.0 ps (sign-off); flat +0.8 ps at FF and +5.9 ps at SS, the worst on `u_link1`'s head outputs into the spine stage, in both modes | R4 | met |
-| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R4 bench | met on RTL and netlists |
-| last beat to release, at most 12 cycles | 10 with one spine stage | R4 bench | met |
-| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R4 bench | met |
-| SLVT at most 32% of cells | 2.94% over both levels (4,351 of 147,865 logic cells) | R4 | met |
-| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R4 | met |
-| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R4 | met |
-| core clock skew 100 ps across both levels | **117.7 ps at SS** (105.9 ps on early arrivals), 72.6 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat); the latest sink is the spine stage, which the skew ECO moved one stage later | R4 | **open at SS** |
-| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 17.7 ps at SS, 11.9 ps at TT, 9.1 ps at FF | R4 | met |
-| static IR drop 3% (1.5% a level) | partition 0.78% VDD, 0.84% VSS; top 0.68% VDD, 0.93% VSS, fed at micro-bumps every 50 um a rail | R4 | met at each level |
-| idle power at most 15% of full load | 0.0890: 5.90 mW idle against 66.34 mW in the workload, standard cells of both levels (after 75c9253 fixed the check's reading of its activity files) | R4 | met |
-| clock pin slew 60 ps at TT | partition 34.7 ps; top **60.3 ps** on 2 of 5,851 pins (`u_fabric_reset_sync`) | R4 | **open at the top** |
-| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R4 | met |
-| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R4 | met |
-| scan shift, four-state reset | ten chains flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R4 | met |
+| core clock 889 ps at SS with OCV, setup | partition +7.6 ps, top +7.6 ps (sign-off); flat +7.7 ps, +27.2 ps on the paths across the boundary | R5 51992a0 (partition R4) | met |
+| hold at FF | partition +2.5 ps, top +6.1 ps (+5.9 ps at SS) (sign-off); flat +6.1 ps at FF and +5.9 ps at SS, +8.0 ps across the boundary, in both modes | R5 | met |
+| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R5 bench | met on RTL and netlists |
+| last beat to release, at most 12 cycles | 10 with one spine stage | R5 bench | met |
+| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R5 bench | met |
+| SLVT at most 32% of cells | 2.95% over both levels (4,354 of 147,560 logic cells) | R5 | met |
+| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R5 | met |
+| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R5 | met |
+| core clock skew 100 ps across both levels | 91.6 ps at SS (82.6 ps on early arrivals), 57.5 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R5 | met |
+| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 14.7 ps at SS, 9.7 ps at TT, 7.4 ps at FF | R5 | met |
+| static IR drop 3% (1.5% a level) | partition 0.78% VDD, 0.84% VSS; top 0.68% VDD, 0.93% VSS, fed at micro-bumps every 50 um a rail | R5 | met at each level |
+| idle power at most 15% of full load | 0.0890: 5.90 mW idle against 66.34 mW in the workload, standard cells of both levels | R5 | met |
+| clock pin slew 60 ps at TT | partition 34.7 ps; top 28.4 ps | R5 | met |
+| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R5 | met |
+| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R5 | met |
+| scan shift, four-state reset | ten chains flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R5 | met |
 
-The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items).
-The top gives **SIGNOFF FAIL** on `clocks` (the slew above) and on the
-`slack` and `routing` items' pending rows from R3, which no longer name a
-failure and are removed on main; its other 26 items pass, the record check
-among them (every main figure within 2% of runs/signoff.csv).
+The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items,
+R4). The top gives **SIGNOFF PASS** in a whole `signoff run` (29 items, R5
+at 51992a0), the record check among them (every main figure within 2% of
+runs/signoff.csv, T11's rows). The top's worst setup path is
+`u_link7/head_data[217]` into the spine stage (+7.6 ps at SS), its worst
+hold path inside the merge (+5.9 ps at SS, +6.1 ps at FF); power 372.5 mW at
+TT in the workload run, 354.7 mW of it the partitions.
 
-Runs T9 to T11 rebuilt the top after release 1.1 on R2's partition
-(runs/index.rst). Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) gave
-**SIGNOFF PASS** on the top with `--record` (setup +11.0 ps at SS, hold
-+5.2 ps at FF, port register skew 17.3 ps at SS, static drop 0.64% and
-0.54%), and flat timing passed in both modes (core clock spread 79.3 ps at
-SS, 64.8 ps at FF). T11 is not a release, and its pass does not carry over
-to make's flow: its top was synthesised by the platform's synthesis step with
-the later stages' cell list, which allows SLVT (7,594 of its 22,189 cells),
-while `make` bars SLVT in synthesis. Release run R4, built by make with
-noc_cone.tcl's fix (91f297e) and no SLVT in synthesis, met setup and hold at
-the top.
+Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) first gave SIGNOFF
+PASS on the top, on R2's partition, with a top synthesised by the
+platform's synthesis step and SLVT allowed (7,594 of its 22,189 cells);
+`make` bars SLVT in synthesis, and T11 is not a release.
 
 ## Status
 
@@ -97,38 +103,41 @@ testbench (every reset at its minimum length, release to credit at the
 partition's pins), mutants and coverage in CI, the hand-off views (`make
 views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
 (`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
-routed database, and `make signoff` from a clean clone (runs R2, R3 and
-R4; R3 stopped before the top's sign-off). Setup and hold at both levels,
-the top's port register skew and its static drop at micro-bumps pass
-sign-off in R4.
+routed database, and sign-off of both levels with flat timing and every
+project check passing (release 1.3, run R5).
 
-Open in release 1.2 (run R4, runs/r4_release.rst; signoff/pending):
+Closed since release 1.2 (commit e281953, run R5):
 
-- the top's clock pin slew at TT, 60.3 ps against 60 ps on the two flops of
-  `u_fabric_reset_sync`: the clock tree hung them, at the die's bottom
-  edge, on an `hclk` leaf net whose driver and other loads stand about
-  100 um north of them, and no ECO stage repairs clock pin slew against the
-  60 ps limit;
-- the flat core clock spread at SS, 117.7 ps against 100 ps (105.9 ps on
-  early arrivals; 72.6 ps at FF passes): from a register file of
-  `u_link5` at 608.9 ps to the spine stage at 726.6 ps, which the skew ECO
-  moved one stage later (26.8 ps) for a 1.3 ps setup miss; the skew ECO
-  guards the port register window but not the spread across both levels.
+- the top's clock pin slew at TT: 28.4 ps in R5, against 60.3 ps on the two
+  flops of `u_fabric_reset_sync` in R4. The useful-skew ECO stage now puts
+  a buffer midway in front of each register clock pin over 55 ps at SS
+  (flow/rsq_top/clock_slew.tcl); in R5 one buffer drives those two flops;
+- the flat core clock spread at SS: 91.6 ps in R5, against 117.7 ps in R4.
+  The useful-skew ECO no longer moves a clock group later than the latest
+  core clock sink of both levels; in R5 it kept the spine stage where R4
+  had moved it a stage later, and the third timing round repaired the
+  1.3 ps miss it had moved it for.
 
-The idle power check first failed in R4: OpenSTA's read_vcd takes a value
-change whose identifier code begins with `#` for a time stamp ("Error:
-stoll"), and Verilator's codes for R4's netlists had such codes. 75c9253
-rewrites the codes first (scripts/vcd_ids.py); the check then passed on the
-same databases.
+Open:
 
-Closed since release 1.1: the top's port register skew (17.7 ps at SS in
-R4, against 69.5 ps in R2), flat hold across the boundary (+0.8 ps at FF in
-R4, against -13.1 ps in R2) and `noc_rdy`'s setup (R3's -41.2 ps; the top's
-worst setup path in R4, +10.9 ps, is `noc_rdy` into `fifo_count[2]`). R3's
-routing failure did not come back: R4's three rounds routed with no
-violation and never met DRT-1231, so the retry that eco_util.tcl now makes
-on it has not run on a real stop, and the cause of R3's 48 violations is
-not found.
+- no `make signoff` has run from a clean clone of the release: R5
+  continued R4's clone from the useful-skew ECO (Release). A clean run would
+  also build the partition's ECO and the top's clock ECO with the present
+  eco_util.tcl, which R4 kept from 91f297e; that run has not been made;
+- `make signoff` ran no project check but flat timing from commit 5bcfedf
+  on: the list of checks to run beside the top's sign-off was expanded
+  before the checks were named. R4 and R5 ran the checks by separate make
+  calls. e25e718 fixes the list (`make -n signoff` names the checks); no
+  whole `make signoff` has run with it;
+- R3's routing failure has not come back: no route of R4 or R5 met
+  DRT-1231, so the retry that eco_util.tcl makes on it has not run on a
+  real stop, and the cause of R3's 48 violations is not found;
+- the top's coverage compile needs about 14 GB: in R5's first top sign-off,
+  beside the checks and views, the kernel ended it for lack of memory
+  (the item then errs, and the run fails); the sign-off alone passed it.
+  Since e25e718 `make signoff` runs the two checks that compile the final
+  netlists with Verilator after the top's sign-off, not beside it; that
+  order has not yet run in a whole `make signoff`.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
 data from the register files, whose read gates take `scan_en` (design
@@ -139,7 +148,7 @@ top's timing through them can differ from flat timing (45 ps on the reset
 path in run T9, 18 ps of hold on the head outputs in run R2); flat timing is
 the check that covers it.
 
-Release 1.2 (run R4) is **not signed off**.
+Release 1.3 (run R5) is **signed off**: SIGNOFF PASS at both levels, flat timing and every project check pass.
 
 ## Using the repository
 
@@ -161,7 +170,7 @@ Other targets:
 | `make signoff-top TOP_BUILT=1 SIGNOFF_ARGS=--record` | the top's whole `signoff run` again on its built databases, writing its figures to runs/signoff.csv (`signoff-link` likewise); run T11 ran the same `signoff run` command by hand |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
-| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
+| `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window and no later than the clock's latest sink, and buffers register clock pins over the slew limit, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
 | `make bumps` | signoff/rsq_top.bumps.toml, the micro-bump feed points of the top's static drop analysis, from its final database's M9 straps |
