@@ -160,8 +160,9 @@ It runs signoff's lock, design and bench checks on both levels with mutants
 and coverage on the top, the four-state reset run, the partition's flow
 through placement with its floorplan and scan chain checks, the top's
 synthesis, and signoff's early constraint check on both levels, as four jobs
-side by side (1,021 s on a clean clone of commit d74a5f2, with an empty
-HOME, while a timing ECO round of run R4 shared the machine; 636 s alone at commit 5d478c2).
+side by side (787 s on a clean clone of commit edf6cb1, with an empty HOME,
+alone on the machine; 1,021 s at commit d74a5f2 beside a timing ECO round of
+run R4).
 Other targets:
 
 | Command | What it does |
