@@ -59,7 +59,8 @@ Pins
 
 Every signal pin stands on the outline and reaches 0.5 um into it. The
 Goslarite-RSQ pin assignment gives each bus with its edge, layer and position
-range, generated from the final databases of run R2. In outline:
+range, generated from the final databases of run R2 and written again,
+unchanged, from those of run R5. In outline:
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +254,9 @@ The partitions' registers are balanced to the same mean through each
 partition's insertion delay (253.8 ps at SS, 191.8 ps at TT and 157.5 ps at
 FF from the partition's clock pin to the mean of its flops, run R2). Over
 every ``core_clk`` flop and register-file clock pin of both levels, flat
-timing of run R2 gives a mean of 653.1 ps (598.9 to 741.7 ps, late
-arrivals) at SS and 416.5 ps (371.6 to 458.8 ps) at FF, behind the BUFx4.
-The spread at SS is over the specified 100 ps (open items below).
+timing of run R5 gives a mean of 647.3 ps (609.0 to 700.5 ps, late
+arrivals) at SS and 413.9 ps (387.0 to 444.5 ps) at FF, behind the BUFx4:
+a spread of 91.6 ps at SS and 57.5 ps at FF, within the specified 100 ps.
 
 Resets
 ======
@@ -319,8 +320,8 @@ the views give every scan flop in order.
      - not inverted
 
 A flushed chain shows its input at its output after as many shift cycles as
-it has flops, inverted where the table says so. The scan shift run on the
-netlists of run R2 flushed all ten chains.
+it has flops, inverted where the table says so. The scan shift runs on the
+netlists of runs R2 and R5 flushed all ten chains, of the lengths above.
 
 .. list-table:: Test controls
    :header-rows: 1
