@@ -9,7 +9,7 @@ The fixed plan was then reviewed again in independent passes, which gave five
 more cases (R1 to R5). Every fault that held has been answered in the
 specification, and the last two columns name the run or check that shows the
 fix and its status, with the run that measured it: release 1.1's run R2,
-later runs, and release 1.3's run R5.
+later runs, release 1.3's run R5 and release 1.4's run R6.
 
 At release 1.1 every case holds except five. R5, C2 and C3 concern the NoC
 output registers, which run R2 clocks 45 to 69 ps after the top's mean at
@@ -75,6 +75,12 @@ measured them; those of R5 are the release's. In R5's top sign-off the
 bench passes on the RTL and the gate-level check on the synthesised and
 final netlists of both levels, as in R2, so every status that cites the
 bench in run R2 stands for R5 too.
+
+The release run of 1.4, R6 (runs/r6_release.rst), is a ``make signoff`` on a
+clean clone of a commit whose design, constraints and flow are release
+1.3's. It rebuilt R5's final databases byte for byte, and its sign-off
+figures equal theirs, so every status that names R5 stands for R6, and
+release 1.4 is signed off. Every case holds except G3.
 
 The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists
@@ -330,7 +336,7 @@ to the credit.
        +193.2 ps at SS. Does not hold in release run R3, built by make:
        ``noc_rdy`` at -41.2 ps after the third timing round's repair,
        through OA211 gates left among the queue's entries (fixed in
-       91f297e). Holds in release run R5: the
+       91f297e). Holds in release runs R5 and R6: the
        output registers stand within 14.7 ps of the top's mean at SS
        (sign-off), and in an STA run of its own on sign-off's
        database, parasitics and constraints at SS, ``noc_rdy`` keeps
@@ -369,9 +375,9 @@ The review gave these cases (C1 to C6).
        tree step's largest error was 14.9 ps at slow and 23.3 ps at fast,
        and the flat spread 79.3 ps at SS and 64.8 ps at FF. Does not hold
        in release run R4: 117.7 ps at SS, after the useful-skew ECO moved
-       the spine stage a stage later. Holds in release run R5, where that
-       ECO keeps each group within the clock's latest sink: 91.6 ps at SS
-       and 57.5 ps at FF
+       the spine stage a stage later. Holds in release runs R5 and R6,
+       where that ECO keeps each group within the clock's latest sink:
+       91.6 ps at SS and 57.5 ps at FF
    * - C2
      - With a 30 ps window at the port registers, a partition whose pin is
        20 ps late and whose own spread is 40 ps puts a credit register 43 ps
@@ -386,7 +392,7 @@ The review gave these cases (C1 to C6).
        against 44.5 ps, from the NoC output registers (R1: 25.5 ps). Holds
        in run T10 at the top: 38.7 ps at SS, 27.8 ps at TT, 20.9 ps at FF,
        and in run T11: 17.3 ps at SS, 12.0 ps at TT, 9.8 ps at FF. Holds at
-       both levels in release run R5: 14.7 ps at SS, 9.7 ps at TT and
+       both levels in release runs R5 and R6: 14.7 ps at SS, 9.7 ps at TT and
        7.4 ps at FF at the top, 13.9 ps in the partition
    * - C3
      - The trunk was said to cost no margin, yet a port path shares no clock
@@ -404,7 +410,7 @@ The review gave these cases (C1 to C6).
        groups are aimed at the mean again, and ``noc_rdy`` misses by
        10.1 ps. Holds in run T11: ``noc_rdy`` keeps +11.9 ps and the NoC
        outputs +193.2 ps at SS. Does not hold in release run R3 (see R5).
-       Holds in release run R5 (see R5)
+       Holds in release runs R5 and R6 (see R5)
    * - C4
      - A clock gate that joins the merge's line early splits the release
        loop into two trees, each charged OCV.

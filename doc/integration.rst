@@ -11,14 +11,13 @@ copy takes its own ``core_clk`` and ``hclk``, its own two resets, its own
 decodes only ``haddr[11:0]``, so the register map of the Goslarite-RSQ
 interface (Registers) applies to each copy inside the window that you give it.
 
-Figures come from the release run R5 of release 1.3 (runs/r5_release.rst),
-where a figure names R5. R5 continued the release run R4 (``make signoff``
-from a clean clone, runs/r4_release.rst) in its clone from the top's
-useful-skew ECO on, so the partition of R5 is R4's. Figures that name run
-R2 (release 1.1) are of the same partition (R4's final partition netlist is
-byte for byte R2's) and of R2's top, whose pins, outline and chains R4 and
-R5 keep. Release 1.3 is signed off at both levels; the open items at the
-end of this page say what is still missing.
+Figures come from the release run R6 of release 1.4 (runs/r6_release.rst),
+a ``make signoff`` on a clean clone, which rebuilt the final databases of
+the release run R5 byte for byte (R4's up to the top's second timing
+round). A figure that names R5 is therefore also R6's. Figures that name run R2 (release 1.1) are of the same
+partition (its final netlist is byte for byte R2's) and of R2's top, whose
+pins, outline and chains R4 to R6 keep. Release 1.4 is signed off at both
+levels; the open items at the end of this page say what is still missing.
 
 Outline and keep-outs
 =====================
@@ -60,7 +59,7 @@ Pins
 Every signal pin stands on the outline and reaches 0.5 um into it. The
 Goslarite-RSQ pin assignment gives each bus with its edge, layer and position
 range, generated from the final databases of run R2 and written again,
-unchanged, from those of run R5. In outline:
+unchanged, from those of runs R5 and R6. In outline:
 
 .. list-table::
    :header-rows: 1
@@ -168,21 +167,21 @@ power of the sustained workload.
    * - each partition
      - 1.5%
      - 0.78% ``VDD``, 0.84% ``VSS``
-     - R4 (R5's partition)
+     - R6
    * - top, from micro-bumps every 50 um a rail to the partitions' pins
      - 1.5%
      - 0.68% ``VDD``, 0.93% ``VSS``
-     - R5
+     - R6
    * - block, both levels added
      - 3%
      - about 1.8% (partition and top added)
-     - R5
+     - R6
 
 None of the 3% is left over for the chip, so the drop of your own package,
 bumps and grid down to the M9 straps comes on top, within your own budget.
 Sign-off's power for one copy at the typical corner in the sustained
-workload is 372.5 mW (run R5; 372.5 mW in R4, 372.6 mW in R2), of which 44.3 mW for each partition with
-its register files and the rest for the top's own cells. The register
+workload is 372.5 mW (run R6, as in R5 and R4; 372.6 mW in R2), of which
+44.3 mW for each partition with its register files and the rest for the top's own cells. The register
 files' share (39.2 mW a partition) rests on the kit's typical-only model of
 a macro with no layout and on the specification's assumption of 3 mW for
 each macro, so treat these figures as estimates.
@@ -217,7 +216,7 @@ and fabric that face a copy at that mean, which means reaching the copy's
 clock pin earlier than them by the insertion below, at every corner. The
 views carry the same insertion in their timing arcs.
 
-.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, run R5)
+.. list-table:: Mean clock arrival at the top's registers, from the clock pin driven by a BUFx4 (sign-off, runs R5 and R6)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -254,7 +253,7 @@ The partitions' registers are balanced to the same mean through each
 partition's insertion delay (253.8 ps at SS, 191.8 ps at TT and 157.5 ps at
 FF from the partition's clock pin to the mean of its flops, run R2). Over
 every ``core_clk`` flop and register-file clock pin of both levels, flat
-timing of run R5 gives a mean of 647.3 ps (609.0 to 700.5 ps, late
+timing of run R6 (as R5) gives a mean of 647.3 ps (609.0 to 700.5 ps, late
 arrivals) at SS and 413.9 ps (387.0 to 444.5 ps) at FF, behind the BUFx4:
 a spread of 91.6 ps at SS and 57.5 ps at FF, within the specified 100 ps.
 
@@ -321,7 +320,7 @@ the views give every scan flop in order.
 
 A flushed chain shows its input at its output after as many shift cycles as
 it has flops, inverted where the table says so. The scan shift runs on the
-netlists of runs R2 and R5 flushed all ten chains, of the lengths above.
+netlists of runs R2, R5 and R6 flushed all ten chains, of the lengths above.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -479,12 +478,13 @@ few seconds.
 Open items
 ==========
 
-Release 1.3 has no open sign-off item: both levels give SIGNOFF PASS and
-flat timing passes in both modes (run R5). Release 1.2's two open items are
-closed in R5: the top's clock pin slew (28.4 ps at TT, against 60.3 ps on
-the two flops of ``u_fabric_reset_sync`` in R4) and the flat clock spread
-(91.6 ps at SS and 57.5 ps at FF, against 117.7 ps at SS in R4). These
-items remain, each with the run that measured it.
+Release 1.4 has no open sign-off item: both levels give SIGNOFF PASS and
+flat timing passes in both modes, in a ``make signoff`` on a clean clone
+(run R6). The top's clock pin slew (28.4 ps at TT) and the flat clock
+spread (91.6 ps at SS and 57.5 ps at FF), release 1.2's two open items, are
+closed since R5. If you rebuild the views with ``make signoff``, compare
+them with the release's figures above. These items remain, each with the
+run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -493,14 +493,14 @@ items remain, each with the run that measured it.
    * - Item
      - Figure and cause
      - Run
-   * - build record
-     - R5 built the top's last two ECO stages again in R4's clone; no
-       ``make signoff`` has run from a clean clone of release 1.3. If you
-       rebuild the views with ``make signoff``, compare them with the
-       release's figures above
-     - R5
    * - scan capture
      - capture can load unknown read data from the register files, whose
        read gates take ``scan_en``; the release includes no capture
        patterns (design review case G3)
      - none
+   * - timing views
+     - each Liberty view has one clock-to-output arc per output pin, the
+       slowest path's, and no early arc, so hold read through the views is
+       optimistic (23.4 ps on a partition's ``head_data[543]`` at FF); time
+       hold flat, or with an early derate on the block's arcs
+     - R2

@@ -14,16 +14,17 @@ the link for each flit that leaves. The block is built in ASAP7 with
 400 MHz. The ports, formats and registers are given in the Goslarite-RSQ
 interface, and this page derives the sizes, rules and margins behind them.
 
-Measured figures on this page name their run. The release run of 1.3 is R5
-(runs/r5_release.rst), which continued the release run of 1.2, R4
-(runs/r4_release.rst), in R4's clone from the top's useful-skew ECO on.
-Their partition is byte for byte the partition of release 1.1's run R2, so
-every partition figure that names R2 is also R5's. Figures of the top that
-name R2 are release 1.1's, and those that name R4 are R5's up to the top's
-second timing round. R5's top figures (setup +7.6 ps at SS, hold +6.1 ps at
-FF, port register skew 14.7 ps at SS, static drop 0.68% and 0.93% at
-micro-bumps, clock pin slew 28.4 ps at TT, power 372.5 mW, core clock
-spread 91.6 ps at SS across both levels) are in its record and in the
+Measured figures on this page name their run. The release run of 1.4 is R6
+(runs/r6_release.rst), a ``make signoff`` on a clean clone. It rebuilt the
+final databases of the release run R5 byte for byte (the final netlist and
+DEF of every stage). Its partition's final netlist is byte for byte that of
+release 1.1's run R2, so every partition figure that names R2 is also R6's.
+Its top is R4's up to the second timing round and R5's after it, so top
+figures that name R4 up to that round, or R5, are R6's too. Figures of the
+top that name R2 are release 1.1's. R6's top figures (setup +7.6 ps at SS,
+hold +6.1 ps at FF, port register skew 14.7 ps at SS, static drop 0.68% and
+0.93% at micro-bumps, clock pin slew 28.4 ps at TT, power 372.5 mW, core
+clock spread 91.6 ps at SS across both levels) are in its record and in the
 README's table of targets.
 
 Levels and units

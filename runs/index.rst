@@ -261,6 +261,16 @@ taken.
      - 0
      - 4,955
      - :doc:`r5_release`
+   * - R6
+     - both
+     - release run of 1.4: ``make signoff`` on a clean clone of 5edf763, whole and without a stop; every stage's final netlist and DEF equal R5's, both levels SIGNOFF PASS (28 and 29 items), checks all pass, flat timing passes in both modes (spread 91.6 ps at SS)
+     - +7.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 4,955
+     - :doc:`r6_release`
    * - B1
      - both
      - bench and mutants on RTL

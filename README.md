@@ -11,31 +11,32 @@ the link for each flit that leaves, and exposes enables, the credit pool and
 error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
-![The routed top of the release run R5, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r5.png)
+![The routed top of the release run R6, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r6.png)
 
 ## Release
 
-Release 1.3 is commit e25e718, as built by the release run R5
-(runs/r5_release.rst). Its layout was built at e281953, and the top's
-sign-off ran at 51992a0, which empties signoff/pending; e25e718 changes
-only which checks `make signoff` runs beside the top's sign-off and which
-after it (see Status), no stage and no check. It is **signed off**: the partition and the top
-each give SIGNOFF PASS in a whole `signoff run` (28 and 29 items), flat
-timing passes in both modes with the core clock spread at 91.6 ps at SS,
-and every project check passes. signoff/pending is empty.
+Release 1.4 is commit 5edf763, as built by the release run R6
+(runs/r6_release.rst), a `make signoff` on a clean clone with a build folder
+of its own. It is **signed off**: the partition and the top each give
+SIGNOFF PASS in a whole `signoff run` (28 and 29 items), flat timing passes
+in both modes with the core clock spread at 91.6 ps at SS, and every project
+check passes. signoff/pending is empty.
 
-R5 is not a `make signoff` from a clean clone. It continued the
-release run R4 in R4's clone (a clean clone of 91f297e; runs/r4_release.rst)
-once commit e281953 had changed the top's useful-skew ECO and added a clock
-pin slew repair to it: make built the useful-skew ECO and the third timing
-round again, then the top's sign-off, the checks, views and pins, flat
-timing and the boundary table ran. The partition and the top up to its
-second timing round are R4's; the partition's ECO and the top's clock ECO
-ran with 91f297e's eco_util.tcl, whose route call has no retry on DRT-1231,
-and no route of R4 or R5 met DRT-1231. The top's first sign-off in R5 failed only on
-the pending row of the fixed slew miss and on a coverage compile that the
-kernel ended for lack of memory; 51992a0 empties signoff/pending, and the
-top's whole sign-off ran again alone and passed.
+Release 1.4's design, constraints, flow and checks are those of release 1.3
+(commit e25e718); the commits between them change only the README, the
+documents and the run records. R6 built R5's layout again byte for byte (the
+final netlist and DEF of every stage, and the GDS but for its dates; R5's
+stages up to the top's second timing round are R4's), and every sign-off
+figure equals R5's, so the figures below are those of both releases.
+
+Release 1.3 is commit e25e718, as built by the release run R5
+(runs/r5_release.rst). It is signed off with the same figures, but R5 was
+not a `make signoff` from a clean clone: it continued the release run R4 in
+R4's clone (a clean clone of 91f297e; runs/r4_release.rst) from the top's
+useful-skew ECO on, once commit e281953 had changed that ECO and added a
+clock pin slew repair to it, and the top's whole sign-off ran a second time
+alone at 51992a0, after the first had failed on a stale pending row and on a
+coverage compile that the kernel ended for lack of memory.
 
 Release 1.2 is commit 75c9253, as built by the release run R4. It is not
 signed off: the top's clock pin slew was 60.3 ps at TT against 60 ps on the
@@ -57,37 +58,38 @@ power (e3f2775) and the NoC output registers' enable (7f2eb58).
 
 ## Targets and results
 
-Figures are from the release run R5 of release 1.3, its layout built at
-e281953 and the top signed off at 51992a0 (runs/r5_release.rst;
-runs/index.rst lists the runs), on the release's final databases. Its partition is R4's, byte for byte R2's and R3's final netlist,
-with the same figures.
+Figures are from the release run R6 of release 1.4, a `make signoff` on a
+clean clone of commit 5edf763 (runs/r6_release.rst; runs/index.rst lists the
+runs), on the release's final databases. Every stage's final netlist and DEF
+equal those of the release run R5 (R4's up to the top's second timing
+round), and the partition's final netlist is byte for byte that of run R2.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition +7.6 ps, top +7.6 ps (sign-off); flat +7.7 ps, +27.2 ps on the paths across the boundary | R5 51992a0 (partition R4) | met |
-| hold at FF | partition +2.5 ps, top +6.1 ps (+5.9 ps at SS) (sign-off); flat +6.1 ps at FF and +5.9 ps at SS, +8.0 ps across the boundary, in both modes | R5 | met |
-| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R5 bench | met on RTL and netlists |
-| last beat to release, at most 12 cycles | 10 with one spine stage | R5 bench | met |
-| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R5 bench | met |
-| SLVT at most 32% of cells | 2.95% over both levels (4,354 of 147,560 logic cells) | R5 | met |
-| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R5 | met |
-| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R5 | met |
-| core clock skew 100 ps across both levels | 91.6 ps at SS (82.6 ps on early arrivals), 57.5 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R5 | met |
-| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 14.7 ps at SS, 9.7 ps at TT, 7.4 ps at FF | R5 | met |
-| static IR drop 3% (1.5% a level) | partition 0.78% VDD, 0.84% VSS; top 0.68% VDD, 0.93% VSS, fed at micro-bumps every 50 um a rail | R5 | met at each level |
-| idle power at most 15% of full load | 0.0890: 5.90 mW idle against 66.34 mW in the workload, standard cells of both levels | R5 | met |
-| clock pin slew 60 ps at TT | partition 34.7 ps; top 28.4 ps | R5 | met |
-| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R5 | met |
-| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R5 | met |
-| scan shift, four-state reset | ten chains flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R5 | met |
+| core clock 889 ps at SS with OCV, setup | partition +7.6 ps, top +7.6 ps (sign-off); flat +7.7 ps, +27.2 ps on the paths across the boundary | R6 5edf763 | met |
+| hold at FF | partition +2.5 ps, top +6.1 ps (+5.9 ps at SS) (sign-off); flat +6.1 ps at FF and +5.9 ps at SS, +8.0 ps across the boundary, in both modes | R6 | met |
+| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R6 bench | met on RTL and netlists |
+| last beat to release, at most 12 cycles | 10 with one spine stage | R6 bench | met |
+| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R6 bench | met |
+| SLVT at most 32% of cells | 2.95% over both levels (4,354 of 147,560 logic cells) | R6 | met |
+| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R6 | met |
+| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R6 | met |
+| core clock skew 100 ps across both levels | 91.6 ps at SS (82.6 ps on early arrivals), 57.5 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R6 | met |
+| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 14.7 ps at SS, 9.7 ps at TT, 7.4 ps at FF | R6 | met |
+| static IR drop 3% (1.5% a level) | partition 0.78% VDD, 0.84% VSS; top 0.68% VDD, 0.93% VSS, fed at micro-bumps every 50 um a rail | R6 | met at each level |
+| idle power at most 15% of full load | 0.0890: 5.90 mW idle against 66.34 mW in the workload, standard cells of both levels | R6 | met |
+| clock pin slew 60 ps at TT | partition 34.7 ps; top 28.4 ps | R6 | met |
+| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R6 | met |
+| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R6 | met |
+| scan shift, four-state reset | ten chains flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R6 | met |
 
-The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items,
-R4). The top gives **SIGNOFF PASS** in a whole `signoff run` (29 items, R5
-at 51992a0), the record check among them (every main figure within 2% of
-runs/signoff.csv, T11's rows). The top's worst setup path is
-`u_link7/head_data[217]` into the spine stage (+7.6 ps at SS), its worst
-hold path inside the merge (+5.9 ps at SS, +6.1 ps at FF); power 372.5 mW at
-TT in the workload run, 354.7 mW of it the partitions.
+The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items),
+and so does the top (29 items), the record check among them (every main
+figure within 2% of runs/signoff.csv, T11's rows), both in R6. The top's
+worst setup path is `u_link7/head_data[217]` into the spine stage (+7.6 ps
+at SS), its worst hold path inside the merge (+5.9 ps at SS, +6.1 ps at
+FF); power 372.5 mW at TT in the workload run, 354.7 mW of it the
+partitions.
 
 Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) first gave SIGNOFF
 PASS on the top, on R2's partition, with a top synthesised by the
@@ -104,40 +106,31 @@ partition's pins), mutants and coverage in CI, the hand-off views (`make
 views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
 (`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
 routed database, and sign-off of both levels with flat timing and every
-project check passing (release 1.3, run R5).
+project check passing, from a `make signoff` on a clean clone (release 1.4,
+run R6).
 
-Closed since release 1.2 (commit e281953, run R5):
+Closed since release 1.3 (run R6):
 
-- the top's clock pin slew at TT: 28.4 ps in R5, against 60.3 ps on the two
-  flops of `u_fabric_reset_sync` in R4. The useful-skew ECO stage now puts
-  a buffer midway in front of each register clock pin over 55 ps at SS
-  (flow/rsq_top/clock_slew.tcl); in R5 one buffer drives those two flops;
-- the flat core clock spread at SS: 91.6 ps in R5, against 117.7 ps in R4.
-  The useful-skew ECO no longer moves a clock group later than the latest
-  core clock sink of both levels; in R5 it kept the spine stage where R4
-  had moved it a stage later, and the third timing round repaired the
-  1.3 ps miss it had moved it for.
+- a `make signoff` from a clean clone of the release, whole and without a
+  stop: R5 had continued R4's clone from the useful-skew ECO on. R6 also
+  built the partition's ECO and the top's clock ECO with the present
+  eco_util.tcl, which R4 had kept from 91f297e;
+- `make signoff` runs the project's checks again: from commit 5bcfedf to
+  e25e718 the list of checks to run beside the top's sign-off was expanded
+  before the checks were named, and R4 and R5 ran them by separate make
+  calls. In R6 the recipe ran every check itself;
+- the top's coverage compile (about 14 GB) no longer shares the machine
+  with the two checks that compile the final netlists with Verilator: in
+  R5's first top sign-off the kernel ended it for lack of memory. Since
+  e25e718 those checks run after the top's sign-off; in R6 the top's coverage
+  item passed beside the other checks, the views and the pins.
 
 Open:
 
-- no `make signoff` has run from a clean clone of the release: R5
-  continued R4's clone from the useful-skew ECO (Release). A clean run would
-  also build the partition's ECO and the top's clock ECO with the present
-  eco_util.tcl, which R4 kept from 91f297e; that run has not been made;
-- `make signoff` ran no project check but flat timing from commit 5bcfedf
-  on: the list of checks to run beside the top's sign-off was expanded
-  before the checks were named. R4 and R5 ran the checks by separate make
-  calls. e25e718 fixes the list (`make -n signoff` names the checks); no
-  whole `make signoff` has run with it;
-- R3's routing failure has not come back: no route of R4 or R5 met
+- R3's routing failure has not come back: no route of R4, R5 or R6 met
   DRT-1231, so the retry that eco_util.tcl makes on it has not run on a
-  real stop, and the cause of R3's 48 violations is not found;
-- the top's coverage compile needs about 14 GB: in R5's first top sign-off,
-  beside the checks and views, the kernel ended it for lack of memory
-  (the item then errs, and the run fails); the sign-off alone passed it.
-  Since e25e718 `make signoff` runs the two checks that compile the final
-  netlists with Verilator after the top's sign-off, not beside it; that
-  order has not yet run in a whole `make signoff`.
+  real stop. The cause of R3's 48 violations is not found, and R3's
+  databases are no longer kept, so only a new stop can show it.
 
 A known weakness, not a sign-off item: scan capture can load unknown read
 data from the register files, whose read gates take `scan_en` (design
@@ -148,7 +141,8 @@ top's timing through them can differ from flat timing (45 ps on the reset
 path in run T9, 18 ps of hold on the head outputs in run R2); flat timing is
 the check that covers it.
 
-Release 1.3 (run R5) is **signed off**: SIGNOFF PASS at both levels, flat timing and every project check pass.
+Release 1.4 (run R6) is **signed off**: SIGNOFF PASS at both levels, flat
+timing and every project check pass, from a `make signoff` on a clean clone.
 
 ## Using the repository
 
@@ -167,7 +161,7 @@ Other targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` |
+| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` (4 h 51 min on a clean clone in run R6) |
 | `make signoff-top TOP_BUILT=1 SIGNOFF_ARGS=--record` | the top's whole `signoff run` again on its built databases, writing its figures to runs/signoff.csv (`signoff-link` likewise); run T11 ran the same `signoff run` command by hand |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
