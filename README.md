@@ -154,9 +154,10 @@ It runs signoff's lock, design and bench checks on both levels with mutants
 and coverage on the top, the four-state reset run, the partition's flow
 through placement with its floorplan and scan chain checks, the top's
 synthesis, and signoff's early constraint check on both levels, as four jobs
-side by side (787 s on a clean clone of commit edf6cb1, with an empty HOME,
-alone on the machine; 1,021 s at commit d74a5f2 beside a timing ECO round of
-run R4).
+side by side (550 s on a clean clone of commit 8804915 and 787 s at
+commit edf6cb1, each with an empty HOME and alone on the machine; 1,021 s at
+commit d74a5f2 beside a timing ECO round of run R4).
+
 Other targets:
 
 | Command | What it does |
