@@ -83,8 +83,8 @@ signoff-top: $(TOP_DONE)
 # two checks that simulate the final netlists with Verilator run after it:
 # in run R5 the kernel ended sign-off's coverage compile (14.3 GB) for lack
 # of memory while they ran beside it. Flat timing reads the parasitics that
-# sign-off extracts, so it runs after it, and the boundary table after flat
-# timing. Both lists are expanded where they are used, since CHECKS is set
+# sign-off extracts, so it runs after it, and the boundary table and the
+# views' accuracy after flat timing. Both lists are expanded where they are used, since CHECKS is set
 # below: from commit 5bcfedf to e281953 SIGNOFF_BESIDE was expanded at once,
 # and make signoff ran views and pins beside the top's sign-off but none of
 # the checks other than flat timing (the runs R4 and R5 ran them by
@@ -97,7 +97,7 @@ signoff:
 	fail=0; \
 	$(MAKE) -k -j2 --output-sync=target signoff-top $(SIGNOFF_BESIDE) TOP_BUILT=1 || fail=1; \
 	$(MAKE) -k -j2 --output-sync=target $(SIGNOFF_AFTER) check-flat TOP_BUILT=1 || fail=1; \
-	$(MAKE) -k boundary TOP_BUILT=1 || fail=1; \
+	$(MAKE) -k boundary view-accuracy TOP_BUILT=1 || fail=1; \
 	exit $$fail
 
 # the project's own checks on the final databases and netlists, after the

@@ -40,7 +40,10 @@ TOP_VIEW_LINK = $(abspath $(TOP_LINK_VIEWS))
 top_view_run = FLOW_HOME=$(FLOW_HOME) RSQ_ROOT=$(CURDIR) TOP_VIEW_CORNER=$(1) \
   TOP_VIEW_RESULTS=$(TOP_FINAL_RESULTS) TOP_VIEW_LINK=$(TOP_VIEW_LINK) TOP_VIEW_OUTPUT=$(VIEWS)/rsq_top \
   openroad -no_init -threads $(VIEW_THREADS) -exit flow/rsq_top/views.tcl \
-  > $(VIEWS)/rsq_top/$(1).log 2>&1 || (tail -20 $(VIEWS)/rsq_top/$(1).log; false)
+  > $(VIEWS)/rsq_top/$(1).log 2>&1 || (tail -20 $(VIEWS)/rsq_top/$(1).log; false); \
+  python3 flow/common/view_arcs.py $(VIEWS)/rsq_top/rsq_top_$(1)_late.lib \
+    $(VIEWS)/rsq_top/rsq_top_$(1)_margins.tsv $(VIEWS)/rsq_top/rsq_top_$(1).lib && \
+  rm $(VIEWS)/rsq_top/rsq_top_$(1)_late.lib $(VIEWS)/rsq_top/rsq_top_$(1)_margins.tsv
 
 top-views: $(TOP_DONE)
 	mkdir -p $(VIEWS)/rsq_top
@@ -75,3 +78,22 @@ BOUNDARY_RUN ?= the flat timing run in build/checks/flat
 .PHONY: boundary
 boundary:
 	scripts/boundary_slack.py build/checks/flat $(TOP_FINAL_RESULTS)/6_final.def doc/boundary_slack.rst "$(BOUNDARY_RUN)"
+
+# the views' arcs against flat timing, at each partition pin group and top
+# port group, on sign-off's netlists and parasitics at SS and FF
+VIEW_ACCURACY := $(CURDIR)/build/checks/view_accuracy
+view_accuracy_run = FLOW_HOME=$(FLOW_HOME) ACCURACY_OUT=$(VIEW_ACCURACY) FLAT_CORNER=$(1) \
+  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/rsq_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/rsq_top/parasitics/$(1).spef \
+  $(if $(2),ACCURACY_LINK_LIB=$(LINK_BUILD)/abstract/rsq_link_$(2).lib,FLAT_LINK_NETLIST=$(SIGNOFF_OUT)/rsq_link/layout/final.v \
+  FLAT_LINK_SPEF=$(SIGNOFF_OUT)/rsq_link/parasitics/$(1).spef) \
+  sta -no_init -no_splash -exit -threads 1 scripts/view_accuracy.tcl \
+  > $(VIEW_ACCURACY)/$(if $(2),view,flat)_$(1).log 2>&1
+.PHONY: view-accuracy
+view-accuracy:
+	rm -rf $(VIEW_ACCURACY)
+	mkdir -p $(VIEW_ACCURACY)
+	( $(call view_accuracy_run,SS,slow) ) & ( $(call view_accuracy_run,FF,fast) ) & \
+	  ( $(call view_accuracy_run,SS,) ) & ( $(call view_accuracy_run,FF,) ) & \
+	  fail=0; for job in 1 2 3 4; do wait -n || fail=1; done; \
+	  grep -h "view_accuracy: PASS" $(VIEW_ACCURACY)/*.log; test $$fail = 0
+	scripts/view_accuracy.py $(VIEW_ACCURACY) $(VIEWS)/rsq_top | tee $(VIEW_ACCURACY)/table.txt

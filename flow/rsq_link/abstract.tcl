@@ -73,10 +73,14 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# write the timing view of this corner, and the LEF once
-write_timing_model -library_name rsq_link_$corner -cell_name rsq_link $output/rsq_link_$corner.lib
-puts "abstract: wrote $output/rsq_link_$corner.lib"
+# write the late view of this corner, and the LEF once
+write_timing_model -library_name rsq_link_$corner -cell_name rsq_link $output/rsq_link_${corner}_late.lib
+puts "abstract: wrote $output/rsq_link_${corner}_late.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output/rsq_link.lef
   puts "abstract: wrote $output/rsq_link.lef"
 }
+
+# measure the early arcs and derated checks that the late view leaves out
+source $root/flow/common/view_margins.tcl
+write_view_margins $root/constraints/rsq_link.func.sdc $output/rsq_link_${corner}_margins.tsv

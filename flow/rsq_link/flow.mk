@@ -129,15 +129,18 @@ link-check: link-place
 
 # Write the hand-off views from the final database, one corner an openroad run,
 # because with several corners loaded every view gets the slow corner's
-# clock to output.
+# clock to output. Each run writes the late view and the margins that give
+# its outputs' early arcs and its derated checks, which view_arcs.py joins.
 link_abstract_run = FLOW_HOME=$(FLOW_HOME) RSQ_ROOT=$(CURDIR) LINK_BUILD=$(LINK_BUILD) \
   LINK_VIEW_RESULTS=$(LINK_FINAL_RESULTS) \
   LINK_VIEW_CORNER=$(1) openroad -no_init -threads 8 -exit $(LINK_DIR)/abstract.tcl \
-  > $(LINK_BUILD)/abstract/$(1).log 2>&1 || (tail -20 $(LINK_BUILD)/abstract/$(1).log; false)
+  > $(LINK_BUILD)/abstract/$(1).log 2>&1 || (tail -20 $(LINK_BUILD)/abstract/$(1).log; false); \
+  python3 flow/common/view_arcs.py $(LINK_BUILD)/abstract/rsq_link_$(1)_late.lib \
+    $(LINK_BUILD)/abstract/rsq_link_$(1)_margins.tsv $(LINK_BUILD)/abstract/rsq_link_$(1).lib
 
 LINK_ABSTRACT := $(LINK_BUILD)/abstract/rsq_link_typ.lib
 
-$(LINK_ABSTRACT): $(LINK_FINAL_RESULTS)/6_final.gds $(LINK_DIR)/abstract.tcl
+$(LINK_ABSTRACT): $(LINK_FINAL_RESULTS)/6_final.gds $(LINK_DIR)/abstract.tcl flow/common/view_arcs.py
 	mkdir -p $(LINK_BUILD)/abstract
 	$(call link_abstract_run,slow)
 	$(call link_abstract_run,fast)

@@ -48,10 +48,14 @@ foreach clock {core_clk hclk} {
 report_worst_slack -max
 report_worst_slack -min
 
-# write the timing view of this corner, and the LEF once
-write_timing_model -library_name rsq_top_$corner -cell_name rsq_top $output/rsq_top_$corner.lib
-puts "views: wrote $output/rsq_top_$corner.lib"
+# write the late view of this corner, and the LEF once
+write_timing_model -library_name rsq_top_$corner -cell_name rsq_top $output/rsq_top_${corner}_late.lib
+puts "views: wrote $output/rsq_top_${corner}_late.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output/rsq_top.lef
   puts "views: wrote $output/rsq_top.lef"
 }
+
+# measure the early arcs and derated checks that the late view leaves out
+source $root/flow/common/view_margins.tcl
+write_view_margins $root/constraints/rsq_top.func.sdc $output/rsq_top_${corner}_margins.tsv
