@@ -6,99 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
 
-# Place a clock buffer at x y (um) on the input net and return its output net.
-proc rsq_clock_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-# Return the box (um) around the instances of the given pins.
-proc rsq_term_box {terms} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box {}
-  foreach term $terms {
-    set inst_box [[$term getInst] getBBox]
-    set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2.0 / $dbu}]
-    if {![llength $box]} {
-      set box [list $x $y $x $y]
-    } else {
-      lassign $box x0 y0 x1 y1
-      set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-    }
-  }
-  return $box
-}
-
-# Split pins in two across the longer side of their box: at its middle while
-# that side is longer than the given span, so that outlying registers get
-# short leaf nets of their own, and at the median below it, so that dense
-# groups split into equal counts.
-proc rsq_split_halves {terms span} {
-  lassign [rsq_term_box $terms] x0 y0 x1 y1
-  set vertical [expr {($y1 - $y0) >= ($x1 - $x0)}]
-  set axis [expr {$vertical ? "yMin" : "xMin"}]
-  set keyed [lmap term $terms {list [[[$term getInst] getBBox] $axis] $term}]
-  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set half [expr {[llength $sorted] / 2}]
-  if {max($x1 - $x0, $y1 - $y0) > $span} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set middle [expr {($vertical ? ($y0 + $y1) : ($x0 + $x1)) / 2.0 * $dbu}]
-    set half 0
-    foreach pair [lsort -integer -index 0 $keyed] {
-      if {[lindex $pair 0] < $middle} {
-        incr half
-      }
-    }
-  }
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
-
-# Return the largest leaf that splitting the pins to the given depth leaves.
-proc rsq_largest_leaf {terms depth span} {
-  if {$depth == 0} {
-    return [llength $terms]
-  }
-  set largest 0
-  foreach part [rsq_split_halves $terms $span] {
-    if {[llength $part]} {
-      set largest [expr {max($largest, [rsq_largest_leaf $part [expr {$depth - 1}] $span])}]
-    }
-  }
-  return $largest
-}
-
-# Build a clock tree by hand below the input net, a buffer at the centre of
-# each group's box and two halves below it, down to the given depth, where a
-# buffer drives the registers. Every register stands the same number of
-# buffers below the input. Return the number of leaves.
-proc rsq_split_tree {name master input terms depth span} {
-  lassign [rsq_term_box $terms] x0 y0 x1 y1
-  set net [rsq_clock_buffer $name $master [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $input]
-  if {$depth == 0} {
-    foreach term $terms {
-      $term connect $net
-    }
-    return 1
-  }
-  set leaves 0
-  set side 0
-  foreach part [rsq_split_halves $terms $span] {
-    if {[llength $part]} {
-      incr leaves [rsq_split_tree ${name}_$side $master $net $part [expr {$depth - 1}] $span]
-    }
-    incr side
-  }
-  return $leaves
-}
+source [file join [file dirname [file normalize [info script]]] .. common split_tree.tcl]
 
 # Return the instance that drives a net, or NULL.
 proc rsq_driver {net} {
@@ -327,9 +235,65 @@ foreach branch {merge queue spine} {
     $branch [llength $flops] $gates $line_length $end_y]
 }
 
+# give the fabric clock's outlying registers a leaf of their own
+# The tree builder hung the two flops of u_fabric_reset_sync, which stand
+# beside hresetn's pin at the die's bottom edge, 130 um from the other fabric
+# registers, on a leaf net whose driver stood 87 um above them: 60.3 ps of
+# clock pin slew at TT in run R4, mended by a buffer after routing until
+# release 1.4. A register this far from the median of its domain now gets a
+# buffer beside it before the tree is built.
+set hclk_net [[$block findBTerm hclk] getNet]
+set fabric_registers {}
+foreach term [$hclk_net getITerms] {
+  if {[$term isInputSignal] && ![string match ICG* [[[$term getInst] getMaster] getName]]} {
+    lappend fabric_registers $term
+  }
+}
+set fabric_outlier_um 40.0
+proc rsq_term_centre {term} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$term getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set centres [lmap term $fabric_registers {rsq_term_centre $term}]
+set xs [lsort -real [lmap centre $centres {lindex $centre 0}]]
+set ys [lsort -real [lmap centre $centres {lindex $centre 1}]]
+set median_x [lindex $xs [expr {[llength $xs] / 2}]]
+set median_y [lindex $ys [expr {[llength $ys] / 2}]]
+set outliers {}
+foreach term $fabric_registers centre $centres {
+  lassign $centre x y
+  if {abs($x - $median_x) + abs($y - $median_y) > $fabric_outlier_um} {
+    lappend outliers $term
+  }
+}
+set leaf 0
+while {[llength $outliers]} {
+  lassign [rsq_term_centre [lindex $outliers 0]] x0 y0
+  set group {}
+  set rest {}
+  foreach term $outliers {
+    lassign [rsq_term_centre $term] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $hand_span} {
+      lappend group $term
+    } else {
+      lappend rest $term
+    }
+  }
+  lassign [rsq_term_box $group] x0 y0 x1 y1
+  set leaf_net [rsq_clock_buffer clock_fabric_leaf_$leaf $hand_master \
+    [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $hclk_net]
+  foreach term $group {
+    $term connect $leaf_net
+  }
+  puts [format "cts_pre: fabric clock leaf %d for %d registers at %.1f %.1f, %.1f um from the median" \
+    $leaf [llength $group] $x0 $y0 [expr {abs($x0 - $median_x) + abs($y0 - $median_y)}]]
+  incr leaf
+  set outliers $rest
+}
+
 # list the nets that get a tree: each branch's registers, every spine clock
 # gate's output and the fabric clock with its gates
-set hclk_net [[$block findBTerm hclk] getNet]
 lappend tree_nets [$hclk_net getName]
 foreach term [$hclk_net getITerms] {
   set inst [$term getInst]
