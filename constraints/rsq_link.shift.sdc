@@ -11,9 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# Hold scan_en and test_mode high because this mode times the chain in shift,
-# with every clock gate open and the reset controlled from the port.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high, which is static in test and keeps the reset under the
+# port's control. scan_en is timed as a port below, so its tree to every SE
+# and TE pin is checked at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -39,6 +39,7 @@ set_load 5 [all_outputs]
 #
 #   ports                                  dir  outside   top  partition  max    min
 #   lnk_vld lnk_sof lnk_data scan_in       in      4000   980       4973  5000   -20
+#   scan_en                                in      4000   980       4973  5000   -20
 #   lnk_crd scan_out                       out     4000   980       4973  5000   -20
 #   rst_n                                  in         -  4980       4973  5000    80
 #   cfg_en cfg_pool rel                    in         -  4980       4973  5000     0
@@ -46,8 +47,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# link interface and scan chain
-set port_inputs [get_ports {lnk_vld lnk_sof lnk_data[*] scan_in}]
+# link interface, scan chain and scan enable
+set port_inputs [get_ports {lnk_vld lnk_sof lnk_data[*] scan_in scan_en}]
 set_input_delay {*}$outside -max 5000 $port_inputs
 set_input_delay {*}$outside -min -20 $port_inputs
 set port_outputs [get_ports {lnk_crd[*] scan_out}]

@@ -17,9 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# Hold scan_en and test_mode high because this mode times the chains in shift,
-# with every clock gate open and the resets controlled from their ports.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high, which is static in test and keeps the resets under
+# their ports' control. scan_en is timed as a port below, so its tree to
+# every SE and TE pin is checked at the shift clocks.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -41,6 +41,7 @@ set_load 5 [all_outputs]
 #   ports                                      clock     dir   delay
 #   lnk*_* noc_* scan_in[8:0] scan_out[8:0]    core_clk  both   4000
 #   AHB-Lite, scan_in[9] scan_out[9]           hclk      both   4000
+#   scan_en                                    both      in     4000
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
@@ -61,9 +62,18 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
+# scan enable
+# It reaches the scan flops and clock gates of both domains, so it gets the
+# budget against each clock, and each SE or TE pin is checked against its own.
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+
 # clock crossings
 # The configuration handshake, the counter snapshot and the core reset status
-# cross between the two clocks through two-flop synchronisers, and no chain
+# cross between the two clocks, with synchronisers on the request, the
+# acknowledge and the status and held data qualified by them, and no chain
 # mixes the clocks. Bound every crossing to one shift period and remove the
 # hold checks, because the tester's two clocks have no phase relation.
 set crossing_bound 10000

@@ -84,13 +84,9 @@ foreach file [list $link_netlist $top_netlist] {
 if {[catch {link_design -no_black_boxes rsq_top} message]} {
   flat_stop "link_design rsq_top failed: $message"
 }
-set flat_links {}
-for {set index 0} {$index < 8} {incr index} {
-  set instance [get_cells -quiet u_link$index]
-  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "rsq_link"} {
-    flat_stop "u_link$index is not an instance of rsq_link"
-  }
-  lappend flat_links u_link$index
+set flat_links [lsort -dictionary [lmap instance [get_cells -quiet -filter "ref_name == rsq_link" *] {get_full_name $instance}]]
+if {[llength $flat_links] != 8} {
+  flat_stop "rsq_top holds [llength $flat_links] instances of rsq_link, not 8"
 }
 set instance_count [llength [get_cells -hierarchical *]]
 puts "flat_load: linked rsq_top with [llength $flat_links] rsq_link instances, $instance_count instances in all ([flat_elapsed])"
@@ -159,7 +155,7 @@ foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S.*)$} $line -> name]} {
     continue
   }
-  set level [expr {[regexp {^u_link[0-7]/} $name] ? "partition" : "top"}]
+  set level [expr {[lindex [split $name /] 0] in $::flat_links ? "partition" : "top"}]
   if {$section eq "whole"} {
     set pin [get_pins -quiet $name]
     if {[llength $pin] > 0} {
@@ -192,23 +188,6 @@ if {[catch {read_sdc $sdc_file} message]} {
   flat_stop "read_sdc $sdc_file: $message"
 }
 puts "flat_load: read $sdc_file ([flat_elapsed])"
-
-# Hold the scan enable at the scan flops in shift
-# With its test enable held at 1 by case analysis, OpenSTA passes no rising
-# edge through an ICG cell, which would leave every register behind a clock
-# gate untimed. The scan flops' SE pins get the constant instead of the port,
-# so that the gates stay transparent to the clock.
-if {$flat_mode eq "shift"} {
-  set scan_enables {}
-  foreach pin [get_pins -hierarchical -quiet */SE] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend scan_enables $pin
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  puts "flat_load: scan_en held at 1 on [llength $scan_enables] scan flop SE pins instead of its port"
-}
 
 # Derate the register files
 # The top's constraints do not reach them, and each partition derates them by

@@ -46,7 +46,7 @@ against = "mean"
 
 # ports whose far end is a top port hold 20 ps of arrival error themselves
 [[timing.port]]
-name = ["lnk_*", "scan_in", "scan_out"]
+name = ["lnk_*", "scan_in", "scan_out", "scan_en"]
 modes = ["shift"]
 input_ns = [-0.020, 5.0]
 output_ns = [-0.020, 5.0]

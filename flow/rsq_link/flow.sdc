@@ -3,8 +3,9 @@
 source $::env(RSQ_ROOT)/constraints/rsq_link.func.sdc
 
 # Free the test controls in the flow, so that scan_en gets a buffer tree to
-# every scan flop and clock gate, and the scan inputs get hold repair. Both
-# sign-off modes hold them constant by case analysis.
+# every scan flop and clock gate, and the scan inputs get hold repair.
+# Sign-off's functional mode holds both by case analysis, and its shift mode
+# times scan_en as a port at the shift clock.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
