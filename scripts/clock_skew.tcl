@@ -62,7 +62,8 @@ proc latency {pin edge side} {
 }
 
 proc group_of {name} {
-  if {[regexp {^(u_link[0-7])/} $name -> instance]} {
+  set instance [lindex [split $name /] 0]
+  if {$instance in $::flat_links} {
     return $instance
   }
   return top
@@ -119,7 +120,7 @@ proc summary {entries} {
 puts "clock_skew: core_clk latency at $flat_corner, late arrivals in ps (early-arrival spread in the last column)"
 puts [format "clock_skew:   %-16s %6s %9s %9s %9s %9s %9s" group pins earliest latest mean spread early]
 set results {}
-set order {top u_link0 u_link1 u_link2 u_link3 u_link4 u_link5 u_link6 u_link7 partitions flops "register files" "both levels"}
+set order [list top {*}$flat_links partitions flops "register files" "both levels"]
 foreach group $order {
   if {![dict exists $groups $group]} {
     lappend skew_failures "no sink of $group has a core_clk arrival"

@@ -254,10 +254,22 @@ proc rsq_scan_stitch {} {
   foreach {bit clock} $::env(SCAN_CHAINS) {
     dict set chain_clock $bit $clock
   }
+  # give each hardened block's chain a bit, in the order of the instance names
   set block_chains [dict create]
-  if { [info exists ::env(SCAN_BLOCK_CHAINS)] } {
-    foreach {bit inst_name clock} $::env(SCAN_BLOCK_CHAINS) {
-      dict set block_chains $bit [list $inst_name $clock]
+  if { [info exists ::env(SCAN_BLOCK_MASTER)] } {
+    set block_names {}
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] == $::env(SCAN_BLOCK_MASTER) } {
+        lappend block_names [$inst getName]
+      }
+    }
+    if { [llength $block_names] == 0 } {
+      error "scan_stitch: no instance of $::env(SCAN_BLOCK_MASTER)"
+    }
+    set bit 0
+    foreach inst_name [lsort -dictionary $block_names] {
+      dict set block_chains $bit [list $inst_name $::env(SCAN_BLOCK_CLOCK)]
+      incr bit
     }
   }
   set sync_patterns {*sync_q*}

@@ -81,9 +81,8 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_FLOORPLAN_TCL = $(RSQ_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_post.tcl
 export SCAN_CHAINS = 8 core_clk 9 hclk
-export SCAN_BLOCK_CHAINS = 0 u_link0 core_clk 1 u_link1 core_clk 2 u_link2 core_clk \
-  3 u_link3 core_clk 4 u_link4 core_clk 5 u_link5 core_clk 6 u_link6 core_clk \
-  7 u_link7 core_clk
+export SCAN_BLOCK_MASTER = rsq_link
+export SCAN_BLOCK_CLOCK = core_clk
 
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
