@@ -128,11 +128,14 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[9]}]
 
 # clock crossings
 # The configuration handshake, the counter snapshot and the core reset status
-# are the only paths between the two asynchronous clocks, and each is caught
-# by a two-flop synchroniser. Bound every one of them to one core_clk period,
-# so that held data settles before the synchronised request or toggle that
-# qualifies it. Their hold checks are removed because the clocks have no
-# phase relation.
+# are the only paths between the two asynchronous clocks. The handshake's
+# request and acknowledge and the reset status are caught by two-flop
+# synchronisers. The held data (u_cfg_sync's xfer_* transfer register,
+# u_ahb_regs's cnt_index* counter index and u_err_count's snapshot*) is not
+# synchronised: it holds still while the synchronised request or acknowledge
+# that qualifies it is in flight. Bound every crossing to one core_clk period,
+# so that the held data settles before that request or acknowledge arrives.
+# Their hold checks are removed because the clocks have no phase relation.
 set crossing_bound 889
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]

@@ -13,7 +13,8 @@ set timing_failures {}
 suppress_msg 1010
 
 proc level_of {name} {
-  if {[regexp {^(u_link[0-7])/} $name -> instance]} {
+  set instance [lindex [split $name /] 0]
+  if {$instance in $::flat_links} {
     return $instance
   }
   return top
@@ -220,6 +221,48 @@ foreach {side check} {max setup min hold} {
   puts "flat_timing: $check reported ([flat_elapsed])"
   puts [format "flat_timing: RESULT %s %s %s worst %.2f tns %.2f under %d boundary_worst %s boundary_under %d" \
     $flat_mode $flat_corner $check $worst $tns $under_count $boundary_worst $crossing_under]
+}
+
+# Check the reset's promised minimum at each partition
+# The top promises each partition that rst_n arrives at least 80 ps after the
+# mean clock arrival at its registers, so that the partition puts no delay
+# cells on it. The arrival is read at the top's driver of the pin, which is
+# never later than the pin.
+if {$flat_mode eq "func" && $flat_corner eq "FF"} {
+  set reset_promise 80.0
+  set clock_sums {}
+  foreach pin [all_registers -clock_pins] {
+    set instance [lindex [split [get_full_name $pin] /] 0]
+    if {$instance ni $flat_links} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} continue
+    dict lappend clock_sums $instance [expr {($early + $late) / 2.0}]
+  }
+  foreach instance $flat_links {
+    set arrivals [expr {[dict exists $clock_sums $instance] ? [dict get $clock_sums $instance] : {}}]
+    set count [llength $arrivals]
+    set sum [expr {$count ? [tcl::mathop::+ {*}$arrivals] : 0.0}]
+    set drivers {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $instance/rst_n]]] {
+      if {[lindex [split [get_full_name $pin] /] 0] ni $flat_links && [get_property $pin direction] eq "output"} {
+        lappend drivers $pin
+      }
+    }
+    if {$count == 0 || [llength $drivers] != 1} {
+      lappend timing_failures "reset: cannot read rst_n or the clock arrivals of $instance"
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    set arrival [expr {min([get_property $drivers arrival_min_rise], [get_property $drivers arrival_min_fall])}]
+    set margin [expr {$arrival - $mean}]
+    puts [format "flat_timing: RESET %s rst_n %.1f ps after the mean clock arrival %.1f ps of %d registers (promised %.0f)" \
+      $instance $margin $mean $count $reset_promise]
+    if {$margin < $reset_promise} {
+      lappend timing_failures [format "reset: rst_n reaches %s %.1f ps after its mean clock arrival, under %.0f" \
+        $instance $margin $reset_promise]
+    }
+  }
 }
 
 # Measure the clock skew in the same session
