@@ -128,10 +128,11 @@ foreach label $labels level [list $link $copied $top $total] {
 
 # judge the combined share
 set share [expr {100.0 * [dict get $total SL] / [dict get $total cells]}]
-set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
 puts [format "check_slvt_share: SLVT %d of %d logic cells, %.2f%% against a limit of %.2f%%" \
   [dict get $total SL] [dict get $total cells] $share $limit]
-puts "check_slvt_share: $verdict"
-if {$verdict ne "PASS"} {
+if {$share > $limit} {
+  puts [format "check_slvt_share: FAIL SLVT share %.2f%% over the limit of %.2f%%" $share $limit]
+  puts "check_slvt_share: FAIL"
   exit 1
 }
+puts "check_slvt_share: PASS"
