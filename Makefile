@@ -136,6 +136,23 @@ check-flat:
 	  FLAT_LINK_SPEF_FF=$(SIGNOFF_OUT)/rsq_link/parasitics/FF.spef \
 	  scripts/flat_timing.sh -o build/checks/flat
 
+# Sign-off's netlists and parasitics, linked into a plain folder for the
+# faults of the top's sign-off. A fault's copy of the project holds only the
+# report of each sign-off run's folder, so its check-flat reads these instead
+# (SIGNOFF_OUT=build/faults/signoff). Run it after each level's sign-off.
+.PHONY: fault-inputs
+FAULT_SIGNOFF := build/faults/signoff
+fault-inputs:
+	@for level in rsq_top rsq_link; do \
+	  for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do \
+	    [ -r $(SIGNOFF_OUT)/$$level/$$file ] || { echo "fault-inputs: no $(SIGNOFF_OUT)/$$level/$$file"; exit 1; }; \
+	    mkdir -p $(FAULT_SIGNOFF)/$$level/$$(dirname $$file); \
+	    ln -f $(SIGNOFF_OUT)/$$level/$$file $(FAULT_SIGNOFF)/$$level/$$file 2>/dev/null \
+	      || cp -f $(SIGNOFF_OUT)/$$level/$$file $(FAULT_SIGNOFF)/$$level/$$file || exit 1; \
+	    echo "fault-inputs: $(FAULT_SIGNOFF)/$$level/$$file"; \
+	  done; \
+	done
+
 # idle against full standard-cell power, from the bench's idle and workload
 # runs simulated on the final netlists
 check-idle-power:
