@@ -110,3 +110,51 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Faults for the project's own checks, each planted in a copy of the project
+# and its build. The final databases and netlists are the timing ECOs'.
+[[fault]]
+patch = "tests/cases/four_state_noc_vld_reset.patch"
+command = "make check-four-state"
+says = "four_state_reset_tb: X on noc_vld[0]"
+
+[[fault]]
+name = "slvt_swap"
+build = "SWAP_ODB=build/rsq_link/eco/results/6_final.odb openroad -no_init -exit tests/cases/slvt_swap.tcl"
+command = "make check-slvt TOP_BUILT=1"
+says = "check_slvt_share: FAIL SLVT share"
+needs = ["build/rsq_link/eco/results/6_final.odb", "build/rsq_top/eco3/results/6_final.odb"]
+
+[[fault]]
+name = "channel_wide"
+build = "WIDEN_ODB=build/rsq_top/eco3/results/6_final.odb openroad -no_init -exit tests/cases/channel_wide.tcl"
+command = "make check-utilization TOP_BUILT=1"
+says = "check_utilization: FAIL channel u_link0 to the west die edge"
+needs = ["build/rsq_link/eco/results/6_final.odb", "build/rsq_top/eco3/results/6_final.odb"]
+
+[[fault]]
+name = "scan_chain_break"
+build = "tests/cases/scan_chain_break.sh build/rsq_link/eco/results/6_final.v"
+command = "make check-scan-shift TOP_BUILT=1"
+says = "scan_shift_sim: a chain did not shift as its chain file says"
+needs = ["build/rsq_link/eco/results/6_final.v", "build/rsq_top/eco3/results/6_final.v"]
+
+[[fault]]
+name = "idle_gate_open"
+build = "tests/cases/idle_gate_open.sh build/rsq_link/eco/results/6_final.v"
+command = "make check-idle-power TOP_BUILT=1"
+says = "idle_power: idle power is over the limit"
+needs = ["build/rsq_link/eco/results/6_final.v", "build/rsq_link/eco/results/6_final.spef",
+         "build/rsq_top/eco3/results/6_final.v", "build/rsq_top/eco3/results/6_final.spef"]
+release = true
+
+# Flat timing in a copy reads sign-off's outputs from make fault-inputs.
+[[fault]]
+name = "flat_clock_late"
+build = "tests/cases/flat_clock_late.sh build/faults/signoff/rsq_top/parasitics/SS.spef build/faults/signoff/rsq_top/parasitics/FF.spef"
+command = "make check-flat TOP_BUILT=1 SIGNOFF_OUT=build/faults/signoff"
+says = "clock_skew: FAIL late spread"
+needs = ["build/faults/signoff/rsq_top/layout/final.v", "build/faults/signoff/rsq_top/parasitics/SS.spef",
+         "build/faults/signoff/rsq_top/parasitics/FF.spef", "build/faults/signoff/rsq_link/layout/final.v",
+         "build/faults/signoff/rsq_link/parasitics/SS.spef", "build/faults/signoff/rsq_link/parasitics/FF.spef"]
+release = true
