@@ -170,13 +170,16 @@ Other targets:
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
 | `make bumps` | signoff/rsq_top.bumps.toml, the micro-bump feed points of the top's static drop analysis, from its final database's M9 straps |
+| `make fault-inputs` | links sign-off's netlists and parasitics of both levels into build/faults/signoff for the flat timing fault; run it after each level's sign-off and before `signoff run --release` |
 | `make boundary` | doc/boundary_slack.rst, the flat worst slack through each pin group of each partition instance, from `make check-flat` |
 | `make link-place`, `make top-place` | one level's flow through placement, into build/ |
 | `make model` | the two Murphi protocol models (needs Debian's rumur; outside CI) |
 | `make help` | every target |
 
-The project's own checks measure what `signoff` does not. Each was seen to
-fail on a doctored input.
+The project's own checks measure what `signoff` does not. Each one has a
+fault in the top's sign-off configuration (a `[[fault]]` with its bad input
+under tests/cases/), which `signoff run` plants in a copy of the project and
+its build, and which the check must catch.
 
 | Target | Script | What it checks |
 |---|---|---|
@@ -186,6 +189,29 @@ fail on a doctored input.
 | `check-idle-power` | scripts/idle_power.sh | idle against workload standard-cell power from the bench's runs (15%) |
 | `check-slvt` | scripts/check_slvt_share.tcl | SLVT share over both levels (32%) |
 | `check-utilization` | scripts/check_utilization.tcl | partition utilization and plain channel widths |
+
+In `signoff run --only faults` on the build of the release run R6, at
+commit d54e2a3, every fault was caught and every check passed on a clean
+copy. The run used a copy of signoff/rsq_top.toml without the release flags,
+because `--release` refuses `--only`, and took 1,691 s with two faults at a
+time (`-j 2`). The times below are those of the check on the clean copy and
+with its fault.
+
+| Target | Fault (tests/cases/) | What fails | Time, clean and faulted |
+|---|---|---|---|
+| `check-four-state` | four_state_noc_vld_reset.patch: the NoC valid register without its reset | `noc_vld` unknown from the first cycle after reset | 1 s, 1 s |
+| `check-slvt` | slvt_swap.tcl: 45% of the partition's logic cells swapped to SLVT | 35.89% SLVT over both levels | 2 s, 3 s |
+| `check-utilization` | channel_wide.tcl: the top's die 12 um wider to the west | four outer channels of 14.16 um | 1 s, 3 s |
+| `check-scan-shift` | scan_chain_break.sh: one scan input in the partition's netlist tied to 0 | the eight partition chains, each stuck after 342 flops | 186 s, 182 s |
+| `check-idle-power` | idle_gate_open.sh: the partition's datapath clock gate held open | idle ratio 0.1924 (0.0890 clean) | 651 s, 652 s |
+| `check-flat` | flat_clock_late.sh: the top's clock net into `u_link3` 100 times as resistive | core clock spread 130.3 ps at SS, and setup and hold | 665 s, 647 s |
+
+The idle power and flat timing faults are planted only with `--release`.
+The other four take 319 s in every sign-off of the top (`signoff run
+signoff/rsq_top.toml --only faults -j 2`, on the same build). A
+fault's copy of the build holds only the report of a sign-off run's folder,
+so the flat timing fault reads sign-off's netlists and parasitics from
+build/faults/signoff, which `make fault-inputs` links after sign-off.
 
 ## Tools
 
