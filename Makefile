@@ -75,7 +75,7 @@ SIGNOFF_ARGS ?=
 signoff-link: link-abstract
 	signoff run signoff/rsq_link.toml $(LINK_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_link $(SIGNOFF_ARGS)
 
-signoff-top: $(TOP_DONE)
+signoff-top: $(TOP_DONE) fault-inputs
 	signoff run signoff/rsq_top.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_top $(SIGNOFF_ARGS)
 
 # The partition's sign-off runs beside the top's flow, and the top's beside
@@ -136,20 +136,24 @@ check-flat:
 	  FLAT_LINK_SPEF_FF=$(SIGNOFF_OUT)/rsq_link/parasitics/FF.spef \
 	  scripts/flat_timing.sh -o build/checks/flat
 
-# Sign-off's netlists and parasitics, linked into a plain folder for the
-# faults of the top's sign-off. A fault's copy of the project holds only the
-# report of each sign-off run's folder, so its check-flat reads these instead
-# (SIGNOFF_OUT=build/faults/signoff). Run it after each level's sign-off.
+# Each level's final netlist and parasitics, linked into a plain folder
+# laid out as a sign-off run folder, for the flat fault of the top's sign-off.
+# A fault's copy of the project holds only the report of each sign-off run's
+# folder, so its check-flat reads these (SIGNOFF_OUT=build/faults/signoff).
+# The flow's final extraction equals sign-off's but for the names' escapes
+# (release run R6), and both corners share it, so the folder is written
+# before the top's sign-off, which then plants the fault.
 .PHONY: fault-inputs
 FAULT_SIGNOFF := build/faults/signoff
 fault-inputs:
-	@for level in rsq_top rsq_link; do \
-	  for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do \
-	    [ -r $(SIGNOFF_OUT)/$$level/$$file ] || { echo "fault-inputs: no $(SIGNOFF_OUT)/$$level/$$file"; exit 1; }; \
-	    mkdir -p $(FAULT_SIGNOFF)/$$level/$$(dirname $$file); \
-	    ln -f $(SIGNOFF_OUT)/$$level/$$file $(FAULT_SIGNOFF)/$$level/$$file 2>/dev/null \
-	      || cp -f $(SIGNOFF_OUT)/$$level/$$file $(FAULT_SIGNOFF)/$$level/$$file || exit 1; \
-	    echo "fault-inputs: $(FAULT_SIGNOFF)/$$level/$$file"; \
+	@for pair in rsq_top:$(TOP_FINAL_RESULTS) rsq_link:$(LINK_FINAL_RESULTS); do \
+	  level=$${pair%%:*}; results=$${pair#*:}; \
+	  mkdir -p $(FAULT_SIGNOFF)/$$level/layout $(FAULT_SIGNOFF)/$$level/parasitics || exit 1; \
+	  for pair in 6_final.v:layout/final.v 6_final.spef:parasitics/SS.spef 6_final.spef:parasitics/FF.spef; do \
+	    source=$$results/$${pair%%:*}; target=$(FAULT_SIGNOFF)/$$level/$${pair#*:}; \
+	    [ -r $$source ] || { echo "fault-inputs: no $$source"; exit 1; }; \
+	    ln -f $$source $$target 2>/dev/null || cp -f $$source $$target || exit 1; \
+	    echo "fault-inputs: $$target from $$source"; \
 	  done; \
 	done
 
