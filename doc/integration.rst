@@ -401,8 +401,12 @@ input and that every output carries 5 fF.
      - 1,473
 
 In scan shift every data port has 4,000 ps outside of the 10,000 ps period.
-``scan_en`` and ``test_mode`` are held by case analysis in both modes and
-have no budget.
+``scan_en`` is timed in the shift mode as a port of both clocks: your tester
+must change it between 0 and 4,000 ps after the mean clock arrival of each
+domain, as for the other ports, and it reaches every SE and TE pin well
+inside the period. The functional mode holds it low by case analysis.
+``test_mode`` is static in test, held high in the shift mode and low in the
+functional mode, and has no budget.
 
 Views
 =====
@@ -428,7 +432,11 @@ or check the block flat.
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
      - timing models at SS, FF and TT, each written by an openroad run that
        loads only that corner, from the functional SDC without any driving
-       cell. The top's models were timed with the partition's.
+       cell. Every output has a late and an early clock-to-output arc,
+       marked ``sdf_cond : "late"`` and ``"early"``, without derates, so that
+       your derates apply to them as to any cell. Every input's setup and
+       hold carry the level's derates and no clock uncertainty. The top's
+       models were timed with the partition's.
    * - ``LEVEL.v``
      - final netlist without physical-only cells, with the partitions as
        instances of ``rsq_link``

@@ -8,6 +8,22 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set out $::env(ACCURACY_OUT)
 set corner $::env(FLAT_CORNER)
 
+# read the top's constraints without the ports' driving cells
+# The views are written from ideal edges at the ports, so that a chip's own
+# drivers add to them, and both sessions are timed so.
+set sdc [open [file join $root constraints rsq_top.func.sdc]]
+set kept {}
+foreach line [split [read $sdc] \n] {
+  if {![string match {set_driving_cell *} [string trim $line]]} {
+    lappend kept $line
+  }
+}
+close $sdc
+set sdc_file $out/rsq_top.func.ideal_$corner.sdc
+set sdc [open $sdc_file w]
+puts $sdc [join $kept \n]
+close $sdc
+
 # load the top with the partition's views, or both levels flat
 if {[info exists ::env(ACCURACY_LINK_LIB)]} {
   set kind view
@@ -24,11 +40,12 @@ if {[info exists ::env(ACCURACY_LINK_LIB)]} {
   link_design rsq_top
   read_spef $::env(FLAT_TOP_SPEF)
   set ::clock_tree_built 1
-  read_sdc [file join $root constraints rsq_top.func.sdc]
+  read_sdc $sdc_file
 } else {
   set kind flat
   set ::env(FLAT_MODE) func
   set ::env(FLAT_OUT) $out/flat_$corner
+  set ::env(FLAT_SDC) $sdc_file
   source [file join $root scripts flat_load.tcl]
 }
 puts "view_accuracy: $kind session at $corner loaded"

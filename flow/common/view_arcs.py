@@ -2,12 +2,16 @@
 """Early and late output arcs in one timing view."""
 
 # write_timing_model writes one clock-to-output arc a pin, the late
-# arrival's, and checks from underated delays. The margins file gives each
-# output's late less early arrival, underated, and each input's setup and
-# hold from derated paths. An output's early twin is its late arc less that
-# difference. OpenSTA keeps two arcs between one pair of pins only where
-# their sdf_cond differ, and takes the smaller in early analysis and the
-# larger in late analysis.
+# arrival's, and checks from underated delays. Its arc's table adds the
+# driver's delay at each load to the path's arrival, which already holds the
+# driver's delay at the real load, so the table reads late by the driver's
+# own delay at that load (44 ps on a hold delay cell at SS). The margins
+# file gives each output's late and early arrival at the SDC's load,
+# underated, and each input's setup and hold from derated paths. Each arc is
+# shifted to the late arrival there, and its early twin to the early one.
+# OpenSTA keeps two arcs between one pair of pins only where their sdf_cond
+# differ, and takes the smaller in early analysis and the larger in late
+# analysis.
 
 import re
 import sys
@@ -67,39 +71,55 @@ def shifted(body, group, change):
     return body
 
 
-def early_twin(body, rise, fall, slew_ratio):
-    body = labelled(body, "early")
-    for group, delta in (("cell_rise", rise), ("cell_fall", fall)):
+def table_at(body, group, load):
+    match = re.search(r'%s\([^)]*\)\s*\{([^}]*)\}' % group, body, flags=re.S)
+    values = [float(value) for value in re.search(r'values\("([^"]*)"\)', match.group(1)).group(1).split(",")]
+    index = re.search(r'index_1\("([^"]*)"\)', match.group(1))
+    if not index:
+        return values[0]
+    loads = [float(value) for value in index.group(1).split(",")]
+    position = 0
+    while position < len(loads) - 2 and load > loads[position + 1]:
+        position += 1
+    share = (load - loads[position]) / (loads[position + 1] - loads[position])
+    return values[position] + share * (values[position + 1] - values[position])
+
+
+def pinned(body, label, load, rise, fall, slew_ratio):
+    body = labelled(body, label)
+    for group, arrival in (("cell_rise", rise), ("cell_fall", fall)):
         if group in body:
-            body = shifted(body, group, lambda value, delta=delta: value - delta)
-    for group in ("rise_transition", "fall_transition"):
-        if group in body:
-            body = shifted(body, group, lambda value: value * slew_ratio)
+            offset = arrival - table_at(body, group, load)
+            body = shifted(body, group, lambda value, offset=offset: value + offset)
+    if slew_ratio != 1.0:
+        for group in ("rise_transition", "fall_transition"):
+            if group in body:
+                body = shifted(body, group, lambda value: value * slew_ratio)
     return body
 
 
 def checked(body, kind, rise, fall):
     for group, value in (("rise_constraint", rise), ("fall_constraint", fall)):
-        if value is None:
+        if value is None or group not in body:
             continue
         body = shifted(body, group, lambda old, value=value: value)
     return body
 
 
 def read_margins(path):
-    early = {}
+    arrivals = {}
     checks = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[1] == "early":
-                early[fields[0]] = tuple(float(value) for value in fields[3:6])
+            if fields[1] == "arrival":
+                arrivals[fields[0]] = tuple(float(value) for value in fields[2:8])
             elif fields[1] == "check":
                 values = [float(value) if value else None for value in fields[3:7]]
                 checks[(fields[0], fields[2])] = {"setup_rising": values[0:2], "hold_rising": values[2:4]}
             else:
                 raise ValueError("unknown margin row: %s" % line.strip())
-    return early, checks
+    return arrivals, checks
 
 
 def constraint_arcs(text, start, end):
@@ -118,7 +138,7 @@ def constraint_arcs(text, start, end):
         position = stop
 
 
-def merge(late_text, early, checks):
+def merge(late_text, arrivals, checks):
     pieces = []
     position = 0
     twins = 0
@@ -127,10 +147,12 @@ def merge(late_text, early, checks):
     for name, (start, end) in sorted(pins(late_text).items(), key=lambda item: item[1][0]):
         edits = []
         for arc_start, arc_end, body in edge_arcs(late_text, start, end):
-            if name not in early:
-                raise ValueError("output %s has no early arrival" % name)
-            twin = early_twin(body, *early[name])
-            edits.append((arc_start, arc_end, labelled(body, "late") + "\n      " + twin))
+            if name not in arrivals:
+                raise ValueError("output %s has no arrival" % name)
+            load, late_rise, late_fall, early_rise, early_fall, slew_ratio = arrivals[name]
+            late = pinned(body, "late", load, late_rise, late_fall, 1.0)
+            early = pinned(body, "early", load, early_rise, early_fall, slew_ratio)
+            edits.append((arc_start, arc_end, late + "\n      " + early))
             twins += 1
         for arc_start, arc_end, body, kind, clock in constraint_arcs(late_text, start, end):
             rise, fall = checks.get((name, clock), {}).get(kind, (None, None))
@@ -159,8 +181,8 @@ def main():
     late_path, margins_path, out_path = sys.argv[1:]
     with open(late_path) as handle:
         late_text = handle.read()
-    early, checks = read_margins(margins_path)
-    text, twins, retimed, kept = merge(late_text, early, checks)
+    arrivals, checks = read_margins(margins_path)
+    text, twins, retimed, kept = merge(late_text, arrivals, checks)
     if twins == 0 or retimed == 0:
         sys.exit("view_arcs: %d early twins and %d checks in %s" % (twins, retimed, late_path))
     with open(out_path, "w") as handle:

@@ -8,7 +8,17 @@
 proc write_view_margins {sdc_file path} {
   set margins [open $path w]
 
-  # measure each output's late less early arrival without derates
+  # measure each output's late and early arrival without derates
+  # Its arc's table is not true to that arrival at the SDC's load: its
+  # values add the driver's delay at each load to the path's arrival, which
+  # already holds the driver's delay at the real load. view_arcs.py shifts
+  # each table to the arrival at the SDC's load.
+  set sdc [open $sdc_file]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]} $text -> load]} {
+    error "view margins: $sdc_file sets no load on all outputs"
+  }
   unset_timing_derate
   foreach port [get_ports -filter "direction == output" *] {
     set pin [sta::get_port_pin $port]
@@ -16,22 +26,24 @@ proc write_view_margins {sdc_file path} {
     if {$late_slew == 0.0} {
       continue
     }
-    puts $margins [join [list [get_full_name $port] early {} \
-      [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}] \
-      [expr {[get_property $pin arrival_max_fall] - [get_property $pin arrival_min_fall]}] \
-      [expr {[get_property $pin slew_min] / $late_slew}]] \t]
+    set row [list [get_full_name $port] arrival $load]
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      lappend row [get_property $pin $property]
+    }
+    lappend row [expr {[get_property $pin slew_min] / $late_slew}]
+    puts $margins [join $row \t]
   }
 
   # restore the SDC's derates
-  set sdc [open $sdc_file]
-  foreach line [split [read $sdc] \n] {
+  foreach line [split $text \n] {
     if {[regexp {^\s*set_timing_derate\s} $line]} {
       uplevel #0 $line
     }
   }
-  close $sdc
 
   # time every input from its clock port's edge, one clock at a time
+  # An input's worst slack is that of its own clock's registers, because
+  # every input is registered in its own domain.
   set_clock_uncertainty 0 [all_clocks]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -47,7 +59,6 @@ proc write_view_margins {sdc_file path} {
   }
   set measured 0
   foreach clock [all_clocks] {
-    set clock_name [get_full_name $clock]
     set period [get_property $clock period]
     # An input whose budget counts from another clock's reference pin
     # keeps it: the SDC helper cannot replace that delay.
@@ -58,21 +69,16 @@ proc write_view_margins {sdc_file path} {
       }
     }
     foreach port $timed {
+      set pin [sta::get_port_pin $port]
       set row [list [get_full_name $port] check [get_full_name [lindex [get_property $clock sources] 0]]]
       foreach {delay offset} [list max $period min 0] {
         foreach edge {rise fall} {
-          set value {}
-          foreach end [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
-            set end_clock [get_property $end endpoint_clock]
-            if {$end_clock in {NULL {}} || [get_full_name $end_clock] ne $clock_name} {
-              continue
-            }
-            set margin [expr {$offset - [get_property $end slack]}]
-            if {$value eq "" || $margin > $value} {
-              set value $margin
-            }
+          set slack [get_property $pin slack_${delay}_$edge]
+          if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            lappend row [expr {$offset - $slack}]
+          } else {
+            lappend row {}
           }
-          lappend row $value
         }
       }
       if {[join [lrange $row 3 end] ""] ne ""} {

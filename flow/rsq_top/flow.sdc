@@ -26,3 +26,11 @@ set_false_path -setup -from $test_controls
 # scan enable a buffer tree. Repair by slew and capacitance alone left 4
 # buffers on its 4,800 pins.
 set_max_fanout 24 [current_design]
+
+# The partitions' early arcs read hold up to 9.6 ps kinder than flat timing
+# on their head outputs, because a view takes the top's wire as a lumped
+# load on the block's output driver (make view-accuracy on release 1.4's
+# layout). Derate them early by 10% in the flow, 5% below the others, so
+# that the top's hold repair covers that. Sign-off reads the views as they
+# are, and flat timing checks the boundary.
+set_timing_derate -early -cell_delay 0.90 [get_cells -filter "ref_name == rsq_link" *]
