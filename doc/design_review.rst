@@ -2,85 +2,32 @@
 Goslarite-RSQ design review
 ===========================
 
+This review holds every case found against the design, the fix that
+answers it and the run or check that shows the fix. The design as released
+is release 1.4 (commit 5edf763, run R6): both levels give SIGNOFF PASS, flat
+timing passes in both modes and every project check passes. Every case
+below holds at 1.4 except these:
+
+* G3, scan capture: capture can load unknown read data from the register
+  files, whose read gates take ``scan_en``, and the release includes no
+  capture patterns. It is planned as a functional ECO on the next release's
+  partition.
+* H1 to H7, the hand-off review of release 1.4 (the last table): each is
+  fixed in the sources after 1.4, and its fix is shown on development runs.
+  Release 1.5's release run, which is to show them on the released layout,
+  has not been made.
+
 The plan was reviewed before any design work in independent passes, each
-with only the requirements and the plan. Each pass worked concrete cases
-through the plan and kept only the faults that it could show (rows 1 to 9).
-The fixed plan was then reviewed again in independent passes, which gave five
-more cases (R1 to R5). Every fault that held has been answered in the
-specification, and the last two columns name the run or check that shows the
-fix and its status, with the run that measured it: release 1.1's run R2,
-later runs, release 1.3's run R5 and release 1.4's run R6.
-
-At release 1.1 every case holds except five. R5, C2 and C3 concern the NoC
-output registers, which run R2 clocks 45 to 69 ps after the top's mean at
-SS, over the port register window; C1's flat spread at SS is over 100 ps.
-G3 is not fixed, because the release includes no capture patterns. The
-open items of the release are these:
-
-* the top's port register skew, 69.5 ps at SS against 44.5 ps, its only
-  failing sign-off item,
-* flat hold across the boundary, -13.1 ps at FF and -18.6 ps at SS, from
-  the partitions' head outputs into the spine stage,
-* the flat core clock spread at SS, 142.8 ps against 100 ps.
-
-Release 1.1 is therefore not signed off. Release 1.0 (run R1) was not either.
-
-Run T10 rebuilt the top after release 1.1, on R2's partition, with the NoC
-output registers beside their pins and clocked at the aim. There C2 holds
-and the flat spread passes (98.7 ps at SS), although the tree step's largest
-error in C1 grew to 44.9 ps at slow before the clock ECO. R5 and C3 still
-fail on ``noc_rdy``'s setup (-10.1 ps at SS), and the top's static IR drop
-in the new band (3.36%) is a new miss.
-
-Run T11 rebuilt the top again on R2's partition, with the band below the
-partitions' top edge and the buffer trees into the band's enable gates built
-from the gates' new places. Its top gives SIGNOFF PASS and flat timing passes
-in both modes, with the core clock spread at 79.3 ps at SS and 64.8 ps at FF;
-R5, C2 and C3 hold there. T11 is not a release, and its top was synthesised
-with SLVT allowed, which make's synthesis bars, so its figures are not
-make's.
-
-The release run of 1.2, R3, built both levels by ``make signoff`` from a
-clean clone. Its partition gives SIGNOFF PASS with R2's figures, so every
-partition-level status below stands for R3 too. Its top missed ``noc_rdy``'s
-setup (-41.2 ps at SS after the third timing round's repair) through OA211
-enable gates that the placement step had left among the queue's entries,
-and the third round's route failed, so the top did not reach sign-off and no
-release was cut: R5 and C3 do not hold in R3, and C1 and C2 were not
-measured. Commit 91f297e fixes the placement step (judged at global route).
-
-The release run of 1.2, R4 (runs/r4_release.rst), built both levels by
-``make signoff`` from a clean clone of 91f297e, resumed twice in the same
-clone. Its partition is R2's again (same final netlist, SIGNOFF PASS). Its
-top meets setup (+10.9 ps at SS, ``noc_rdy`` among the worst paths) and hold
-(+5.0 ps at FF) and its port register skew is 17.7 ps at SS, so R5, C2 and
-C3 hold at the top's sign-off. Flat timing passes setup and hold in both
-modes (hold +0.8 ps at FF across the boundary, against -13.1 ps in R2), but
-C1's flat spread at SS is 117.7 ps against 100 ps: the useful-skew ECO moved
-the spine stage one stage later for a 1.3 ps setup miss, and guards only the
-port register window. The top fails sign-off on one
-measured item outside these cases, the clock pin slew of the fabric reset
-synchroniser (60.3 ps at TT against 60 ps), so release 1.2 is not signed
-off. Its idle power ratio is 0.0890, measured once commit 75c9253 had fixed
-the check's reading of its activity files.
-
-The release run of 1.3, R5 (runs/r5_release.rst), continued R4 in R4's
-clone from the top's useful-skew ECO on, once commit e281953 had held that
-ECO to the clock's latest sink and added the clock pin slew repair. Both
-levels give SIGNOFF PASS, flat timing passes in both modes and every
-project check passes, so release 1.3 is signed off. At release 1.3 every
-case below holds except G3, which is not fixed because the release includes
-no capture patterns. The statuses in the tables name the runs that
-measured them; those of R5 are the release's. In R5's top sign-off the
-bench passes on the RTL and the gate-level check on the synthesised and
-final netlists of both levels, as in R2, so every status that cites the
-bench in run R2 stands for R5 too.
-
-The release run of 1.4, R6 (runs/r6_release.rst), is a ``make signoff`` on a
-clean clone of a commit whose design, constraints and flow are release
-1.3's. It rebuilt R5's final databases byte for byte, and its sign-off
-figures equal theirs, so every status that names R5 stands for R6, and
-release 1.4 is signed off. Every case holds except G3.
+with only the requirements and the plan, which kept only the faults that
+they could show (rows 1 to 9). The fixed plan was reviewed again, which gave
+five more cases (R1 to R5). Later reviews of the clock tree (C1 to C6), of
+the clock gating after freeze (G1 to G3) and of the hand-off (H1 to H7)
+follow. The statuses name the runs that measured them. Release 1.4's run R6
+rebuilt release 1.3's run R5 byte for byte, so a status that names R5 stands
+for R6, and in R5's top sign-off the bench passes on the RTL and on the
+synthesised and final netlists of both levels, as in R2, so a status that
+cites the bench in run R2 stands for R5 too. The history of the releases and
+of their open cases is in Runs (Release history).
 
 The testbench has twelve runs. In run R2 all twelve pass on the RTL of both
 levels in sign-off's bench check, and on the synthesised and final netlists

@@ -239,15 +239,21 @@ logs (build/views/rsq_top/slow.log, fast.log, typ.log) give the insertion
 from an ideal edge at each corner; use the figure that matches the driver
 that you place at the pin.
 
-Each Liberty view carries one clock-to-output arc for each output pin, the
-slowest path's, without the derates: write_timing_model writes no separate
-early arc. At FF the partition's ``head_data[543]`` arc reads 225.2 ps where
-its derated early path reaches the pin at 201.8 ps (release run R2's
-partition). Hold read through the views is therefore optimistic by that
-much on paths from a block's outputs. The top's own flow derates the
-partitions' arcs by 0.85 early for this (flow/rsq_top/flow.sdc); flat
-timing (``make check-flat``) reads the real figure. Time hold at your level
-flat, or with a like early derate on the block's arcs.
+Each Liberty view carries a late and an early clock-to-output arc for
+every output pin, and setup and hold for every input, so that hold read
+through a view sees the block's early paths. Every port is registered, so
+an output's early arc is its one path with early timing. ``make
+view-accuracy`` sets each level's views against flat timing at the worst
+setup pin and the worst hold pin of every pin group, at SS and FF. On
+release 1.4's layout with these views (run V1) the top's ports agree within 4.7 ps,
+and the partition's pins within 14.8 ps. The largest differences are on
+the partition's ``head_data`` outputs, whose view reads the top's wire as a
+lumped load on the block's driver: late by up to 14.8 ps at SS, and early up
+to 9.6 ps at SS and 8.4 ps at FF later than flat, which is kinder to hold.
+The top's own flow derates the partitions' early arcs by 10% for this
+(flow/rsq_top/flow.sdc), and flat timing (``make check-flat``) reads the
+real figure. If you time hold at your level through the views, keep 10 ps
+of margin on paths from a block's outputs, or time them flat.
 
 The partitions' registers are balanced to the same mean through each
 partition's insertion delay (253.8 ps at SS, 191.8 ps at TT and 157.5 ps at
@@ -507,8 +513,8 @@ run that measured it.
        patterns (design review case G3)
      - none
    * - timing views
-     - each Liberty view has one clock-to-output arc per output pin, the
-       slowest path's, and no early arc, so hold read through the views is
-       optimistic (23.4 ps on a partition's ``head_data[543]`` at FF); time
-       hold flat, or with an early derate on the block's arcs
-     - R2
+     - a view's early arc on the partition's ``head_data`` outputs reads up
+       to 8.4 ps later than flat timing at FF, because the top's wire is a
+       lumped load on the block's driver; keep 10 ps of hold margin through
+       the views, or time the boundary flat
+     - V1

@@ -301,3 +301,187 @@ taken.
      - -
      - -
      - :doc:`p1_protocol_models`
+
+Release history
+===============
+
+Each release is a commit that a release run built with ``make signoff``.
+These are the releases up to 1.4, as the README gave them at 1.4.
+
+Release 1.4 is commit 5edf763, as built by the release run R6
+(runs/r6_release.rst), a ``make signoff`` on a clean clone with a build folder
+of its own. It is **signed off**: the partition and the top each give
+SIGNOFF PASS in a whole ``signoff run`` (28 and 29 items), flat timing passes
+in both modes with the core clock spread at 91.6 ps at SS, and every project
+check passes. signoff/pending is empty.
+
+Release 1.4's design, constraints, flow and checks are those of release 1.3
+(commit e25e718); the commits between them change only the README, the
+documents and the run records. R6 built R5's layout again byte for byte (the
+final netlist and DEF of every stage, and the GDS but for its dates; R5's
+stages up to the top's second timing round are R4's), and every sign-off
+figure equals R5's, so the figures below are those of both releases.
+
+Release 1.3 is commit e25e718, as built by the release run R5
+(runs/r5_release.rst). It is signed off with the same figures, but R5 was
+not a ``make signoff`` from a clean clone: it continued the release run R4 in
+R4's clone (a clean clone of 91f297e; runs/r4_release.rst) from the top's
+useful-skew ECO on, once commit e281953 had changed that ECO and added a
+clock pin slew repair to it, and the top's whole sign-off ran a second time
+alone at 51992a0, after the first had failed on a stale pending row and on a
+coverage compile that the kernel ended for lack of memory.
+
+Release 1.2 is commit 75c9253, as built by the release run R4. It is not
+signed off: the top's clock pin slew was 60.3 ps at TT against 60 ps on the
+two flops of the fabric reset synchroniser, and flat timing read a core
+clock spread of 117.7 ps at SS against 100 ps, after the useful-skew ECO had
+moved the spine stage a stage later for a 1.3 ps setup miss.
+
+Release 1.1 is commit f0c20b6, as built by the release run R2
+(runs/r2_release.rst). It is not signed off: the top failed on its port
+register skew, and flat timing missed hold across the boundary and the
+clock spread at SS. The release run R3 (runs/r3_release.rst) stopped in the
+top's third timing round, and no release was cut from it.
+
+Release 1.0 (commit 8d5b527, run R1) was not signed off: its top missed
+setup by 50.7 ps and the clock pin slew limit on 67 pins. The RTL was frozen
+at commit 8739cab (doc/plan.rst, RTL freeze); two changes came after freeze,
+each with its reason in its commit: the partition's clock gates for idle
+power (e3f2775) and the NoC output registers' enable (7f2eb58).
+
+At release 1.4 the README's status read as follows. Its release-to-credit
+figure was in fact inferred from the NoC port by the top's testbench, for
+flits that found the output queue empty, and not measured at the partition's
+pins (design review, hand-off review of release 1.4).
+
+Closed: the specification, interface and integration notes (doc/), the
+review table with the reviews of the top's clock tree and of the clock gating
+after freeze, the Murphi models (``make model``), the RTL of both levels, the
+testbench (every reset at its minimum length, release to credit at the
+partition's pins), mutants and coverage in CI, the hand-off views (`make
+views``), the pin assignment (``make pins`, doc/pins.rst) and the boundary table
+(``make boundary``, doc/boundary_slack.rst), a timing ECO stage on each level's
+routed database, and sign-off of both levels with flat timing and every
+project check passing, from a ``make signoff`` on a clean clone (release 1.4,
+run R6).
+
+Closed since release 1.3 (run R6):
+
+- a ``make signoff`` from a clean clone of the release, whole and without a
+  stop: R5 had continued R4's clone from the useful-skew ECO on. R6 also
+  built the partition's ECO and the top's clock ECO with the present
+  eco_util.tcl, which R4 had kept from 91f297e;
+- ``make signoff`` runs the project's checks again: from commit 5bcfedf to
+  e25e718 the list of checks to run beside the top's sign-off was expanded
+  before the checks were named, and R4 and R5 ran them by separate make
+  calls. In R6 the recipe ran every check itself;
+- the top's coverage compile (about 14 GB) no longer shares the machine
+  with the two checks that compile the final netlists with Verilator: in
+  R5's first top sign-off the kernel ended it for lack of memory. Since
+  e25e718 those checks run after the top's sign-off; in R6 the top's coverage
+  item passed beside the other checks, the views and the pins.
+
+Open:
+
+- R3's routing failure has not come back: no route of R4, R5 or R6 met
+  DRT-1231, so the retry that eco_util.tcl makes on it has not run on a
+  real stop. The cause of R3's 48 violations is not found, and R3's
+  databases are no longer kept, so only a new stop can show it.
+
+A known weakness, not a sign-off item: scan capture can load unknown read
+data from the register files, whose read gates take ``scan_en`` (design
+review case G3). The release includes no capture patterns. A second: the
+partition's Liberty views carry scalar constraint arcs written at an ideal
+input edge and one clock-to-output arc per pin, the slowest path's, so the
+top's timing through them can differ from flat timing (45 ps on the reset
+path in run T9, 18 ps of hold on the head outputs in run R2); flat timing is
+the check that covers it.
+
+Release 1.4 (run R6) is **signed off**: SIGNOFF PASS at both levels, flat
+timing and every project check pass, from a ``make signoff`` on a clean clone.
+
+Design review cases by release
+------------------------------
+
+The design review gave each release's open cases as follows, up to
+release 1.4.
+
+The plan was reviewed before any design work in independent passes, each
+with only the requirements and the plan. Each pass worked concrete cases
+through the plan and kept only the faults that it could show (rows 1 to 9).
+The fixed plan was then reviewed again in independent passes, which gave five
+more cases (R1 to R5). Every fault that held has been answered in the
+specification, and the last two columns name the run or check that shows the
+fix and its status, with the run that measured it: release 1.1's run R2,
+later runs, release 1.3's run R5 and release 1.4's run R6.
+
+At release 1.1 every case holds except five. R5, C2 and C3 concern the NoC
+output registers, which run R2 clocks 45 to 69 ps after the top's mean at
+SS, over the port register window; C1's flat spread at SS is over 100 ps.
+G3 is not fixed, because the release includes no capture patterns. The
+open items of the release are these:
+
+* the top's port register skew, 69.5 ps at SS against 44.5 ps, its only
+  failing sign-off item,
+* flat hold across the boundary, -13.1 ps at FF and -18.6 ps at SS, from
+  the partitions' head outputs into the spine stage,
+* the flat core clock spread at SS, 142.8 ps against 100 ps.
+
+Release 1.1 is therefore not signed off. Release 1.0 (run R1) was not either.
+
+Run T10 rebuilt the top after release 1.1, on R2's partition, with the NoC
+output registers beside their pins and clocked at the aim. There C2 holds
+and the flat spread passes (98.7 ps at SS), although the tree step's largest
+error in C1 grew to 44.9 ps at slow before the clock ECO. R5 and C3 still
+fail on ``noc_rdy``'s setup (-10.1 ps at SS), and the top's static IR drop
+in the new band (3.36%) is a new miss.
+
+Run T11 rebuilt the top again on R2's partition, with the band below the
+partitions' top edge and the buffer trees into the band's enable gates built
+from the gates' new places. Its top gives SIGNOFF PASS and flat timing passes
+in both modes, with the core clock spread at 79.3 ps at SS and 64.8 ps at FF;
+R5, C2 and C3 hold there. T11 is not a release, and its top was synthesised
+with SLVT allowed, which make's synthesis bars, so its figures are not
+make's.
+
+The release run of 1.2, R3, built both levels by ``make signoff`` from a
+clean clone. Its partition gives SIGNOFF PASS with R2's figures, so every
+partition-level status below stands for R3 too. Its top missed ``noc_rdy``'s
+setup (-41.2 ps at SS after the third timing round's repair) through OA211
+enable gates that the placement step had left among the queue's entries,
+and the third round's route failed, so the top did not reach sign-off and no
+release was cut: R5 and C3 do not hold in R3, and C1 and C2 were not
+measured. Commit 91f297e fixes the placement step (judged at global route).
+
+The release run of 1.2, R4 (runs/r4_release.rst), built both levels by
+``make signoff`` from a clean clone of 91f297e, resumed twice in the same
+clone. Its partition is R2's again (same final netlist, SIGNOFF PASS). Its
+top meets setup (+10.9 ps at SS, ``noc_rdy`` among the worst paths) and hold
+(+5.0 ps at FF) and its port register skew is 17.7 ps at SS, so R5, C2 and
+C3 hold at the top's sign-off. Flat timing passes setup and hold in both
+modes (hold +0.8 ps at FF across the boundary, against -13.1 ps in R2), but
+C1's flat spread at SS is 117.7 ps against 100 ps: the useful-skew ECO moved
+the spine stage one stage later for a 1.3 ps setup miss, and guards only the
+port register window. The top fails sign-off on one
+measured item outside these cases, the clock pin slew of the fabric reset
+synchroniser (60.3 ps at TT against 60 ps), so release 1.2 is not signed
+off. Its idle power ratio is 0.0890, measured once commit 75c9253 had fixed
+the check's reading of its activity files.
+
+The release run of 1.3, R5 (runs/r5_release.rst), continued R4 in R4's
+clone from the top's useful-skew ECO on, once commit e281953 had held that
+ECO to the clock's latest sink and added the clock pin slew repair. Both
+levels give SIGNOFF PASS, flat timing passes in both modes and every
+project check passes, so release 1.3 is signed off. At release 1.3 every
+case below holds except G3, which is not fixed because the release includes
+no capture patterns. The statuses in the tables name the runs that
+measured them; those of R5 are the release's. In R5's top sign-off the
+bench passes on the RTL and the gate-level check on the synthesised and
+final netlists of both levels, as in R2, so every status that cites the
+bench in run R2 stands for R5 too.
+
+The release run of 1.4, R6 (runs/r6_release.rst), is a ``make signoff`` on a
+clean clone of a commit whose design, constraints and flow are release
+1.3's. It rebuilt R5's final databases byte for byte, and its sign-off
+figures equal theirs, so every status that names R5 stands for R6, and
+release 1.4 is signed off. Every case holds except G3.
