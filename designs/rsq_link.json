@@ -27,41 +27,28 @@
     "sync": true
   },
   "bench": {
-    "top": "rsq_tb",
+    "top": "rsq_link_tb",
     "files": [
       "rtl/rsq_pkg.sv",
-      "rtl/rsq_sync_2ff.sv",
-      "rtl/rsq_reset_sync.sv",
-      "rtl/rsq_ahb_regs.sv",
-      "rtl/rsq_cfg_sync.sv",
-      "rtl/rsq_err_count.sv",
-      "rtl/rsq_merge.sv",
-      "rtl/rsq_head_mux.sv",
-      "rtl/rsq_noc_out.sv",
-      "rtl/rsq_top.sv",
       "tb/rsq_sram_inject_pkg.sv",
       "model/rsq_ref_pkg.sv",
-      "tb/rsq_tb_pkg.sv",
-      "tb/rsq_tb.sv"
+      "tb/rsq_link_tb.sv"
     ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 20,
-    "instance": "dut.u_link0",
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=flow",
+      "+test=releases",
       "+test=errors",
-      "+test=gaps",
-      "+test=disable",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=handshake_reset",
-      "+test=random_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=random_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=random_reset +seed=29 +verilator+rand+reset+2 +verilator+seed+29"
+      "+test=ecc",
+      "+test=credits",
+      "+test=reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=3",
+      "+test=random +seed=17",
+      "+test=random_reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

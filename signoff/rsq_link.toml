@@ -99,3 +99,14 @@ output_ns = [0.0, 0.662]
 [[retimed]]
 registers = ["u_prefetch.win_seq*"]
 reason = "synthesis keeps the window's sequence array as two 24-bit words (win_seq[0][23:0], win_seq[1][23:0]), so its register names do not match the RTL's entries of 12 bits"
+
+# power activity from the sustained part of the bench's workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
+# a credit held back past the specification's release-to-credit limit
+[[fault]]
+patch = "tests/cases/late_release_credit.patch"
+fails = "goals:bench_max_release_to_credit_cycles"
