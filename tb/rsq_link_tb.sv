@@ -1267,6 +1267,13 @@ module rsq_link_tb;
     flit.force_start = 1;
     send(flit);
     wait_tx_idle("overflow");
+
+    // an overflow flit is dropped without any write, so its marked words never reach a macro
+    flit = new_flit();
+    flit.force_start = 1;
+    mark_payload(flit, 64'h1, 8'hFF);
+    send(flit);
+    wait_tx_idle("overflow without writes");
     wait_cycles(3);
     flit = new_flit();
     flit.force_start = 1;
@@ -1483,6 +1490,19 @@ module rsq_link_tb;
     if (debt != 8) begin
       fail($sformatf("model debt %0d, expected 8", debt));
     end
+
+    // while frees repay the pool the transmitter holds nothing, so a flit is an overflow
+    flit = new_flit();
+    flit.force_start = 1;
+    send(flit);
+    wait_tx_idle("flit while the pool is repaid");
+    burst_left = 3;
+    rel_mode = REL_BURST;
+    wait_cycles(12);
+    flit = new_flit();
+    flit.force_start = 1;
+    send(flit);
+    wait_tx_idle("flit while the pool is repaid");
     rel_mode = REL_EAGER;
     settle("pool below held");
     send_stream(10);
