@@ -844,7 +844,7 @@ module rsq_tb;
     $display("FIGURE workload_to_ns %0.1f", real'(to_cycle) * period_ns);
     settle("workload");
     $display("FIGURE beat_to_release_cycles %0d", model.worst_beat_to_release);
-    $display("FIGURE release_to_credit_cycles %0d", worst_strobe_to_credit);
+    $display("FIGURE inferred_release_to_credit_cycles %0d", worst_strobe_to_credit);
     $display("FIGURE handshake_to_credit_cycles %0d", model.worst_release_to_credit);
     progress($sformatf("%0d latency samples, %0d strobe to credit samples, %0d handshake to credit samples",
                        model.beat_to_release_samples, strobe_to_credit_samples, model.release_to_credit_samples));
