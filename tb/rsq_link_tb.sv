@@ -18,6 +18,8 @@ module rsq_link_tb;
   localparam int STROBE_TO_CREDIT_MIN = 2;
   localparam int ENABLE_TO_GRANT = 3;
   localparam int EVENT_LATENCY = 2;
+
+  // The specification bounds only a release's credit, so a dropped flit's is held to the same bound.
   localparam int DROP_TO_CREDIT_LIMIT = 5;
 
   // the top's minimum core reset
@@ -178,7 +180,6 @@ module rsq_link_tb;
   int             rel_percent;
   int             burst_left;
   longint         releases;
-  longint         release_cycles[$];
 
   // values driven in the current and the previous cycle
   bit             rst_now;
@@ -190,6 +191,9 @@ module rsq_link_tb;
   // transmitter
   link_flit       tx_queue[$];
   link_flit       tx_current;
+
+  // Tests of tx_current == null went wrong in Verilator 5.046 after a call that had set it, so a flag marks
+  // the flit in assembly.
   bit             tx_active;
   int             tx_beat;
   int             tx_idle;
@@ -629,8 +633,6 @@ module rsq_link_tb;
 
   // The strobe that reaches a flit's turn for the prefetch brings it to the window
   function void note_strobe(longint now);
-    int unstrobed;
-    unstrobed = 0;
     foreach (stored[i]) begin
       if (stored[i].strobes_needed > 0) begin
         stored[i].strobes_needed--;
@@ -653,7 +655,6 @@ module rsq_link_tb;
     pops.push_back(entry);
     heads.push_back(entry);
     releases++;
-    release_cycles.push_back(now);
     note_strobe(now);
     free_flit(OWED_RELEASE, now, now + 1, en_now && en_prev);
   endfunction
