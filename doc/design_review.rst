@@ -97,7 +97,8 @@ them again. These are the runs and the subtests that the tables cite.
    * - ``workload``
      - isolated flits, then sustained traffic on all eight links, printing
        ``flits_per_kcycle``, ``beat_to_release_cycles``,
-       ``release_to_credit_cycles`` and ``handshake_to_credit_cycles``
+       ``inferred_release_to_credit_cycles`` and
+       ``handshake_to_credit_cycles``
    * - ``idle``
      - links enabled, no traffic
    * - ``flow``
@@ -133,12 +134,13 @@ them again. These are the runs and the subtests that the tables cite.
        with random initial values and every kind of reset in random traffic
 
 The bench may not reach inside the design, so it cannot see a partition's
-``rel`` pin. ``release_to_credit_cycles`` therefore takes the strobe of each
-released head that finds the output queue empty as 4 cycles before it shows
-on ``noc_vld`` (3 + ``SPINE_STAGES``, from the latency table of the
+``rel`` pin. ``inferred_release_to_credit_cycles`` therefore takes the strobe
+of each released head that finds the output queue empty as 4 cycles before
+it shows on ``noc_vld`` (3 + ``SPINE_STAGES``, from the latency table of the
 Goslarite-RSQ specification), and pairs it
 with that link's next credit at ``lnkN_crd``, which is the partition's
-``lnk_crd`` pin. The run fails if an uncontended flit's last beat does not
+``lnk_crd`` pin. The partition's own testbench drives ``rel`` and measures
+every release at the pins (Verification in the Goslarite-RSQ specification). The run fails if an uncontended flit's last beat does not
 reach ``noc_vld`` in 10 cycles, because the strobe would then be misplaced.
 ``handshake_to_credit_cycles`` is the former figure, from the NoC handshake
 to the credit.
@@ -602,11 +604,10 @@ no subtest aims at are listed under Not covered yet.
 Not covered yet
 ===============
 
-* the strobe at a partition's ``rel`` pin, which the bench infers from the
-  NoC port (see above),
-* a release together with an overflow or a CRC drop in one cycle, a skip and
-  a discard in one cycle, an immediate skip while ``noc_rdy`` is low, a change
-  of the stripe mask during a comparison, a GAP_TIMEOUT write while the gap
-  timer runs and a counter at 0xFFFF, which no subtest aims at,
+* a skip and a discard in one cycle, an immediate skip while ``noc_rdy`` is
+  low, a change of the stripe mask during a comparison, a GAP_TIMEOUT write
+  while the gap timer runs and a counter at 0xFFFF, which no subtest aims at
+  (a release together with an overflow or a CRC drop in one cycle is aimed
+  at by the partition testbench's ``errors`` run),
 * a CI check of the top's floorplan and pin sides, since the floorplan check
   covers the partition only.

@@ -114,12 +114,12 @@ Without a spine stage the last link beat reaches ``noc_vld`` in 9 cycles, agains
 specification's limit of 12. The CRC compare must use the input register's
 output in cycle 1 with no stage between, because a stage there would cost a
 cycle of that margin. The release strobe at the partition's ``rel`` pin
-(cycle 6) reaches ``lnk_crd`` in 2 cycles, against the limit of 5, and the
-testbench measures 2 cycles (run R2). At the top ports the credit shows
-before the flit's handshake, one cycle before it without a spine stage and
-two with the stage below. The testbench's handshake-to-credit figure is
-therefore −2 for an uncontended flit (run R2) and more negative under
-backpressure.
+(cycle 6) reaches ``lnk_crd`` in 2 cycles, against the limit of 5. The
+partition's testbench measures it at those two pins for every release of
+every run (see Verification). At the top ports the credit shows before the
+flit's handshake, one cycle before it without a spine stage and two with the
+stage below. The top testbench's handshake-to-credit figure is therefore −2
+for an uncontended flit (run R2) and more negative under backpressure.
 
 Layout may add at most two pipeline stages on the spine's head path, which
 gives 11 cycles. Each stage also adds one entry to the output queue. The
@@ -1750,3 +1750,192 @@ placement. Each partition has one chain, and the top has one chain on
 ``core_clk`` and one on ``hclk``, so no chain mixes clocks and no chain ends
 on a synchroniser's first stage. ``test_mode`` makes the reset synchronisers
 transparent, and ``scan_en`` drives the test enable of every clock gate.
+
+Verification
+============
+
+Each level has a self-checking testbench of its own, written from this
+specification and the Goslarite-RSQ interface. signoff runs it on the level's
+RTL in its bench, coverage and mutants checks, and on the synthesised and
+final netlists in its gate-level check.
+
+Partition testbench
+-------------------
+
+The partition's testbench ``rsq_link_tb`` (tb/rsq_link_tb.sv) has
+``rsq_link`` alone as its design, and it plays both the link's transmitter
+and the spine. As the transmitter it sends flits of nine beats, with the
+header, payload, CRC and link sequence of the interface's flit format, and
+starts a flit only while it holds a credit, unless a test asks for an
+overflow. As the spine it drives ``cfg_en``, ``cfg_pool`` and ``rel``. It
+raises ``rel`` only for a valid front, which it finds in the window by
+counting its strobes of the two previous cycles, as the merge does, so it
+can strobe one link in consecutive cycles. A model of the partition, kept
+from the pins alone, predicts these outputs in every cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pins
+     - Check
+   * - ``head_vld``, ``head_seq``, ``head_bad``
+     - the held flits in order from entry 0, each on the pins 5 cycles after
+       its last beat, or 4 cycles after the strobe that frees a prefetch entry
+       for it
+   * - ``head_data``, ``head_stat``
+     - the corrected head and its status 2 cycles after its strobe, held until
+       the next strobe (a head with ``head_bad`` is discarded, so only its
+       holding is checked)
+   * - ``lnk_crd``
+     - the pool less the flits held, 3 cycles after ``cfg_en`` rises, then a
+       credit for each release and each dropped flit unless it repays a
+       lowered pool, nothing while disabled or in reset, and the
+       transmitter's credits plus the flits held never above the pool
+   * - ``evt_crc``, ``evt_lseq``, ``evt_ovf``
+     - a pulse 2 cycles after each beat that causes one, and none otherwise
+   * - ``evt_cor``, ``evt_unc``
+     - a pulse for each decoded head with an error, in the cycle in which it
+       enters the window
+   * - ``head_held``
+     - high exactly while a flit is held, once the count has been steady for
+       4 cycles
+
+Stored errors are planted through the register file model, which flips
+chosen bits of a marked write, and the model predicts the decode from the
+syndrome table. The testbench checks the number of marked writes as well,
+since a flit that starts without a credit must write nothing.
+
+The release-to-credit figure is taken at the pins. Every strobe on ``rel``
+that the partition must credit is recorded with its cycle. Each count on
+``lnk_crd`` pays the oldest credits owed, in the order in which the partition
+frees them (the enable grant, releases and dropped flits), and a release's
+latency is the cycle of the credit that pays it less the cycle of its strobe.
+A release that is not credited within 5 cycles fails the run at once. Every
+run prints ``FIGURE release_to_credit_cycles`` with its worst latency, and
+sign-off takes the worst of the runs as
+``bench_max_release_to_credit_cycles``, which the partition's limits hold to
+5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run (``+test=``)
+     - What it drives
+   * - ``workload``
+     - 1,200 flits back to back, one every nine cycles, each released 0 to 3
+       cycles after it shows, so releases keep up. It prints
+       ``flits_per_kcycle`` over 9,000 cycles and the window that sign-off
+       takes the partition's power activity from (``workload_from_ns``,
+       ``workload_to_ns``).
+   * - ``idle``
+     - 16 training flits, then 4,000 cycles enabled with no traffic, in which
+       nothing may move (``idle_from_ns``, ``idle_to_ns``)
+   * - ``releases``
+     - single releases after waits of 0 to 19 cycles, bursts of 1 to 4
+       back-to-back strobes from a full window with traffic running, a
+       backlog of the whole pool of 128 drained at the full rate of 4 strobes
+       in 5 cycles while the link refills, and pools of 6 and 1
+   * - ``errors``
+     - bad CRC, a flit abandoned at every beat, stray beats, repeated and
+       skipped link sequences, bubbles between beats, a release in each cycle
+       around a CRC drop, overflows (with a release in the cycle of the
+       start, abandoned, on a disabled link, and marked to show that it
+       writes nothing)
+   * - ``ecc``
+     - every single payload and header bit, payload check bits, double and
+       triple errors, and double header errors that set ``head_bad`` and are
+       discarded by their strobe
+   * - ``credits``
+     - the first grant, a pool change while enabled, flits held across a
+       disable, a pool lowered below the flits held (with an overflow while
+       frees repay it), a strobe in each cycle from 3 before to 3 after
+       ``cfg_en`` falls and rises, a disable at every beat of a flit, and a
+       grant of 128 in one count
+   * - ``reset``
+     - power-up from random flop values, then ``rst_n`` in mid-traffic at 14
+       cycles and shorter, with strobes and credits in flight and garbage
+       beats during the reset, and a sof, an overflow or a stray beat in the
+       first cycles after it
+   * - ``random``, ``random_reset``
+     - random traffic, errors, release timing, backlogs and pool changes,
+       seeds 3 and 17, and seed 11 with resets from random flop values
+
+In the partition's sign-off (``signoff run signoff/rsq_link.toml --only
+lock,design,bench,coverage,mutants``, at commit ed8457f) every run passes,
+and every release of every run is credited 2 cycles after its strobe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 24 26
+
+   * - Run
+     - Cycles
+     - Releases measured
+     - ``release_to_credit_cycles``
+   * - ``workload``
+     - 10,840
+     - 1,200
+     - 2
+   * - ``idle``
+     - 4,287
+     - 16
+     - 2
+   * - ``releases``
+     - 15,368
+     - 650
+     - 2
+   * - ``errors``
+     - 1,147
+     - 61
+     - 2
+   * - ``ecc``
+     - 2,230
+     - 177
+     - 2
+   * - ``credits``
+     - 2,784
+     - 181
+     - 2
+   * - ``reset``, seed 5
+     - 3,362
+     - 312
+     - 2
+   * - ``random``, seed 3
+     - 10,113
+     - 733
+     - 2
+   * - ``random``, seed 17
+     - 10,234
+     - 733
+     - 2
+   * - ``random_reset``, seed 11
+     - 9,474
+     - 719
+     - 2
+
+The workload run gives 111.1 flits per 1,000 cycles, one in nine. The ten
+runs take 0.30 s of simulation together. Coverage is 100% of the 188 lines
+and of the 75 branches, and the mutants check catches 29 of the 30 mutants
+drawn over all modules and 20 of the 20 in control logic (two more were
+proved equivalent). The survivor inverts the test enable of the datapath
+clock gate, which then stays open; the registers behind it take the values
+that they would take with the gate, so it changes only the power.
+
+Division of work
+----------------
+
+The two testbenches share the reference model's CRC, SEC-DED and flit
+format, and divide the work by what each can see. The partition's testbench
+holds the partition to its own pins: the window, the released head, the
+events, every credit and the release-to-credit latency, under releases that
+are contended, back to back or held back. It alone drives the partition's
+coverage and mutants. The top's testbench ``rsq_tb`` drives the top's ports
+and holds the block to the NoC stream: global order, gaps, discards, the
+sustained rate, the AHB-Lite registers, the crossings and both resets. It
+cannot see a partition's ``rel`` pin, so its
+``inferred_release_to_credit_cycles`` takes the strobe from ``noc_vld``, and
+only for a head that finds the output queue empty. Its workload run still
+fails above 5 cycles, but the figure that the partition's limits hold to the
+specification's limit is the partition testbench's.
