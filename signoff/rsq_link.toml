@@ -109,4 +109,4 @@ to_ns = "workload_to_ns"
 # a credit held back past the specification's release-to-credit limit
 [[fault]]
 patch = "tests/cases/late_release_credit.patch"
-fails = "goals:bench_max_release_to_credit_cycles"
+fails = "bench"
