@@ -1815,7 +1815,13 @@ A release that is not credited within 5 cycles fails the run at once. Every
 run prints ``FIGURE release_to_credit_cycles`` with its worst latency, and
 sign-off takes the worst of the runs as
 ``bench_max_release_to_credit_cycles``, which the partition's limits hold to
-5.
+5. The partition's sign-off configuration also plants a deliberate fault,
+tests/cases/late_release_credit.patch, which brings the strobe to the credit
+count four cycles late in a copy of the RTL. In ``signoff run
+signoff/rsq_link.toml --only bench,goals,faults`` every run of that copy
+fails, nine of them with a worst latency of 6 cycles. The ``credits`` run
+reports more, because its pairing of credits with releases goes astray once
+the first one is late.
 
 .. list-table::
    :header-rows: 1
@@ -1863,7 +1869,7 @@ sign-off takes the worst of the runs as
        seeds 3 and 17, and seed 11 with resets from random flop values
 
 In the partition's sign-off (``signoff run signoff/rsq_link.toml --only
-lock,design,bench,coverage,mutants``, at commit ed8457f) every run passes,
+lock,design,bench,coverage,mutants``, at commit 1a9ce6a) every run passes,
 and every release of every run is credited 2 cycles after its strobe:
 
 .. list-table::
@@ -1916,7 +1922,7 @@ and every release of every run is credited 2 cycles after its strobe:
      - 2
 
 The workload run gives 111.1 flits per 1,000 cycles, one in nine. The ten
-runs take 0.30 s of simulation together. Coverage is 100% of the 188 lines
+runs take 0.27 s of simulation together. Coverage is 100% of the 188 lines
 and of the 75 branches, and the mutants check catches 29 of the 30 mutants
 drawn over all modules and 20 of the 20 in control logic (two more were
 proved equivalent). The survivor inverts the test enable of the datapath
