@@ -1798,8 +1798,10 @@ from the pins alone, predicts these outputs in every cycle:
      - a pulse for each decoded head with an error, in the cycle in which it
        enters the window
    * - ``head_held``
-     - high exactly while a flit is held, once the count has been steady for
-       4 cycles
+     - set 2 cycles after a flit starts with a credit into an empty
+       partition, and cleared in the cycle in which the credit of the last
+       held flit could first show (2 cycles after its strobe, 3 after the
+       beat that drops it)
 
 Stored errors are planted through the register file model, which flips
 chosen bits of a marked write, and the model predicts the decode from the

@@ -101,6 +101,11 @@ module rsq_link_tb;
     longint   due;
   } strobe_t;
 
+  typedef struct {
+    longint visible;
+    int     change;
+  } held_step_t;
+
   // ports
   logic           core_clk;
   logic           rst_n;
@@ -211,7 +216,8 @@ module rsq_link_tb;
   logic [543:0]   head_value;
   int             shown;
   int             held;
-  longint         held_changed;
+  held_step_t     held_steps[$];
+  int             held_shown;
   int             pool;
   int             debt;
   owed_t          owed[$];
@@ -402,9 +408,18 @@ module rsq_link_tb;
   endfunction
 
   // A flit leaves the partition: its credit is owed unless it repays a lowered pool
+  // The held count and the credit count move together, so head_held follows a free in the
+  // cycle in which its credit could first show.
+  function void note_held(longint visible, int change);
+    held_step_t step;
+    step.visible = visible;
+    step.change = change;
+    held_steps.push_back(step);
+  endfunction
+
   function void free_flit(int kind, longint event_cycle, longint due, bit granting);
     held--;
-    held_changed = cycle;
+    note_held(due + 1, -1);
     if (!granting) begin
       return;
     end
@@ -616,10 +631,16 @@ module rsq_link_tb;
       credits = pool - held;
     end
 
-    // held flag, once the count has settled
-    if (now - held_changed >= 4 && head_held != (held != 0)) begin
-      fail($sformatf("head_held %0d with %0d flits held", head_held, held));
-      held_changed = now;
+    // held flag, as the partition's count reaches it
+    for (int i = 0; i < held_steps.size(); i++) begin
+      if (held_steps[i].visible <= now) begin
+        held_shown += held_steps[i].change;
+        held_steps.delete(i);
+        i--;
+      end
+    end
+    if (head_held != (held_shown != 0)) begin
+      fail($sformatf("head_held %0d with %0d flits held", head_held, held_shown));
     end
 
     // quiet window while in reset
@@ -729,7 +750,7 @@ module rsq_link_tb;
       credits--;
       flit.had_credit = 1;
       held++;
-      held_changed = now;
+      note_held(now + STROBE_TO_HEAD, 1);
     end else begin
       due_ovf.push_back(now + EVENT_LATENCY);
     end
@@ -873,7 +894,8 @@ module rsq_link_tb;
     head_now = null;
     shown = 0;
     held = 0;
-    held_changed = now;
+    held_steps.delete();
+    held_shown = 0;
     credits = 0;
     debt = 0;
     lseq_armed = 0;
@@ -1738,7 +1760,8 @@ module rsq_link_tb;
     head_value = '0;
     shown = 0;
     held = 0;
-    held_changed = 0;
+    held_steps.delete();
+    held_shown = 0;
     pool = POOL_MAX;
     debt = 0;
     owed.delete();
