@@ -1871,7 +1871,7 @@ the first one is late.
        seeds 3 and 17, and seed 11 with resets from random flop values
 
 In the partition's sign-off (``signoff run signoff/rsq_link.toml --only
-lock,design,bench,coverage,mutants``, at commit 1a9ce6a) every run passes,
+lock,design,bench,coverage,mutants``, at commit a4812a8) every run passes,
 and every release of every run is credited 2 cycles after its strobe:
 
 .. list-table::
@@ -1924,12 +1924,16 @@ and every release of every run is credited 2 cycles after its strobe:
      - 2
 
 The workload run gives 111.1 flits per 1,000 cycles, one in nine. The ten
-runs take 0.27 s of simulation together. Coverage is 100% of the 188 lines
+runs take 0.25 s of simulation together. Coverage is 100% of the 188 lines
 and of the 75 branches, and the mutants check catches 29 of the 30 mutants
 drawn over all modules and 20 of the 20 in control logic (two more were
 proved equivalent). The survivor inverts the test enable of the datapath
 clock gate, which then stays open; the registers behind it take the values
-that they would take with the gate, so it changes only the power.
+that they would take with the gate, so it changes only the power. A second
+draw (``--only mutants --seed 2``) catches 27 of 30 and 19 of 20. Its
+survivors change only the power, a register file's read enable whose read
+clock gate already stops the read, or the reset value of ``head_seq`` in
+window entries that are not valid, which the interface leaves open.
 
 Division of work
 ----------------
