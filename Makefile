@@ -27,13 +27,13 @@ help:
 	@echo "make pins            doc/pins.rst from both levels' final databases"
 	@echo "make model           the Murphi protocol models (outside CI)"
 
-# signoff's function checks on both levels; mutants and coverage run once, on
-# the top, whose RTL holds both levels
+# signoff's function checks on both levels, each with its own bench's
+# mutants and coverage
 .PHONY: bench-link bench-top ci-flow
 bench: bench-link bench-top
 
 bench-link:
-	signoff run signoff/rsq_link.toml --only lock,design,bench --out build/signoff/ci_link_bench
+	signoff run signoff/rsq_link.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_link_bench
 
 bench-top:
 	signoff run signoff/rsq_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_bench
