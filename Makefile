@@ -75,7 +75,14 @@ SIGNOFF_ARGS ?=
 signoff-link: link-abstract
 	signoff run signoff/rsq_link.toml $(LINK_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_link $(SIGNOFF_ARGS)
 
+# The top's static drop is judged at micro-bumps on its own M9 straps, so the
+# feed points are written again from the database that is signed off, just
+# before its run. A grid change then moves them with the straps, and git
+# shows the new file to commit with the run's record.
 signoff-top: $(TOP_DONE)
+	$(MAKE) bumps
+	@git diff --quiet -- signoff/rsq_top.bumps.toml 2>/dev/null || \
+	  echo "signoff-top: the feed points differ from the committed signoff/rsq_top.bumps.toml; commit it with this run"
 	signoff run signoff/rsq_top.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_top $(SIGNOFF_ARGS)
 
 # The partition's sign-off runs beside the top's flow, and the top's beside

@@ -64,7 +64,7 @@ pins:
 	  PINS_OUTPUT=$(CURDIR)/doc/pins.rst openroad -no_init -exit scripts/pin_assignment.tcl
 
 # the top's feed points for sign-off's static drop, from its M9 straps in the
-# final database; the file is committed, so run this when the top's grid moves
+# final database; the file is committed, and signoff-top writes it again
 bumps:
 	BUMP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb BUMP_OUT=$(CURDIR)/signoff/rsq_top.bumps.toml \
 	  openroad -no_init -exit scripts/bump_sources.tcl
