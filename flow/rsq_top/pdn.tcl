@@ -65,13 +65,19 @@ foreach x [list $west_m7 $east_m7] {
 # die mesh
 # Each pair is two 0.544 um straps 0.312 um apart on M7, the widest that M7
 # takes, and 1 um straps 0.35 um apart on M8 and M9, which carry no signals.
-# plan.rst (Power) derives them from the partitions' current.
+# The design plan (Power) derives them from the partitions' current.
 set m7_width 0.544
 set m7_spacing 0.312
 set top_width 1.0
 set top_spacing 0.35
-set m7_offset [expr {$first_centre - $m7_width - $m7_spacing / 2.0 - $core_left}]
-set m9_offset [expr {$first_centre - $top_width - $top_spacing / 2.0 - $core_left}]
+
+# Centre each pair on its line, so that both rails land 0.428 um from a
+# partition's strap midpoints and the rails are mirror images. The offset
+# names the first strap's centre: counted as its edge in release 1.4, it put
+# every M7 pair 0.272 um and every M9 pair 0.5 um west of its line, with VDD
+# landing 0.16 um and VSS 0.70 um from the midpoints.
+set m7_offset [expr {$first_centre - ($m7_width + $m7_spacing) / 2.0 - $core_left}]
+set m9_offset [expr {$first_centre - ($top_width + $top_spacing) / 2.0 - $core_left}]
 # The dense M7 pairs stand over the partitions only, where they carry each
 # partition's current from M8 to its M6 straps. In the spine they carry only
 # the spine's own current, and at the mesh pitch they took 39% of M7 there,
