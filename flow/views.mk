@@ -69,6 +69,14 @@ bumps:
 	BUMP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb BUMP_OUT=$(CURDIR)/signoff/rsq_top.bumps.toml \
 	  openroad -no_init -exit scripts/bump_sources.tcl
 
+# the top's static drop of both rails at several bump pitches, each judged by
+# sign-off's ir check on its own feed points (about ten minutes a pitch)
+.PHONY: bump-pitch
+BUMP_PITCHES ?= 50 75 100
+bump-pitch:
+	scripts/bump_pitch_drop.sh -r $(patsubst $(CURDIR)/%,%,$(TOP_FINAL_RESULTS)) \
+	  -l $(patsubst $(CURDIR)/%,%,$(LINK_FINAL_RESULTS)) -p "$(BUMP_PITCHES)" -o build/bump_pitch
+
 # the worst slack into and out of each partition instance, from the flat
 # timing run of check-flat, for the partition's port budgets
 BOUNDARY_RUN ?= the flat timing run in build/checks/flat

@@ -1,14 +1,17 @@
 # Top-level sign-off configuration
-include = ["signoff/rsq_top.limits.toml", "signoff/rsq_top.bumps.toml"]
+include = ["signoff/rsq_top.limits.toml", "$feed"]
 design = "designs/rsq_top.json"
 # The top's runs read eight partitions' views and a 120,000-cell flat bench.
 patience = 3
 
 # The routed databases are the flows', or the timing ECOs' where they ran
-# (make passes -D link_results and -D top_results).
+# (make passes -D link_results and -D top_results). The feed points of the
+# static drop are the committed micro-bump file unless -D feed names another
+# (scripts/bump_pitch_drop.sh).
 [vars]
 link_results = "build/rsq_link/results"
 top_results = "build/rsq_top/results"
+feed = "signoff/rsq_top.bumps.toml"
 
 [files]
 synth = "build/rsq_top/results/1_2_yosys.v"
