@@ -126,27 +126,71 @@ ASAP7 supplies 0.63 V at the slow corner, 0.70 V at the typical corner and
      - 71
      - 1.0, 2.766
      - 0.261 to 577.809
-     - 2.237 to 195.857
+     - 2.737 to 196.357
    * - ``VSS``
      - 71
      - 1.0, 2.766
      - 0.261 to 577.809
-     - 0.887 to 194.507
+     - 1.387 to 195.007
 
-Each ``VDD`` strap has a ``VSS`` strap 0.35 um beside it, and the pairs
-repeat at 2.766 um from the block's vertical centre line, so the straps are
-mirror images about it.
+Each ``VDD`` strap has a ``VSS`` strap 0.35 um beside it, and each pair is
+centred on a line of the 2.766 um mesh that includes the block's vertical
+centre line (x = 98.872 um), so the ``VSS`` straps are the mirror image of
+the ``VDD`` straps about it. The table gives the grid of flow/rsq_top/pdn.tcl
+as it now stands, rebuilt on release 1.4's routed database in run T12. In
+release 1.4 itself every pair stands 0.5 um further west (``VDD`` centres
+2.237 to 195.857 um, ``VSS`` 0.887 to 194.507 um). Connect every strap
+along its length.
 
-Connect every strap along its length. Sign-off feeds each net at micro-bumps
-on its M9 straps, in the pattern that the design plan states (section Power,
-Bump feed): a checkerboard of 16 um pads, each rail's bumps every 50 um in x
-and y, the other rail's half a pitch away in both, the first ``VDD`` bump
-12.5 um from the block's lower left corner, 48 ``VDD`` and 44 ``VSS`` bumps
-on one copy. signoff/rsq_top.bumps.toml lists the feed points. Give the
-block power bumps of each rail at about this pitch over its whole area: in
-a probe on run T11's database, a 100 um pitch gave 1.80% on ``VDD`` and
-3.98% on ``VSS``, over the top's share. Re-run the analysis with your own
-bump map.
+Power micro-bumps
+-----------------
+
+You must feed each copy through power micro-bumps on its M9 straps in the
+pattern below. Sign-off judges the top's drop with the supply held at these
+bumps alone (signoff/rsq_top.bumps.toml, written from the final database by
+``make bumps``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Requirement
+   * - pad
+     - 16 um square, on the M9 straps
+   * - pitch
+     - 50 um in x and 50 um in y for each rail
+   * - rows
+     - every row holds both rails, ``VDD`` and ``VSS`` alternating every
+       25 um
+   * - x, in the block's frame (R0)
+     - ``VDD`` at 36.372, 86.372, 136.372 and 186.372 um, ``VSS`` at
+       11.372, 61.372, 111.372 and 161.372 um
+   * - y, in the block's frame (R0)
+     - 12 rows at 14.035 + 50k um (k = 0 to 11), 14.035 um from the south
+       and north edges
+   * - count
+     - 48 ``VDD`` and 48 ``VSS`` bumps a copy
+
+The ``VSS`` bumps are the mirror image of the ``VDD`` bumps about the
+block's vertical centre line, as the straps and the two partition columns
+are, so both rails drop alike: 0.66% on ``VDD`` and 0.67% on ``VSS``
+(sign-off's analysis on the present grid, run T12). The positions move with
+the copy, and in a copy that you mirror about its vertical centre line
+``VDD`` and ``VSS`` exchange places.
+
+A coarser pitch is over the top's 1.5%: in the same pattern, 75 um gives
+2.76% on ``VDD`` and 2.66% on ``VSS``, and 100 um gives 3.03% and 2.52%
+(run T12). A checkerboard at 50 um, with each rail's bumps half a pitch from
+the other's in x and y, stays within the share but does not treat the rails
+alike. It leaves one rail's rows 25 um further from the block's north edge,
+where the NoC output queue draws the top's densest current. Release 1.4 was
+signed off on such a checkerboard (first ``VDD`` bump 12.5 um from the lower
+left corner, 44 ``VSS`` bumps) at 0.68% on ``VDD`` and 0.93% on ``VSS``, and
+the same checkerboard at 75 um gives 2.18% on ``VSS`` (run T12). If your
+bump map differs, write its feed points in the form of
+signoff/rsq_top.bumps.toml and run sign-off's analysis on them with
+``signoff run signoff/rsq_top.toml --only ir -D feed=FILE``.
 
 The specification allows a static drop of 3% of the supply on each rail
 inside the block. Because the drops of the two levels add, it is split as
@@ -170,12 +214,13 @@ power of the sustained workload.
      - R6
    * - top, from micro-bumps every 50 um a rail to the partitions' pins
      - 1.5%
-     - 0.68% ``VDD``, 0.93% ``VSS``
-     - R6
+     - 0.66% ``VDD``, 0.67% ``VSS`` at the required bumps (0.68% and 0.93%
+       on release 1.4's checkerboard, R6)
+     - T12
    * - block, both levels added
      - 3%
-     - about 1.8% (partition and top added)
-     - R6
+     - about 1.5% (partition and top added)
+     - R6, T12
 
 None of the 3% is left over for the chip, so the drop of your own package,
 bumps and grid down to the M9 straps comes on top, within your own budget.

@@ -1466,17 +1466,21 @@ straps instead of wider ones.
        partition's 0.96 mA/um between M8 straps 2.7 um apart: about 0.7 mV
    * - M6 (partition)
      - 0.544 um straps, 2.7 um pitch, 53 a rail (0.70 ohm/um)
-     - 2.6 mA each, landings 0.2 um (VDD) and 0.7 um (VSS) from the
-       midpoints: under 1.3 mV
+     - 2.6 mA each, landings of both rails 0.43 um from the midpoints:
+       under 1.3 mV
    * - vias
      - V6 0.078 um cut pitch (about 49 cuts a landing), V8 0.114 um
      - under 0.5 mV each
 
 The mesh pitch puts one VDD and VSS pair on the die's centre line and one on
-each column's centre line, so the straps are mirror images about the spine
-and every partition, in either orientation, has a landing of each rail next
-to its straps' midpoints. The columns' centres stand 60.86 um from the die's
-centre, so the pitch is 60.86/22 = 2.766 um. The outer channels' rows get an
+each column's centre line, so the ``VSS`` straps are the mirror image of the
+``VDD`` straps about the die's centre line, and every partition, in either
+orientation, has a landing of each rail 0.43 um from its straps' midpoints.
+In release 1.4 every pair stood half a strap west of its line (0.272 um on
+M7, 0.5 um on M9), because pdngen places a strap by its centre and the
+offsets were counted as if by its edge, so ``VDD`` landed 0.16 um and
+``VSS`` 0.70 um from the midpoints (run T12). The columns' centres stand
+60.86 um from the die's centre, so the pitch is 60.86/22 = 2.766 um. The outer channels' rows get an
 M5 and an M7 pair of their own, which the mesh misses. The top's drop comes
 to about 3 mV at 137.7 mA, within the 10.5 mV of its share. At the lower
 current of run R2, sign-off measures 2.58 mV (0.37%) on ``VDD`` and 4.73 mV
@@ -1487,27 +1491,56 @@ Bump feed
 
 Sign-off judges the top's drop with the chip's supply held only at its
 bumps, not along the whole length of every M9 strap, which would leave M9
-and M8 carrying no current along the block. The stated bump pattern is a
-checkerboard of 16 um micro-bump pads: each rail has a bump every 50 um in x
-and y, and the other rail's bumps stand half a pitch away in both, 35.4 um
-diagonally. The first ``VDD`` bump stands 12.5 um from the die's lower left
-corner in x and y, and only bumps whose pad lies wholly on the die count: 48
-for ``VDD`` and 44 for ``VSS``. A feed point stands where a pad's centre row
-crosses each of its rail's M9 straps under the pad (five or six straps at
-the 2.766 um mesh pitch). scripts/bump_sources.tcl writes the points from
+and M8 carrying no current along the block. The required bump pattern
+(Goslarite-RSQ integration notes, Supplies and IR drop) has 16 um micro-bump
+pads, and each rail has a bump every 50 um in x and y. Every bump row holds
+both rails, ``VDD`` and ``VSS`` alternating every 25 um, with a ``VDD`` bump
+12.5 um west of the die's vertical centre line, and the 12 rows are centred
+on the die in y, the first 14.035 um above its south edge. The ``VSS`` bumps
+are then the mirror image of the ``VDD`` bumps about the die's centre line,
+as the straps and the two partition columns are, and each rail has 48
+bumps. A feed point stands where a pad's centre row crosses each of its
+rail's M9 straps under the pad (five or six straps at the 2.766 um mesh
+pitch, 288 points a rail). scripts/bump_sources.tcl writes the points from
 the final database's M9 straps into the file that the top's sign-off
-configuration includes (``make bumps``).
+configuration includes (``make bumps``), and ``make signoff`` writes them
+again before the top's sign-off.
 
-On run T11's database, fed this way, sign-off's drop analysis read 0.78% on
-``VDD`` and 1.06% on ``VSS`` (against 0.64% and 0.54% with every M9 strap
-held at the supply), within the top's 1.5%. Three probes outside make ran
-sign-off's own analysis script on the same database with other feed boxes
-(1 um tall on each strap under a pad, pads over the die's edge counted): at
-a 50 um pitch with a ``VSS`` bump at the die's corner, 0.84% and 0.84%; with
-``VDD`` at the corner, 0.97% and 0.74%; at a 100 um pitch, 1.80% and 3.98%,
-over the share. The block therefore needs power bumps of each rail at about
-a 50 um pitch over its whole area, which the chip's bump map must give; its
-exact alignment moves the drop by a few tenths of a percent.
+Release 1.4 was judged on a checkerboard: the other rail's bumps half a pitch
+away in x and y, and the first ``VDD`` bump 12.5 um from the die's lower left
+corner. That pattern gives ``VSS`` 44 bumps against 48 and puts its rows
+37.5 um from the south edge and 40.6 um from the north edge, where the
+``VDD`` rows stand 12.5 and 15.6 um from them. The NoC band at the spine's
+north end, the densest load of the top, then lies 4 to 13 um from a ``VDD``
+row but 29 to 38 um from the nearest ``VSS`` row. Fed at every M9 strap,
+the two rails drop alike (3.32 mV on ``VDD``, 2.99 mV on ``VSS``), and fed
+at each other's bump positions, the rails exchange their figures, so the
+difference lies in the bumps and not in the grid (run T12). The checkerboard
+also loses more of the ``VSS`` bumps at a coarser pitch (14 against 24 at
+75 um). Sign-off's analysis reads, from ``make bump-pitch`` (run T12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pattern, grid
+     - 50 um
+     - 75 um
+     - 100 um
+   * - checkerboard, release 1.4
+     - 0.68%, 0.93%
+     - 1.20%, 2.18%
+     - 2.62%, 3.52%
+   * - rows of both rails, present grid
+     - 0.66%, 0.67%
+     - 2.76%, 2.66%
+     - 3.03%, 2.52%
+
+Each cell gives ``VDD`` and then ``VSS``. Only a 50 um pitch keeps the top
+within its 1.5%, so the chip's bump map must give power bumps of each rail
+at 50 um over the whole block. At 75 um only two columns of each rail fit
+on the die in rows, so every partition column is 42 um from its far rail's
+nearest column.
 
 At the mesh pitch the M7 pairs take 39% of M7. Over a partition that is what
 the partition's current needs, and the top routes few signals there. In run

@@ -271,6 +271,16 @@ taken.
      - 0
      - 4,955
      - :doc:`r6_release`
+   * - T12
+     - rsq_top
+     - static drop only, on copies of R6's routed top: the rails' grids compared, pdn.tcl's pairs centred on their lines and rebuilt by pdngen on a copy, sign-off's ir check at bump pitches of 50, 75 and 100 um in the checkerboard and in the required rows of both rails (0.66% and 0.67% at 50 um in rows on the centred grid, against R6's 0.68% and 0.93%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`t12_top_supply_feed`
    * - B1
      - both
      - bench and mutants on RTL

@@ -125,6 +125,20 @@ Closed since release 1.3 (run R6):
   e25e718 those checks run after the top's sign-off; in R6 the top's coverage
   item passed beside the other checks, the views and the pins.
 
+Since release 1.4 (run T12, not yet built by a release run):
+
+- the top's M7 and M9 pairs are centred on the die's and the columns'
+  centre lines, so the VSS straps are the VDD straps' mirror image and both
+  rails land 0.43 um from the partitions' strap midpoints (0.16 and 0.70 um
+  before);
+- the integration notes require power micro-bumps every 50 um a rail in
+  rows that hold both rails, mirrored about the block's centre line. On the
+  rebuilt grid sign-off reads 0.66% on VDD and 0.67% on VSS there, where
+  release 1.4's checkerboard read 0.68% and 0.93%: the checkerboard kept
+  VSS's bump rows 25 um further from the NoC band;
+- `make signoff` writes the feed points again from the database that it
+  signs off.
+
 Open:
 
 - R3's routing failure has not come back: no route of R4, R5 or R6 met
@@ -162,14 +176,15 @@ Other targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each, then `make checks`, `make views`, `make pins` and `make boundary` (4 h 51 min on a clean clone in run R6) |
+| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each (the top's after `make bumps` on its final database), then `make checks`, `make views`, `make pins` and `make boundary` (4 h 51 min on a clean clone in run R6) |
 | `make signoff-top TOP_BUILT=1 SIGNOFF_ARGS=--record` | the top's whole `signoff run` again on its built databases, writing its figures to runs/signoff.csv (`signoff-link` likewise); run T11 ran the same `signoff run` command by hand |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
 | `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window and no later than the clock's latest sink, and buffers register clock pins over the slew limit, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
 | `make pins` | doc/pins.rst, each level's pins by bus, edge and layer, from the final databases |
-| `make bumps` | signoff/rsq_top.bumps.toml, the micro-bump feed points of the top's static drop analysis, from its final database's M9 straps |
+| `make bumps` | signoff/rsq_top.bumps.toml, the micro-bump feed points of the top's static drop analysis in the bump pattern that the integration notes require, from its final database's M9 straps |
+| `make bump-pitch` | the top's static drop of both rails at bump pitches of 50, 75 and 100 um, each from sign-off's own analysis on its own feed points (scripts/bump_pitch_drop.sh, about 10 min a pitch) |
 | `make boundary` | doc/boundary_slack.rst, the flat worst slack through each pin group of each partition instance, from `make check-flat` |
 | `make link-place`, `make top-place` | one level's flow through placement, into build/ |
 | `make model` | the two Murphi protocol models (needs Debian's rumur; outside CI) |
