@@ -207,7 +207,8 @@ R6's floorplan (M5 to M6 on ``VSS`` at x = 0.96 um), and check_power_grid
 found every shape of both nets connected. The platform flow's floorplan
 step, run from R6's synthesis on the partition's views, built a grid equal
 to the rebuilt one shape for shape, so the figures above are those of the
-grid that the next build will have. Sign-off's grid check on the rebuilt
+grid that the next build will have, and the flow's placement stages then
+ran on that floorplan to 3_place.odb without an error. Sign-off's grid check on the rebuilt
 database passed (7 of 7). ``signoff run signoff/rsq_top.toml --only grid,ir`` on
 R6's database gave R6's figures again (grid 7 of 7, ir 2 of 2), once the
 partition's sign-off report had been copied in: without it each partition
@@ -217,7 +218,7 @@ stopped on the missing net) and on a missing database. Each pitch took
 about ten minutes of sign-off's time, most of it the workload simulation
 that its power check runs again.
 
-Not run: the top's flow with the new grid, its routing, DRC and LVS, and
-its timing. The centred pairs move every M7 pair by 0.272 um, so the
+Not run: the top's flow with the new grid beyond placement, its routing,
+DRC and LVS, and its timing. The centred pairs move every M7 pair by 0.272 um, so the
 integrator's build routes the top's M7 again. The via arrays use R6's cut
 pitches unchanged.
