@@ -69,8 +69,9 @@ four-state: check-four-state
 # and the target fails at the end if any did.
 .PHONY: signoff signoff-link signoff-top checks
 SIGNOFF_OUT := build/signoff
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
-SIGNOFF_ARGS ?=
+# A release signs off each level with the release bars and renews its rows
+# in runs/signoff.csv; SIGNOFF_ARGS= runs a whole sign-off without them.
+SIGNOFF_ARGS ?= --release --record
 
 signoff-link: link-abstract
 	signoff run signoff/rsq_link.toml $(LINK_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_link $(SIGNOFF_ARGS)

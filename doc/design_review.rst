@@ -548,6 +548,106 @@ no subtest aims at are listed under Not covered yet.
    * - a counter read while the counter counts
      - ``counter_read_while_counting``
 
+Hand-off review of release 1.4
+==============================
+
+Release 1.4 was read as a chip team reads a hand-off, without a flow run,
+which gave these cases (H1 to H7). Each is fixed in the sources after 1.4,
+and the status gives the development run or check that shows it. Release
+1.5's release run, which is to show them on the released layout, has not
+been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 25 25 20
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The timing views had one clock-to-output arc for each output, the late
+       arrival's without derates, and checks from underated paths, and each
+       arc's table read late by the driver's own load delay. Hold through the
+       views at FF was 20 ps kinder than flat timing on the head outputs, and
+       the top's flow derated the partitions to 0.85 early to cover it, while
+       sign-off read the views as they were.
+     - Each view carries an early twin of every output arc (``sdf_cond``
+       ``late`` and ``early``), each arc shifted to its path's arrival, and
+       setup and hold from derated paths, at both levels
+       (flow/common/view_margins.tcl, view_arcs.py). The top's flow derates
+       the partitions' early arcs to 0.90 for what stays.
+     - ``make view-accuracy``, the worst setup and hold pin of every pin
+       group at both levels, view against flat at SS and FF
+     - holds in V1 on 1.4's layout: the top's ports within 4.7 ps, the
+       partition's pins within 14.8 ps (``head_data``, a lumped load in the
+       view, whose early arc reads up to 9.6 ps kinder)
+   * - H2
+     - The record check compared the top with run T11's rows, from another
+       synthesis, and a 2% band on a slack is 17.8 ps.
+     - ``make signoff`` signs off each level with ``--release --record``, and
+       the release run commits the rows.
+     - the release run of 1.5
+     - open until that run
+   * - H3
+     - Release to credit was not measured at the partition's pins: the top's
+       bench inferred the strobe at ``rel`` from ``noc_vld``, only for a flit
+       that found the output queue empty.
+     - The partition's own bench drives ``rel`` and counts every credit at
+       ``lnk_crd``, single, back to back and in bursts, with link traffic.
+       The top's figure is named ``inferred_release_to_credit_cycles``.
+     - the partition's bench, its planted late credit
+       (tests/cases/late_release_credit.patch)
+     - holds in B3: 2 cycles for each of 4,782 releases; the late credit
+       fails every run. The top's locked copy of the goal has no figure and
+       is pending
+   * - H4
+     - ``scan_en`` was held by case analysis in both modes, so its tree to
+       every SE and TE pin was timed nowhere. Timed, 1.4's top missed setup
+       in the shift mode by 1.01 ns at SS: placement had met the fanout
+       limit with a chain of some 70 BUFx2, 6.8 ns long.
+     - The shift mode times ``scan_en`` as a port of both clocks (4 ns of 10
+       outside). The top's placement hook replaces the chain with a tree
+       split by location (flow/rsq_top/scan_enable_tree.tcl).
+     - sign-off's shift mode at both levels
+     - the partition passes as it is (+4.40 ns at SS, 1.4's layout); the
+       top's tree is shown in T13 and T14
+   * - H5
+     - The top's feed points were a committed file that ``make signoff``
+       never wrote again, and VSS dropped about twice as much as VDD.
+     - ``make signoff`` writes the feed points from the database that it
+       signs off. VSS had no bump row near the NoC band: the integration
+       notes now require rows that hold both rails every 50 um, and the M7
+       and M9 pairs are centred, so the rails are mirror images.
+     - sign-off's ir check, ``make bump-pitch``
+     - holds in T12 on a rebuilt, placed grid: 0.66% VDD and 0.67% VSS at
+       50 um (1.4: 0.68% and 0.93%); not yet routed
+   * - H6
+     - The project's checks had been seen to fail once, but no sign-off
+       configuration planted a fault.
+     - A ``[[fault]]`` for each check under tests/cases/: four-state reset,
+       SLVT share, channel width, scan shift, idle power and flat spread at
+       the top, the late credit at the partition.
+     - signoff's faults check
+     - holds on 1.4's build: all six top faults caught and every check
+       clean without them (1,691 s); the late credit caught in B3
+   * - H7
+     - The fabric clock's slew was mended after routing: a buffer went in
+       front of ``u_fabric_reset_sync``'s two flops, 130 um from the other
+       fabric registers.
+     - The tree step gives every fabric register over 40 um from its
+       domain's median a leaf buffer of its own.
+     - sign-off's clock pin slew, and the slew at SS and FF
+     - shown in T13
+
+Smaller corrections of the same review: the top's crossing comment now says
+which crossings are synchronised and which are held data; flat timing checks
+at FF that ``rst_n`` reaches every partition 80 ps after the mean clock
+arrival at its registers, as promised; the flow's scripts and flat timing
+find the partitions by their master, ``rsq_link``; and the README gives the
+release and what is open.
+
 Not covered yet
 ===============
 

@@ -15,46 +15,19 @@ error counters on an AHB-Lite slave. The block is built in ASAP7 at
 
 ## Release
 
-Release 1.4 is commit 5edf763, as built by the release run R6
-(runs/r6_release.rst), a `make signoff` on a clean clone with a build folder
-of its own. It is **signed off**: the partition and the top each give
-SIGNOFF PASS in a whole `signoff run` (28 and 29 items), flat timing passes
-in both modes with the core clock spread at 91.6 ps at SS, and every project
-check passes. signoff/pending is empty.
+The present release is 1.4, commit 5edf763, built by the release run R6
+(runs/r6_release.rst), a `make signoff` on a clean clone. It is **signed
+off**: the partition and the top each give SIGNOFF PASS in a whole `signoff
+run` (28 and 29 items), flat timing passes in both modes, and every project
+check passes. The earlier releases are in runs/index.rst (Release history).
 
-Release 1.4's design, constraints, flow and checks are those of release 1.3
-(commit e25e718); the commits between them change only the README, the
-documents and the run records. R6 built R5's layout again byte for byte (the
-final netlist and DEF of every stage, and the GDS but for its dates; R5's
-stages up to the top's second timing round are R4's), and every sign-off
-figure equals R5's, so the figures below are those of both releases.
-
-Release 1.3 is commit e25e718, as built by the release run R5
-(runs/r5_release.rst). It is signed off with the same figures, but R5 was
-not a `make signoff` from a clean clone: it continued the release run R4 in
-R4's clone (a clean clone of 91f297e; runs/r4_release.rst) from the top's
-useful-skew ECO on, once commit e281953 had changed that ECO and added a
-clock pin slew repair to it, and the top's whole sign-off ran a second time
-alone at 51992a0, after the first had failed on a stale pending row and on a
-coverage compile that the kernel ended for lack of memory.
-
-Release 1.2 is commit 75c9253, as built by the release run R4. It is not
-signed off: the top's clock pin slew was 60.3 ps at TT against 60 ps on the
-two flops of the fabric reset synchroniser, and flat timing read a core
-clock spread of 117.7 ps at SS against 100 ps, after the useful-skew ECO had
-moved the spine stage a stage later for a 1.3 ps setup miss.
-
-Release 1.1 is commit f0c20b6, as built by the release run R2
-(runs/r2_release.rst). It is not signed off: the top failed on its port
-register skew, and flat timing missed hold across the boundary and the
-clock spread at SS. The release run R3 (runs/r3_release.rst) stopped in the
-top's third timing round, and no release was cut from it.
-
-Release 1.0 (commit 8d5b527, run R1) was not signed off: its top missed
-setup by 50.7 ps and the clock pin slew limit on 67 pins. The RTL was frozen
-at commit 8739cab (doc/plan.rst, RTL freeze); two changes came after freeze,
-each with its reason in its commit: the partition's clock gates for idle
-power (e3f2775) and the NoC output registers' enable (7f2eb58).
+Main holds the corrections for release 1.5 from the hand-off review of 1.4
+(design review, cases H1 to H7). They change the timing views, the shift
+mode's constraints, the top's scan enable and fabric clock trees, its power
+grid and feed points, the partition's testbench and the checks' planted
+faults, so 1.4's layout is not 1.5's. Release 1.5's release run has not been
+made: main is **not signed off**, and the figures below are release 1.4's
+unless a row names another run.
 
 ## Targets and results
 
@@ -70,7 +43,7 @@ round), and the partition's final netlist is byte for byte that of run R2.
 | hold at FF | partition +2.5 ps, top +6.1 ps (+5.9 ps at SS) (sign-off); flat +6.1 ps at FF and +5.9 ps at SS, +8.0 ps across the boundary, in both modes | R6 | met |
 | 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R6 bench | met on RTL and netlists |
 | last beat to release, at most 12 cycles | 10 with one spine stage | R6 bench | met |
-| release to credit at the partition port, at most 5 cycles | 2, from the release strobe at a partition's `rel` pin to the credit at its `lnk_crd` pin | R6 bench | met |
+| release to credit at the partition port, at most 5 cycles | 2 for every release, from the strobe at the partition's `rel` pin to its credit at `lnk_crd`, single, back to back and in bursts that fill the credit port, with link traffic (partition bench, 4,782 releases over ten runs); R6's top bench inferred 2 from the NoC port | B3 a4812a8, R6 | met at the partition; the top's copy of the goal is pending |
 | SLVT at most 32% of cells | 2.95% over both levels (4,354 of 147,560 logic cells) | R6 | met |
 | partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R6 | met |
 | plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R6 | met |
@@ -96,67 +69,15 @@ PASS on the top, on R2's partition, with a top synthesised by the
 platform's synthesis step and SLVT allowed (7,594 of its 22,189 cells);
 `make` bars SLVT in synthesis, and T11 is not a release.
 
-## Status
+## Open
 
-Closed: the specification, interface and integration notes (doc/), the
-review table with the reviews of the top's clock tree and of the clock gating
-after freeze, the Murphi models (`make model`), the RTL of both levels, the
-testbench (every reset at its minimum length, release to credit at the
-partition's pins), mutants and coverage in CI, the hand-off views (`make
-views`), the pin assignment (`make pins`, doc/pins.rst) and the boundary table
-(`make boundary`, doc/boundary_slack.rst), a timing ECO stage on each level's
-routed database, and sign-off of both levels with flat timing and every
-project check passing, from a `make signoff` on a clean clone (release 1.4,
-run R6).
-
-Closed since release 1.3 (run R6):
-
-- a `make signoff` from a clean clone of the release, whole and without a
-  stop: R5 had continued R4's clone from the useful-skew ECO on. R6 also
-  built the partition's ECO and the top's clock ECO with the present
-  eco_util.tcl, which R4 had kept from 91f297e;
-- `make signoff` runs the project's checks again: from commit 5bcfedf to
-  e25e718 the list of checks to run beside the top's sign-off was expanded
-  before the checks were named, and R4 and R5 ran them by separate make
-  calls. In R6 the recipe ran every check itself;
-- the top's coverage compile (about 14 GB) no longer shares the machine
-  with the two checks that compile the final netlists with Verilator: in
-  R5's first top sign-off the kernel ended it for lack of memory. Since
-  e25e718 those checks run after the top's sign-off; in R6 the top's coverage
-  item passed beside the other checks, the views and the pins.
-
-Since release 1.4 (run T12, not yet built by a release run):
-
-- the top's M7 and M9 pairs are centred on the die's and the columns'
-  centre lines, so the VSS straps are the VDD straps' mirror image and both
-  rails land 0.43 um from the partitions' strap midpoints (0.16 and 0.70 um
-  before);
-- the integration notes require power micro-bumps every 50 um a rail in
-  rows that hold both rails, mirrored about the block's centre line. On the
-  rebuilt grid sign-off reads 0.66% on VDD and 0.67% on VSS there, where
-  release 1.4's checkerboard read 0.68% and 0.93%: the checkerboard kept
-  VSS's bump rows 25 um further from the NoC band;
-- `make signoff` writes the feed points again from the database that it
-  signs off.
-
-Open:
-
-- R3's routing failure has not come back: no route of R4, R5 or R6 met
-  DRT-1231, so the retry that eco_util.tcl makes on it has not run on a
-  real stop. The cause of R3's 48 violations is not found, and R3's
-  databases are no longer kept, so only a new stop can show it.
-
-A known weakness, not a sign-off item: scan capture can load unknown read
-data from the register files, whose read gates take `scan_en` (design
-review case G3). The release includes no capture patterns. A second: the
-partition's Liberty views carry scalar constraint arcs written at an ideal
-input edge and one clock-to-output arc per pin, the slowest path's, so the
-top's timing through them can differ from flat timing (45 ps on the reset
-path in run T9, 18 ps of hold on the head outputs in run R2); flat timing is
-the check that covers it.
-
-Release 1.4 (run R6) is **signed off**: SIGNOFF PASS at both levels, flat
-timing and every project check pass, from a `make signoff` on a clean clone.
+| Item | State |
+|---|---|
+| release 1.5 | its release run, `make signoff` on a clean clone with `--release --record`, is still to be made; every fix of H1 to H7 is shown on development runs only (V1, B3, T12, T13, T14, runs/index.rst) |
+| the top's copy of the release-to-credit goal | pending (signoff/pending): the locked limit asks the top's bench for a figure at a partition's `rel` pin, which it cannot see. The partition's bench measures it there (2 cycles, goal met), and the top prints its inferred figure as `inferred_release_to_credit_cycles`. While the row stands the top's sign-off is open |
+| scan capture (design review G3) | capture can load unknown read data from the register files, whose read gates take `scan_en`; no capture patterns are included. A functional ECO on release 1.5's partition is planned |
+| timing views | a view's early arc on the partition's `head_data` outputs reads up to 8.4 ps later than flat timing at FF (run V1); the top's flow derates the partitions' early arcs to 0.90 for it, and flat timing checks the boundary |
+| R3's routing failure | no route of R4, R5 or R6 met DRT-1231, so the retry in eco_util.tcl has not run on a real stop, and the cause of R3's 48 violations is not found |
 
 ## Using the repository
 
@@ -176,8 +97,9 @@ Other targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run` on each (the top's after `make bumps` on its final database), then `make checks`, `make views`, `make pins` and `make boundary` (4 h 51 min on a clean clone in run R6) |
-| `make signoff-top TOP_BUILT=1 SIGNOFF_ARGS=--record` | the top's whole `signoff run` again on its built databases, writing its figures to runs/signoff.csv (`signoff-link` likewise); run T11 ran the same `signoff run` command by hand |
+| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run --release --record` on each (`SIGNOFF_ARGS=` drops the release bars and the record), then `make checks`, `make views`, `make pins`, `make boundary` and `make view-accuracy` (4 h 51 min on a clean clone in run R6, before the release faults and the views' accuracy) |
+| `make signoff-top TOP_BUILT=1` | the top's whole `signoff run` again on its built databases, with the release bars and writing its figures to runs/signoff.csv (`signoff-link` likewise) |
+| `make view-accuracy` | each level's views against flat timing at the worst setup and hold pin of every pin group, at SS and FF, on sign-off's netlists and parasitics (run V1) |
 | `make checks` | the project's checks on the final databases (below) |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
 | `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window and no later than the clock's latest sink, and buffers register clock pins over the slew limit, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
@@ -220,13 +142,16 @@ with its fault.
 | `check-scan-shift` | scan_chain_break.sh: one scan input in the partition's netlist tied to 0 | the eight partition chains, each stuck after 342 flops | 186 s, 182 s |
 | `check-idle-power` | idle_gate_open.sh: the partition's datapath clock gate held open | idle ratio 0.1924 (0.0890 clean) | 651 s, 652 s |
 | `check-flat` | flat_clock_late.sh: the top's clock net into `u_link3` 100 times as resistive | core clock spread 130.3 ps at SS, and setup and hold | 665 s, 647 s |
+| the partition's bench (its release-to-credit figure) | late_release_credit.patch, in the partition's configuration: `rel` reaches the credit counter four cycles late | every run fails, nine of them at 6 cycles (run B3) | 87 s for the faults check |
 
 The idle power and flat timing faults are planted only with `--release`.
 The other four take 319 s in every sign-off of the top (`signoff run
 signoff/rsq_top.toml --only faults -j 2`, on the same build). A
 fault's copy of the build holds only the report of a sign-off run's folder,
-so the flat timing fault reads sign-off's netlists and parasitics from
-build/faults/signoff, which `make fault-inputs` links after sign-off.
+so the flat timing fault reads each level's final netlist and parasitics
+from build/faults/signoff, which `make fault-inputs` links before the top's
+sign-off (the flow's final extraction equals sign-off's but for the names'
+escapes).
 
 ## Tools
 
