@@ -104,7 +104,7 @@ for session in $sessions; do
   corner=${session#*:}
   log=$out/${mode}_$corner/session.log
   echo "flat_timing: $mode $corner, from $log"
-  grep -E "^flat_timing: (setup|hold): (worst|no path)|^flat_timing:   |^flat_timing: RESET" "$log" | sed "s/^flat_timing: /  /"
+  grep -E "^flat_timing: (setup|hold): (worst|no path)|^flat_timing:   |^flat_timing: (RESET|CLOCK_SLEW)" "$log" | sed "s/^flat_timing: /  /"
   grep -E "^(flat_load|flat_timing|clock_skew): (FAIL|WARNING)" "$log" | sed "s/^/  /"
   if [ "$checks" != skew ]; then
     grep -q "^flat_timing: PASS ($mode $corner)" "$log" || timing_verdict=FAIL

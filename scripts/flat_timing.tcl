@@ -223,6 +223,25 @@ foreach {side check} {max setup min hold} {
     $flat_mode $flat_corner $check $worst $tns $under_count $boundary_worst $crossing_under]
 }
 
+# Report the clock pin slew of each clock at this corner
+# Sign-off holds it to 60 ps at TT, which this session does not load.
+if {$flat_mode eq "func"} {
+  set worst_slews {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} continue
+    foreach clock [get_property $pin clocks] {
+      set name [get_full_name $clock]
+      if {![dict exists $worst_slews $name] || $slew > [lindex [dict get $worst_slews $name] 0]} {
+        dict set worst_slews $name [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  dict for {name worst} $worst_slews {
+    puts [format "flat_timing: CLOCK_SLEW %s %s %.1f ps at %s" $name $flat_corner {*}$worst]
+  }
+}
+
 # Check the reset's promised minimum at each partition
 # The top promises each partition that rst_n arrives at least 80 ps after the
 # mean clock arrival at its registers, so that the partition puts no delay
