@@ -744,10 +744,14 @@ derates the partitions' early arcs to 0.90, 5% below the rest
 boundary.
 
 Through the new views, on 1.4's top, the worst hold through ``u_link0``'s
-head outputs reads +11.9 ps at FF (flat +8.0 ps, 1.4's views +28.3 ps), and
-the top's sign-off timing (``signoff run --only`` the timing checks, on R6's
-databases) passes every functional item at every corner with the new views,
-with the same worst setup and hold as R6 (+7.6 ps at SS, +6.1 ps at FF).
+head outputs reads +11.9 ps at FF (flat +8.0 ps, 1.4's views +28.3 ps).
+The top's sign-off timing on R6's databases with the new views (``signoff
+run --only`` the timing checks) passes every functional item at every
+corner. Hold is R6's (+5.9 ps at SS, +6.1 ps at FF, inside the merge), and
+setup reads +10.3 ps at SS (R6 +7.6 ps), because its worst path came
+through ``u_link7/head_data[217]``, whose late arc now reads its own
+arrival. The shift mode fails there on ``scan_en`` (design review H4),
+which 1.4 did not time.
 
 Not run: the views of the typical corner were written but not set against
 flat timing, which has no typical session.
