@@ -938,10 +938,15 @@ spine register and a pin), 20 ps for the arrival error and 4,973 ps to the
 partition. The minimum delays are those of ``func``, 80 ps on ``rst_n``
 included.
 
-``scan_en`` and ``test_mode`` are held by case analysis in both sign-off
-modes (0 in ``func``, 1 in ``shift``). The flow frees them with the budget in
-the table, so that ``scan_en`` gets a buffer tree to every scan flop and
-clock gate and the scan inputs get hold repair.
+``test_mode`` is static in test and held by case analysis in both sign-off
+modes (0 in ``func``, 1 in ``shift``). ``scan_en`` is held at 0 in ``func``
+and timed in ``shift`` as a port of each clock, with the 4,000 ps outside of
+the other ports (5,000 ps and a minimum of -20 ps at a partition pin), so
+that its tree to every SE and TE pin is checked at the shift clock. The flow
+frees both with the budget in the table, so that ``scan_en`` gets a buffer
+tree to every scan flop and clock gate and the scan inputs get hold repair.
+At the top the tree is built by location after placement, because the
+resizer met the fanout limit with a chain.
 
 Clock tree
 ==========

@@ -58,7 +58,8 @@ round), and the partition's final netlist is byte for byte that of run R2.
 
 The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items),
 and so does the top (29 items), the record check among them (every main
-figure within 2% of runs/signoff.csv, T11's rows), both in R6. The top's
+figure within 2% of runs/signoff.csv, whose top rows were run T11's, from
+another synthesis: design review H2), both in R6. The top's
 worst setup path is `u_link7/head_data[217]` into the spine stage (+7.6 ps
 at SS), its worst hold path inside the merge (+5.9 ps at SS, +6.1 ps at
 FF); power 372.5 mW at TT in the workload run, 354.7 mW of it the
