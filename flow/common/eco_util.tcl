@@ -174,7 +174,8 @@ proc eco_legalise {block note} {
 # marker. If the router finds a pin with no access point (DRT-1231) on a net
 # that kept its wires, route the nets of that pin's cell again, up to three
 # times; if it still stops, take every signal wire off and route the whole
-# block again along its guides. Fails on an unrouted net or a violation left.
+# block again along its guides. Violations left are routed again the same
+# way. Fails on an unrouted net or a violation left.
 proc eco_route {block nets base_drc_report} {
   if {[file exists $base_drc_report]} {
     set channel [open $base_drc_report]
@@ -260,7 +261,48 @@ proc eco_route {block nets base_drc_report} {
   if {![design_is_routed]} {
     error "eco: nets are left unrouted"
   }
+
+  # route the nets of every violation again
+  # The router repairs a marker only between nets that it routes, so the
+  # markers against wires that were kept stay through every pass. In run
+  # T13 the second round's route left 614 of them, shorts and end-of-line
+  # spacing among the head muxes, unchanged over its last passes. Take the
+  # wires off every net that a marker names and route again, twice at most,
+  # then every net along its guides.
   set markers [eco_count_markers $report]
+  set passes 0
+  while {$markers > 0 && $passes < 2} {
+    set channel [open $report]
+    set marked [dict create]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set marked $name $net
+      }
+    }
+    close $channel
+    if {[dict size $marked] == 0} break
+    incr passes
+    puts "eco: $markers violations left; [dict size $marked] nets that they name routed again (pass $passes)"
+    eco_destroy_wires $marked
+    detailed_route {*}$arguments
+    set markers [eco_count_markers $report]
+  }
+  if {$markers > 0} {
+    puts "eco: $markers violations left, routing every net again"
+    set every [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set every [$net getName] $net
+      }
+    }
+    eco_destroy_wires $every
+    detailed_route {*}$arguments
+    set markers [eco_count_markers $report]
+  }
+  if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+  }
   if {$markers > 0} {
     write_db $::env(RESULTS_DIR)/eco_failed.odb
     error "eco: the route left $markers violations, see $report"
