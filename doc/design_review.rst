@@ -621,8 +621,9 @@ been made.
        notes now require rows that hold both rails every 50 um, and the M7
        and M9 pairs are centred, so the rails are mirror images.
      - sign-off's ir check, ``make bump-pitch``
-     - holds in T12 on a rebuilt, placed grid: 0.66% VDD and 0.67% VSS at
-       50 um (1.4: 0.68% and 0.93%); not yet routed
+     - holds in T12 on a rebuilt, placed grid (0.66% VDD and 0.67% VSS at
+       50 um, against 1.4's 0.68% and 0.93%), and in T14 routed with no
+       violation (0.661% and 0.668%)
    * - H6
      - The project's checks had been seen to fail once, but no sign-off
        configuration planted a fault.
