@@ -645,7 +645,8 @@ been made.
 Smaller corrections of the same review: the top's crossing comment now says
 which crossings are synchronised and which are held data; flat timing checks
 at FF that ``rst_n`` reaches every partition 80 ps after the mean clock
-arrival at its registers, as promised; the flow's scripts and flat timing
+arrival at its registers, as promised (143.5 to 255.3 ps on release 1.4's
+layout, ``u_link5`` the least); the flow's scripts and flat timing
 find the partitions by their master, ``rsq_link``; and the README gives the
 release and what is open.
 
