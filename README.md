@@ -86,13 +86,13 @@ The test command, run by CI on every landing:
 
     make ci
 
-It runs signoff's lock, design and bench checks on both levels with mutants
-and coverage on the top, the four-state reset run, the partition's flow
-through placement with its floorplan and scan chain checks, the top's
-synthesis, and signoff's early constraint check on both levels, as four jobs
-side by side (550 s on a clean clone of commit 8804915 and 787 s at
-commit edf6cb1, each with an empty HOME and alone on the machine; 1,021 s at
-commit d74a5f2 beside a timing ECO round of run R4).
+It runs signoff's lock, design and bench checks with mutants and coverage
+on both levels, each with its own testbench, the four-state reset run, the
+partition's flow through placement with its floorplan and scan chain checks,
+the top's synthesis, and signoff's early constraint check on both levels, as
+four jobs side by side (488 s on a clean clone of commit 1502e05 with an
+empty HOME, beside a timing ECO round of run T13; 550 s at commit 8804915
+alone on the machine).
 
 Other targets:
 
