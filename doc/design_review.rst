@@ -611,8 +611,8 @@ been made.
        outside). The top's placement hook replaces the chain with a tree
        split by location (flow/rsq_top/scan_enable_tree.tcl).
      - sign-off's shift mode at both levels
-     - the partition passes as it is (+4.40 ns at SS, 1.4's layout); the
-       top's tree is shown in T13 and T14
+     - holds: the partition passes as it is (+4.40 ns at SS, 1.4's
+       layout), and the top with its tree in T13 (+4.56 ns at SS)
    * - H5
      - The top's feed points were a committed file that ``make signoff``
        never wrote again, and VSS dropped about twice as much as VDD.
@@ -640,7 +640,9 @@ been made.
      - The tree step gives every fabric register over 40 um from its
        domain's median a leaf buffer of its own.
      - sign-off's clock pin slew, and the slew at SS and FF
-     - shown in T13
+     - holds in T13: 31.5 ps at TT with no buffer added after routing;
+       the slew at SS and FF is printed by flat timing, which T13 did not
+       reach
 
 Smaller corrections of the same review: the top's crossing comment now says
 which crossings are synchronised and which are held data; flat timing checks

@@ -281,6 +281,36 @@ taken.
      - -
      - -
      - :doc:`t12_top_supply_feed`
+   * - V1
+     - both
+     - views only, from R6's final databases: the views with early twins, pinned arcs and derated checks set against flat timing at every pin group, SS and FF (top ports within 4.7 ps, partition pins within 14.8 ps); the top's sign-off timing on the new views
+     - +7.6
+     - 0
+     - +6.1
+     - -
+     - -
+     - -
+     - :doc:`v1_view_accuracy`
+   * - T13
+     - rsq_top
+     - route and ECO rounds on R6's partition, with the scan enable tree, the fabric clock's outlying leaf, the views of V1 and no 0.85 derate, and release 1.4's power grid; slack before the ECO rounds; the second round's route left 614 violations, and the retry's run was cut off with the machine
+     - -67.4
+     - -
+     - -10.6
+     - -
+     - -
+     - -
+     - :doc:`t13_top_scan_enable`
+   * - T14
+     - rsq_top
+     - detailed route on R6's partition with every correction of the hand-off review, the centred grid among them; stopped before the ECO rounds: no overflow, no violation, static drop 0.661% VDD and 0.668% VSS at the required bumps
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - :doc:`t14_top_grid_route`
    * - B1
      - both
      - bench and mutants on RTL
@@ -301,6 +331,26 @@ taken.
      - -
      - -
      - :doc:`b2_bench_sweeps`
+   * - F1
+     - both
+     - planted faults of the project's own checks in signoff's faults check, on R6's build: six of six caught, every check clean without them (1,691 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`f1_planted_faults`
+   * - B3
+     - rsq_link
+     - the partition's own bench: design, bench, coverage, mutants, gatesim on R6's netlists, the late-credit fault (release to credit 2 cycles for 4,782 releases)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b3_link_bench`
    * - P1
      - both
      - Murphi protocol models

@@ -78,7 +78,7 @@ platform's synthesis step and SLVT allowed (7,594 of its 22,189 cells);
 | the top's copy of the release-to-credit goal | pending (signoff/pending): the locked limit asks the top's bench for a figure at a partition's `rel` pin, which it cannot see. The partition's bench measures it there (2 cycles, goal met), and the top prints its inferred figure as `inferred_release_to_credit_cycles`. While the row stands the top's sign-off is open |
 | scan capture (design review G3) | capture can load unknown read data from the register files, whose read gates take `scan_en`; no capture patterns are included. A functional ECO on release 1.5's partition is planned |
 | timing views | a view's early arc on the partition's `head_data` outputs reads up to 8.4 ps later than flat timing at FF (run V1); the top's flow derates the partitions' early arcs to 0.90 for it, and flat timing checks the boundary |
-| R3's routing failure | no route of R4, R5 or R6 met DRT-1231, so the retry in eco_util.tcl has not run on a real stop, and the cause of R3's 48 violations is not found |
+| the ECO's routing | run T13's second timing round left 614 violations in its route (shorts and end-of-line spacing among the head muxes), R3's failure at a larger size: the router repairs a marker only between nets that it routes. Since commit 0257f46 the ECO routes the marked nets again, then every net; that retry's run on T13 was cut off with the machine, so release 1.5's run is its first to the end |
 
 ## Using the repository
 
