@@ -10,8 +10,8 @@ below holds at 1.4 except these:
 
 * G3, scan capture: capture can load unknown read data from the register
   files, whose read gates take ``scan_en``, and the release includes no
-  capture patterns. It is planned as a functional ECO on the next release's
-  partition.
+  capture patterns. Release 1.6 is to fix it by a functional ECO on 1.5's
+  partition that passes the write data to the read side in test mode.
 * H1 to H7, the hand-off review of release 1.4 (the last table): each is
   fixed in the sources after 1.4, and its fix is shown on development runs.
   Release 1.5's release run, which is to show them on the released layout,
@@ -434,13 +434,17 @@ way. The review gave these cases (G1 to G3).
      - minor
      - Every gate that feeds scan flops takes ``scan_en`` as its test
        enable. The register files' gates feed no scan flop, so forcing them
-       open in shift is not needed; they still take ``scan_en`` today, and a
-       capture after shift can load unknown read data. Scan shift itself is
-       unaffected.
-     - scan shift run through every chain
-     - not fixed, so a capture after shift can still load unknown read data.
-       Scan shift passes in run R2 (ten chains flushed), and release 1.1
-       includes no capture patterns
+       open in shift is not needed, but they take ``scan_en``. Planned for
+       release 1.6 as a functional ECO on 1.5's routed partition: each
+       register-file wrapper passes its write data to its read side while
+       ``test_mode`` is high, so that a capture sees known data and observes
+       the write path (Goslarite-RSQ specification, Test). Functional mode
+       is unchanged.
+     - the capture simulation on the assembled final netlists of both
+       levels (``scripts/scan_capture_sim.sh``), which counts every unknown
+       bit at a scan output
+     - not fixed in release 1.5: a capture can load unknown read data, and
+       the release includes no capture patterns. Scan shift passes
 
 Resets
 ======

@@ -828,3 +828,21 @@ second edge and the reset pipeline at the fourth. The top's core flops run
 from the fifth edge, and the partitions, which register ``rst_n`` once more,
 from the sixth. A link beat is then accepted, but a flit can start only after
 an enable has granted credits.
+
+Test
+====
+
+Scan runs with ``test_mode`` high throughout, at up to 100 MHz on both
+clocks. In shift, ``scan_en`` is high and each ``scan_in`` bit feeds one
+chain (see Top ports). The chains' order and inversion are in the hand-off
+views (``rsq_top.scan_chains.txt``, ``rsq_link.scan_chains.txt``). While
+``test_mode`` is high the reset synchronisers pass ``core_rst_n`` and
+``hresetn`` straight through, so hold both
+high in capture unless a pattern tests the resets.
+
+A capture is one clock edge with ``scan_en`` low. In release 1.5 the flops
+behind each partition's register files capture unknown data, because the
+register files' read ports are clocked in shift without a read, so a
+capture pattern must mask them or avoid a capture through them. From
+release 1.6 the register-file wrappers pass their write data to their read
+side while ``test_mode`` is high, and a capture loads no unknown.
