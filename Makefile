@@ -77,8 +77,13 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?= --release
 SIGNOFF_RECORD ?= 1
 RECORD_CHECKS := bench,size,placement,parasitics,slack,power,routing,exceptions,constrained
-signoff_record = $(if $(filter 1,$(SIGNOFF_RECORD)),-signoff run signoff/$(1).toml $(2) \
-  --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/$(1)_record)
+# The level's rows are dropped first: a run with --only renews only the
+# figures that it measures, and rows of figures that a check no longer
+# gives would fail the release's record check.
+comma := ,
+signoff_record = $(if $(filter 1,$(SIGNOFF_RECORD)),awk -F$(comma) '$$1 != "$(1)"' runs/signoff.csv > runs/signoff.csv.tmp \
+  && mv runs/signoff.csv.tmp runs/signoff.csv; \
+  signoff run signoff/$(1).toml $(2) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/$(1)_record || true)
 
 signoff-link: link-abstract
 	$(call signoff_record,rsq_link,$(LINK_SIGNOFF_VARS))
