@@ -133,7 +133,7 @@ signoff-checks:
 LINK_FINAL := $(LINK_FINAL_RESULTS)
 TOP_FINAL := $(TOP_FINAL_RESULTS)
 CHECKS := check-slvt check-utilization check-four-state check-scan-shift check-flat check-idle-power
-.PHONY: $(CHECKS)
+.PHONY: $(CHECKS) check-scan-capture
 
 checks: $(CHECKS)
 
@@ -152,6 +152,16 @@ check-scan-shift:
 	SHIFT_TOP=rsq_top SHIFT_NETLISTS="$(TOP_FINAL)/6_final.v $(LINK_FINAL)/6_final.v" \
 	  SHIFT_CHAIN_FILE=$(TOP_BUILD)/results/scan_chains.txt SHIFT_BLOCK_CHAINS=rsq_link=$(LINK_RESULTS)/scan_chains.txt \
 	  SHIFT_WORK=build/checks/scan_shift scripts/scan_shift_sim.sh
+
+# Scan capture on the assembled final netlists, four-state: unknowns that
+# reach a scan output after one capture. One pattern, since Icarus takes
+# about an hour a pattern at the top. Release 1.5 fails it (design review
+# G3), so it is not among the checks until the register files' bypass is in.
+CAPTURE_PATTERNS ?= 1
+check-scan-capture:
+	CAPTURE_TOP=rsq_top CAPTURE_NETLISTS="$(TOP_FINAL)/6_final.v $(LINK_FINAL)/6_final.v" \
+	  CAPTURE_CHAIN_FILE=$(TOP_BUILD)/results/scan_chains.txt CAPTURE_BLOCK_CHAINS=rsq_link=$(LINK_RESULTS)/scan_chains.txt \
+	  CAPTURE_PATTERNS=$(CAPTURE_PATTERNS) CAPTURE_WORK=build/checks/scan_capture scripts/scan_capture_sim.sh
 
 # flat timing and core clock skew across both levels, on the netlists and
 # parasitics that sign-off extracted at each corner
