@@ -35,7 +35,7 @@ LINK_FLOW = $(call link_flow,$(LINK_BUILD))
 LINK_STAGE = $(LINK_FLOW) DONT_USE_CELLS="$(LINK_DONT_USE)"
 
 .PHONY: link-synth link-floorplan link-place link-check link-cts link-grt
-.PHONY: link-route link-final link-eco link-abstract link-clean link-force
+.PHONY: link-route link-final link-eco link-g3 link-abstract link-clean link-force
 
 # Synthesis follows the platform flow's own dependencies on the RTL. Later
 # stages run by their do- targets, so that the synthesis list of cells to
@@ -123,6 +123,51 @@ $(LINK_ECO_BUILD)/results/6_final.gds: $(LINK_RESULTS)/6_final.gds $(LINK_DIR)/e
 	cp $(LINK_ECO_BUILD)/results/6_1_fill.sdc $(LINK_ECO_BUILD)/results/6_final.sdc
 
 link-eco: $(LINK_ECO_BUILD)/results/6_final.gds
+
+# Functional ECO on the final database of release 1.5 (design review G3):
+# the register-file wrappers pass their write data to the read side in test
+# mode. The changed wrapper is synthesised alone from the RTL with the
+# committed patch applied, and its new cells are placed beside each macro
+# with every other cell locked. The change list compares the two databases.
+LINK_G3_BUILD := $(LINK_BUILD)/g3
+LINK_G3_PATCH := $(CURDIR)/rtl/patches/g3_capture.patch
+LINK_G3_CONE := $(LINK_G3_BUILD)/cone/rsq_sram_2p.json
+PLATFORM_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LINK_G3_LIBS := $(PLATFORM_LIB_DIR)/fakeregfile_128x64.lib \
+  $(wildcard $(PLATFORM_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib) \
+  $(wildcard $(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_*.lib*) \
+  $(wildcard $(PLATFORM_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*)
+LINK_G3_STAGE = $(call link_flow,$(LINK_G3_BUILD)) DONT_USE_CELLS="$(LINK_DONT_USE)" \
+  LINK_ECO_SPEF_DIR=$(LINK_G3_BUILD)/base_signoff/parasitics LINK_ECO_SETUP_MARGIN=$(LINK_ECO_SETUP_MARGIN) \
+  LINK_ECO_HOLD_MARGIN=$(LINK_ECO_HOLD_MARGIN) G3_CONE_JSON=$(LINK_G3_CONE)
+
+$(LINK_G3_CONE): $(LINK_G3_PATCH) $(LINK_DIR)/g3_cone.tcl $(LINK_DIR)/g3_mux_map.v $(wildcard rtl/*.sv)
+	rm -rf $(LINK_G3_BUILD)/cone
+	mkdir -p $(LINK_G3_BUILD)/cone/src
+	cp -r rtl $(LINK_G3_BUILD)/cone/src/
+	patch -s -d $(LINK_G3_BUILD)/cone/src -p1 < $(LINK_G3_PATCH)
+	G3_RTL_DIR=$(LINK_G3_BUILD)/cone/src/rtl G3_CONE_JSON=$@.tmp G3_LIBS="$(LINK_G3_LIBS)" \
+	  G3_MUX_MAP=$(LINK_DIR)/g3_mux_map.v yosys -q -l $(LINK_G3_BUILD)/cone/yosys.log -c $(LINK_DIR)/g3_cone.tcl
+	mv $@.tmp $@
+
+$(LINK_G3_BUILD)/results/6_final.gds: $(LINK_ECO_BUILD)/results/6_final.gds $(LINK_G3_CONE) \
+    $(LINK_DIR)/eco_g3.tcl $(LINK_DIR)/hold_delay.tcl $(CURDIR)/flow/common/eco_util.tcl \
+    scripts/eco_change_list.py
+	rm -rf $(LINK_G3_BUILD)/results $(LINK_G3_BUILD)/logs $(LINK_G3_BUILD)/reports \
+	  $(LINK_G3_BUILD)/objects $(LINK_G3_BUILD)/base_signoff $(LINK_G3_BUILD)/changes
+	mkdir -p $(LINK_G3_BUILD)/results $(LINK_G3_BUILD)/logs $(LINK_G3_BUILD)/reports $(LINK_G3_BUILD)/objects
+	signoff run signoff/rsq_link.toml -D link_results=$(patsubst $(CURDIR)/%,%,$(LINK_ECO_BUILD)/results) \
+	  --only parasitics --out $(LINK_G3_BUILD)/base_signoff
+	cp $(LINK_ECO_BUILD)/results/6_final.odb $(LINK_G3_BUILD)/results/6_g3_base.odb
+	cp $(LINK_ECO_BUILD)/results/6_final.sdc $(LINK_G3_BUILD)/results/6_g3_base.sdc
+	$(LINK_G3_STAGE) RUN_SCRIPT=$(LINK_DIR)/eco_g3.tcl RUN_LOG_NAME_STEM=6_0_g3 run
+	test -f $(LINK_G3_BUILD)/results/6_1_fill.odb
+	$(LINK_G3_STAGE) do-6_report do-gds
+	cp $(LINK_G3_BUILD)/results/6_1_fill.sdc $(LINK_G3_BUILD)/results/6_final.sdc
+	ECO_START_ODB=$(LINK_ECO_BUILD)/results/6_final.odb ECO_FINAL_ODB=$(LINK_G3_BUILD)/results/6_final.odb \
+	  ECO_CHANGE_OUTPUT=$(LINK_G3_BUILD)/changes openroad -python -exit scripts/eco_change_list.py
+
+link-g3: $(LINK_G3_BUILD)/results/6_final.gds
 
 link-check: link-place
 	openroad -no_init -threads 8 -exit scripts/check_link_floorplan.tcl
