@@ -4,18 +4,20 @@ Goslarite-RSQ design review
 
 This review holds every case found against the design, the fix that
 answers it and the run or check that shows the fix. The design as released
-is release 1.4 (commit 5edf763, run R6): both levels give SIGNOFF PASS, flat
-timing passes in both modes and every project check passes. Every case
-below holds at 1.4 except these:
+is release 1.5 (commit 30bd2a0, run R7). Its partition gives SIGNOFF PASS at
+the release bars, and its top does not: setup misses by 18.2 ps at SS, and
+the top's locked copy of the release-to-credit goal has no figure. Release
+1.4 (commit 5edf763, run R6) is the last signed-off release. Every case
+below holds at 1.5 except these:
 
 * G3, scan capture: capture can load unknown read data from the register
   files, whose read gates take ``scan_en``, and the release includes no
   capture patterns. Release 1.6 is to fix it by a functional ECO on 1.5's
   partition that passes the write data to the read side in test mode.
 * H1 to H7, the hand-off review of release 1.4 (the last table): each is
-  fixed in the sources after 1.4, and its fix is shown on development runs.
-  Release 1.5's release run, which is to show them on the released layout,
-  has not been made.
+  fixed in release 1.5 and shown in its release run R7.
+* The top's setup in release 1.5: -18.2 ps at SS on two merge paths (run
+  R7), which the third timing round could not mend.
 
 The plan was reviewed before any design work in independent passes, each
 with only the requirements and the plan, which kept only the faults that
@@ -556,10 +558,9 @@ Hand-off review of release 1.4
 ==============================
 
 Release 1.4 was read as a chip team reads a hand-off, without a flow run,
-which gave these cases (H1 to H7). Each is fixed in the sources after 1.4,
-and the status gives the development run or check that shows it. Release
-1.5's release run, which is to show them on the released layout, has not
-been made.
+which gave these cases (H1 to H7). Each is fixed in release 1.5, and the
+status gives the run or check that shows it on 1.5's layout (run R7) where
+that run shows it.
 
 .. list-table::
    :header-rows: 1
@@ -584,16 +585,22 @@ been made.
        the partitions' early arcs to 0.90 for what stays.
      - ``make view-accuracy``, the worst setup and hold pin of every pin
        group at both levels, view against flat at SS and FF
-     - holds in V1 on 1.4's layout: the top's ports within 4.7 ps, the
-       partition's pins within 14.8 ps (``head_data``, a lumped load in the
-       view, whose early arc reads up to 9.6 ps kinder)
+     - holds in R7 on 1.5's layout (``make view-accuracy``): the top's
+       ports within 7.1 ps of flat timing, the partition's pins within
+       18.0 ps (``rst_n`` hold at SS); ``head_data``, a lumped load in the
+       view, reads its early arc 8.5 ps kinder at FF (V1 on 1.4's layout:
+       4.7 ps, 14.8 ps and 9.6 ps)
    * - H2
      - The record check compared the top with run T11's rows, from another
        synthesis, and a 2% band on a slack is 17.8 ps.
-     - ``make signoff`` signs off each level with ``--release --record``, and
-       the release run commits the rows.
-     - the release run of 1.5
-     - open until that run
+     - ``make signoff`` writes each level's rows anew in a run of the
+       checks that give them (``--only ... --record``, since signoff refuses
+       ``--record`` in a release run), then signs the level off at the
+       release bars, whose record check compares with those rows. The
+       release run commits the rows.
+     - the record check of each level's release sign-off
+     - holds in R7: both levels' rows are the release's own, and the
+       partition's record check passes all 21 figures
    * - H3
      - Release to credit was not measured at the partition's pins: the top's
        bench inferred the strobe at ``rel`` from ``noc_vld``, only for a flit
@@ -615,8 +622,8 @@ been made.
        outside). The top's placement hook replaces the chain with a tree
        split by location (flow/rsq_top/scan_enable_tree.tcl).
      - sign-off's shift mode at both levels
-     - holds: the partition passes as it is (+4.40 ns at SS, 1.4's
-       layout), and the top with its tree in T13 (+4.56 ns at SS)
+     - holds in R7: shift setup +4.40 ns at the partition and +4.58 ns at
+       the top at SS, the top's tree of 509 buffers for 5,884 loads
    * - H5
      - The top's feed points were a committed file that ``make signoff``
        never wrote again, and VSS dropped about twice as much as VDD.
@@ -625,9 +632,10 @@ been made.
        notes now require rows that hold both rails every 50 um, and the M7
        and M9 pairs are centred, so the rails are mirror images.
      - sign-off's ir check, ``make bump-pitch``
-     - holds in T12 on a rebuilt, placed grid (0.66% VDD and 0.67% VSS at
-       50 um, against 1.4's 0.68% and 0.93%), and in T14 routed with no
-       violation (0.661% and 0.668%)
+     - holds in R7: 0.69% on VDD and 0.70% on VSS at the required bumps in
+       sign-off;
+       ``make bump-pitch`` on R7's database gives 0.69% and 0.70% at 50 um,
+       2.88% and 2.78% at 75 um, 3.16% and 2.63% at 100 um
    * - H6
      - The project's checks had been seen to fail once, but no sign-off
        configuration planted a fault.
@@ -635,8 +643,10 @@ been made.
        SLVT share, channel width, scan shift, idle power and flat spread at
        the top, the late credit at the partition.
      - signoff's faults check
-     - holds on 1.4's build: all six top faults caught and every check
-       clean without them (1,691 s); the late credit caught in B3
+     - holds in part in R7: the late credit caught (149 s) and five of the
+       six top faults (1,777 s); the flat timing fault cannot be told apart,
+       since flat timing fails on the clean design with the top's setup
+       miss. On 1.4's build all six were caught (F1)
    * - H7
      - The fabric clock's slew was mended after routing: a buffer went in
        front of ``u_fabric_reset_sync``'s two flops, 130 um from the other
@@ -644,9 +654,10 @@ been made.
      - The tree step gives every fabric register over 40 um from its
        domain's median a leaf buffer of its own.
      - sign-off's clock pin slew, and the slew at SS and FF
-     - holds in T13: 31.5 ps at TT with no buffer added after routing;
-       the slew at SS and FF is printed by flat timing, which T13 did not
-       reach
+     - holds in R7: 31.3 ps at TT with no buffer added after routing (the
+       outlying leaf at 126.1 um from the median); flat timing reads 47.3 ps
+       at SS and 31.6 ps at FF on ``core_clk``, 23.9 and 16.3 ps on
+       ``hclk``
 
 Smaller corrections of the same review: the top's crossing comment now says
 which crossings are synchronised and which are held data; flat timing checks

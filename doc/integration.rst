@@ -174,14 +174,14 @@ bumps alone (signoff/rsq_top.bumps.toml, written from the final database by
 
 The ``VSS`` bumps are the mirror image of the ``VDD`` bumps about the
 block's vertical centre line, as the straps and the two partition columns
-are, so both rails drop alike: 0.66% on ``VDD`` and 0.67% on ``VSS``
-(sign-off's analysis on the present grid, run T12). The positions move with
+are, so both rails drop alike: 0.69% on ``VDD`` and 0.70% on ``VSS`` in
+sign-off's analysis of release 1.5 (run R7). The positions move with
 the copy, and in a copy that you mirror about its vertical centre line
 ``VDD`` and ``VSS`` exchange places.
 
-A coarser pitch is over the top's 1.5%: in the same pattern, 75 um gives
-2.76% on ``VDD`` and 2.66% on ``VSS``, and 100 um gives 3.03% and 2.52%
-(run T12). A checkerboard at 50 um, with each rail's bumps half a pitch from
+A coarser pitch is over the top's 1.5%: in the same pattern on release
+1.5's database, 75 um gives 2.88% on ``VDD`` and 2.78% on ``VSS``, and
+100 um gives 3.16% and 2.63% (``make bump-pitch``, run R7). A checkerboard at 50 um, with each rail's bumps half a pitch from
 the other's in x and y, stays within the share but does not treat the rails
 alike. It leaves one rail's rows 25 um further from the block's north edge,
 where the NoC output queue draws the top's densest current. Release 1.4 was

@@ -271,6 +271,16 @@ taken.
      - 0
      - 4,955
      - :doc:`r6_release`
+   * - R7
+     - both
+     - release run of 1.5: ``make signoff`` on a clean clone of 5632845, whose partition sign-off 5632845's recipe could not start (``--release`` with ``--record``); its Makefile taken to 30bd2a0 in the clone, the partition's record and release sign-off (SIGNOFF PASS, 30 items) beside the top's flow, and the top's record, release sign-off (SIGNOFF FAIL: setup -18.2 ps on two merge paths, the top's copy of the release-to-credit goal, the flat timing fault) and checks by ``make signoff-checks``
+     - -18.2
+     - -35.9
+     - +1.6
+     - 0
+     - 0
+     - 4,995
+     - :doc:`r7_release`
    * - T12
      - rsq_top
      - static drop only, on copies of R6's routed top: the rails' grids compared, pdn.tcl's pairs centred on their lines and rebuilt by pdngen on a copy, sign-off's ir check at bump pitches of 50, 75 and 100 um in the checkerboard and in the required rows of both rails (0.66% and 0.67% at 50 um in rows on the centred grid, against R6's 0.68% and 0.93%)
@@ -366,6 +376,15 @@ Release history
 ===============
 
 Each release is a commit that a release run built with ``make signoff``.
+
+Release 1.5 is commit 30bd2a0, as built by the release run R7
+(runs/r7_release.rst). It is not signed off: the partition gives SIGNOFF
+PASS at the release bars (30 items), and the top SIGNOFF FAIL, with setup
+-18.2 ps at SS on two merge paths, its locked copy of the release-to-credit
+goal without a figure, and the flat timing fault, which flat timing's own
+failure hides. 1.5 holds the corrections of the hand-off review of 1.4
+(design review, H1 to H7).
+
 These are the releases up to 1.4, as the README gave them at 1.4.
 
 Release 1.4 is commit 5edf763, as built by the release run R6

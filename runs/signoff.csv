@@ -1,26 +1,22 @@
 name,figure,value
-rsq_link,bench_backpressure_flits_per_kcycle,888.9
-rsq_link,bench_beat_to_release_cycles,10
-rsq_link,bench_cycles,10951
-rsq_link,bench_drain_bubbles,0
-rsq_link,bench_flits_per_kcycle,888.9
-rsq_link,bench_handshake_to_credit_cycles,-2
-rsq_link,bench_idle_from_ns,1152.1
-rsq_link,bench_idle_to_ns,5597.1
+rsq_link,bench_cycles,10840
+rsq_link,bench_flits_per_kcycle,111.1
+rsq_link,bench_idle_from_ns,255.1
+rsq_link,bench_idle_to_ns,3811.1
 rsq_link,bench_release_to_credit_cycles,2
-rsq_link,bench_workload_from_ns,932.6
-rsq_link,bench_workload_to_ns,8933.6
+rsq_link,bench_workload_from_ns,505.8
+rsq_link,bench_workload_to_ns,8506.8
 rsq_link,cell_area_um2,2654.49
 rsq_link,core_area_um2,10180.9
 rsq_link,die_area_um2,10281.3
 rsq_link,excepted_endpoints,0
-rsq_link,exceptions,4
+rsq_link,exceptions,3
 rsq_link,hold_slack_ns,0.002521
 rsq_link,period_ns,0.889
-rsq_link,power_mw,44.3346
+rsq_link,power_mw,46.3211
 rsq_link,setup_slack_ns,0.007643
 rsq_link,synth_cells,12619
-rsq_link,timed_endpoints,17598
+rsq_link,timed_endpoints,21283
 rsq_link,wire_length_um,141082
 rsq_top,bench_backpressure_flits_per_kcycle,888.9
 rsq_top,bench_beat_to_release_cycles,10
@@ -30,19 +26,19 @@ rsq_top,bench_flits_per_kcycle,888.9
 rsq_top,bench_handshake_to_credit_cycles,-2
 rsq_top,bench_idle_from_ns,1152.1
 rsq_top,bench_idle_to_ns,5597.1
-rsq_top,bench_release_to_credit_cycles,2
+rsq_top,bench_inferred_release_to_credit_cycles,2
 rsq_top,bench_workload_from_ns,932.6
 rsq_top,bench_workload_to_ns,8933.6
-rsq_top,cell_area_um2,4963.82
+rsq_top,cell_area_um2,4994.87
 rsq_top,core_area_um2,113925
 rsq_top,die_area_um2,114310
-rsq_top,excepted_endpoints,570
-rsq_top,exceptions,20
-rsq_top,hold_slack_ns,0.005151
+rsq_top,excepted_endpoints,12322
+rsq_top,exceptions,19
+rsq_top,hold_slack_ns,0.001607
 rsq_top,max_delays_ns,13.389
 rsq_top,period_ns,0.889
-rsq_top,power_mw,373.307
-rsq_top,setup_slack_ns,0.010988
-rsq_top,synth_cells,22189
-rsq_top,timed_endpoints,25982
-rsq_top,wire_length_um,603711
+rsq_top,power_mw,388.629
+rsq_top,setup_slack_ns,-0.018226
+rsq_top,synth_cells,22192
+rsq_top,timed_endpoints,31858
+rsq_top,wire_length_um,609399

@@ -11,74 +11,65 @@ the link for each flit that leaves, and exposes enables, the credit pool and
 error counters on an AHB-Lite slave. The block is built in ASAP7 at
 1.125 GHz with OpenROAD-flow-scripts and the project's own Tcl.
 
-![The routed top of the release run R6, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r6.png)
+![The routed top of the release run R7, 197.7 x 578.1 um, M1 to M4: eight partitions in two columns beside the spine, each with its register files in two rows, and the port buffers in the outer channels](runs/img/rsq_top_r7.png)
 
 ## Release
 
-The present release is 1.4, commit 5edf763, built by the release run R6
-(runs/r6_release.rst), a `make signoff` on a clean clone. It is **signed
-off**: the partition and the top each give SIGNOFF PASS in a whole `signoff
-run` (28 and 29 items), flat timing passes in both modes, and every project
-check passes. The earlier releases are in runs/index.rst (Release history).
+The present release is 1.5, commit 30bd2a0, built by the release run R7
+(runs/r7_release.rst), a `make signoff` on a clean clone. It is **not
+signed off**. The partition gives SIGNOFF PASS at the release bars (30
+items). The top gives SIGNOFF FAIL at the release bars, 28 of 34 checks passing:
+its setup misses by 18.2 ps at SS on two merge paths, its locked copy of
+the release-to-credit goal has no figure, since the top's bench cannot see
+a partition's `rel` pin, and the planted flat timing fault cannot be told
+apart from the clean design, whose flat timing fails on the same paths
+(each is a row in signoff/pending). Release 1.4 (commit 5edf763, run R6) is the last
+signed-off release. The earlier releases are in runs/index.rst (Release
+history).
 
-Main holds the corrections for release 1.5 from the hand-off review of 1.4
-(design review, cases H1 to H7). They change the timing views, the shift
-mode's constraints, the top's scan enable and fabric clock trees, its power
-grid and feed points, the partition's testbench and the checks' planted
-faults, so 1.4's layout is not 1.5's. Release 1.5's release run has not been
-made: main is **not signed off**, and the figures below are release 1.4's
-unless a row names another run.
+Release 1.5 holds the corrections of the hand-off review of 1.4 (design
+review, H1 to H7): timing views true on both edges, the release's own rows
+in runs/signoff.csv, release to credit measured at the partition's pins by
+the partition's own bench, `scan_en` timed in the shift mode, feed points
+written from the signed-off database with both rails alike, and a planted
+fault for each of the project's checks.
 
 ## Targets and results
 
-Figures are from the release run R6 of release 1.4, a `make signoff` on a
-clean clone of commit 5edf763 (runs/r6_release.rst; runs/index.rst lists the
-runs), on the release's final databases. Every stage's final netlist and DEF
-equal those of the release run R5 (R4's up to the top's second timing
-round), and the partition's final netlist is byte for byte that of run R2.
+Figures are from the release run R7 of release 1.5 on its final databases,
+unless a row names another run.
 
-| Target (specification) | Measured | Run, commit | State |
+| Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core clock 889 ps at SS with OCV, setup | partition +7.6 ps, top +7.6 ps (sign-off); flat +7.7 ps, +27.2 ps on the paths across the boundary | R6 5edf763 | met |
-| hold at FF | partition +2.5 ps, top +6.1 ps (+5.9 ps at SS) (sign-off); flat +6.1 ps at FF and +5.9 ps at SS, +8.0 ps across the boundary, in both modes | R6 | met |
-| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 | R6 bench | met on RTL and netlists |
-| last beat to release, at most 12 cycles | 10 with one spine stage | R6 bench | met |
-| release to credit at the partition port, at most 5 cycles | 2 for every release, from the strobe at the partition's `rel` pin to its credit at `lnk_crd`, single, back to back and in bursts that fill the credit port, with link traffic (partition bench, 4,782 releases over ten runs); R6's top bench inferred 2 from the NoC port | B3 a4812a8, R6 | met at the partition; the top's copy of the goal is pending |
-| SLVT at most 32% of cells | 2.95% over both levels (4,354 of 147,560 logic cells) | R6 | met |
-| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R6 | met |
-| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R6 | met |
-| core clock skew 100 ps across both levels | 91.6 ps at SS (82.6 ps on early arrivals), 57.5 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R6 | met |
-| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 14.7 ps at SS, 9.7 ps at TT, 7.4 ps at FF | R6 | met |
-| static IR drop 3% (1.5% a level) | partition 0.78% VDD, 0.84% VSS; top 0.68% VDD, 0.93% VSS, fed at micro-bumps every 50 um a rail | R6 | met at each level |
-| idle power at most 15% of full load | 0.0890: 5.90 mW idle against 66.34 mW in the workload, standard cells of both levels | R6 | met |
-| clock pin slew 60 ps at TT | partition 34.7 ps; top 28.4 ps | R6 | met |
-| mutants 85% / 70% | top draw 29 of 30 and 16 of 20 (96.7% and 80.0%) | R6 | met |
-| coverage 90% of lines and branches | 98.9% lines, 98.0% branches | R6 | met |
-| scan shift, four-state reset | ten chains flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R6 | met |
+| core clock 889 ps at SS with OCV, setup | partition +7.6 ps; top -18.2 ps (two merge paths, sign-off); flat -18.2 ps on the same two paths, +8.5 ps on the paths across the boundary | R7 | missed at the top |
+| hold at FF | partition +2.5 ps; top +1.6 ps (+7.5 ps at SS) (sign-off); flat +4.2 ps at FF and +7.5 ps at SS, +18.4 ps across the boundary, in both modes | R7 | met |
+| 8 flits in 9 cycles (at least 888 per 1,000) | 888.9, and 888.9 with `noc_rdy` low one cycle in 100 (top bench) | R7 | met on RTL and netlists |
+| last beat to release, at most 12 cycles | 10 with one spine stage | R7 | met |
+| release to credit at the partition port, at most 5 cycles | 2 for every release, from the strobe at the partition's `rel` pin to its credit at `lnk_crd`, single, back to back and in bursts that fill the credit port, with link traffic (partition bench); the top's bench infers 2 from the NoC port (`inferred_release_to_credit_cycles`) | R7 | met at the partition; the top's copy of the goal is pending |
+| SLVT at most 32% of cells | 3.70% over both levels (5,476 of 147,853 logic cells) | R7 | met |
+| partition utilization 52% at RTL freeze | 54.0% routed (49 to 55% allowed by the check) | R7 | met |
+| plain channels at most 10 um | 2.16 to 2.40 um outer channels, with rows for the port buffers; partitions abut | R7 | met |
+| core clock skew 100 ps across both levels | 59.3 ps at SS (56.2 ps on early arrivals), 45.3 ps at FF, over every `core_clk` flop and register-file clock pin of both levels (flat) | R7 | met |
+| port register skew 5% of the period (44.5 ps) at each level | partition 13.9 ps; top 14.8 ps at SS (`core_clk`), 11.7 ps at TT, 8.7 ps at FF | R7 | met |
+| static IR drop 3% (1.5% a level) | partition 0.90% VDD, 0.97% VSS; top 0.69% VDD, 0.70% VSS, fed at micro-bumps every 50 um a rail in rows that hold both rails | R7 | met at each level |
+| idle power at most 15% of full load | 0.0897: 5.98 mW idle against 66.64 mW in the workload, standard cells of both levels | R7 | met |
+| clock pin slew 60 ps at TT | partition 34.7 ps; top 31.3 ps, with no buffer added after routing | R7 | met |
+| mutants 85% / 70% | partition 29 of 30 and 20 of 20; top 29 of 30 and 16 of 20 | R7 | met |
+| coverage 90% of lines and branches | partition 100% and 100%; top 98.9% and 98.0% | R7 | met |
+| scan shift, four-state reset | ten chains traced and flushed (3,655 flops in each partition chain, 5,693 and 154 in the spine's); four-state reset passes | R7 | met |
 
-The partition gives **SIGNOFF PASS** in a whole `signoff run` (28 items),
-and so does the top (29 items), the record check among them (every main
-figure within 2% of runs/signoff.csv, whose top rows were run T11's, from
-another synthesis: design review H2), both in R6. The top's
-worst setup path is `u_link7/head_data[217]` into the spine stage (+7.6 ps
-at SS), its worst hold path inside the merge (+5.9 ps at SS, +6.1 ps at
-FF); power 372.5 mW at TT in the workload run, 354.7 mW of it the
-partitions.
-
-Run T11 (runs/t11_top_noc_trees.rst, commit 20030ff) first gave SIGNOFF
-PASS on the top, on R2's partition, with a top synthesised by the
-platform's synthesis step and SLVT allowed (7,594 of its 22,189 cells);
-`make` bars SLVT in synthesis, and T11 is not a release.
+The partition's sign-off at the release bars passes all 30 items, its
+planted late credit among them; power 46.3 mW at TT in its bench's
+workload. The top's worst hold path is from `noc_rdy` into the NoC queue's free count (+1.6 ps at FF); its power is 388.6 mW at TT in the workload run, 370.6 mW of it the partitions. Flat timing at FF puts `rst_n` 192.9 to 289.8 ps after the mean clock arrival at each partition's registers (80 ps promised), and the worst clock pin slew at 47.3 ps at SS and 31.6 ps at FF (`core_clk`), 23.9 and 16.3 ps (`hclk`).
 
 ## Open
 
 | Item | State |
 |---|---|
-| release 1.5 | its release run, `make signoff` on a clean clone with `--release --record`, is still to be made; every fix of H1 to H7 is shown on development runs only (V1, B3, T12, T13, T14, runs/index.rst) |
-| the top's copy of the release-to-credit goal | pending (signoff/pending): the locked limit asks the top's bench for a figure at a partition's `rel` pin, which it cannot see. The partition's bench measures it there (2 cycles, goal met), and the top prints its inferred figure as `inferred_release_to_credit_cycles`. While the row stands the top's sign-off is open |
-| scan capture (design review G3) | capture can load unknown read data from the register files, whose read gates take `scan_en`; no capture patterns are included. A functional ECO on release 1.5's partition is planned |
-| timing views | a view's early arc on the partition's `head_data` outputs reads up to 8.4 ps later than flat timing at FF (run V1); the top's flow derates the partitions' early arcs to 0.90 for it, and flat timing checks the boundary |
-| the ECO's routing | run T13's second timing round left 614 violations in its route (shorts and end-of-line spacing among the head muxes), R3's failure at a larger size: the router repairs a marker only between nets that it routes. Since commit 0257f46 the ECO routes the marked nets again, then every net; that retry's run on T13 was cut off with the machine, so release 1.5's run is its first to the end |
+| the top's setup | -18.2 ps at SS on `u_merge/next_seq[0]` to `s2_dirty_any` and `s3_dirty_any`, two spine crossings on long wires that the third timing round could not mend (runs/r7_release.rst, The top's miss); pending in signoff/pending. A fix needs a new release run |
+| the top's copy of the release-to-credit goal | pending (signoff/pending): the locked limit asks the top's bench for a figure at a partition's `rel` pin, which it cannot see. The partition's bench measures it there (2 cycles, goal met), and the top prints its inferred figure as `inferred_release_to_credit_cycles`. While the row stands the top cannot pass at the release bars |
+| scan capture (design review G3) | a capture loads unknown read data from the register files into `u_prefetch/raw` (`make check-scan-capture` on R7's netlists: 288 unknown bits at the scan outputs from one pattern, all in `u_link2/u_prefetch/raw`; 1,192 from four patterns on the partition alone). Release 1.6 is to fix it by a functional ECO on 1.5's partition that passes the write data to the read side in test mode (rtl/patches/g3_capture.patch, `make link-g3`), whose route has not yet finished clean |
+| the ECO's routing | every ECO route of R7 finished with no violation, so the retries of eco_util.tcl (DRT-1231 and marked nets) have not run in a release; in trials of the register files' bypass ECO the router met DRT-1231 on pins of cells that the ECO had not touched |
 
 ## Using the repository
 
@@ -90,18 +81,21 @@ It runs signoff's lock, design and bench checks with mutants and coverage
 on both levels, each with its own testbench, the four-state reset run, the
 partition's flow through placement with its floorplan and scan chain checks,
 the top's synthesis, and signoff's early constraint check on both levels, as
-four jobs side by side (488 s on a clean clone of commit 1502e05 with an
-empty HOME, beside a timing ECO round of run T13; 550 s at commit 8804915
-alone on the machine).
+four jobs side by side (1,030 s on a clean clone of commit 1733cde with an
+empty HOME, beside the flat timing and the views' accuracy of run R7; 488 s
+at commit 1502e05 beside a timing ECO round; 550 s at commit 8804915 alone
+on the machine).
 
 Other targets:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on, `signoff run --release --record` on each (`SIGNOFF_ARGS=` drops the release bars and the record), then `make checks`, `make views`, `make pins`, `make boundary` and `make view-accuracy` (4 h 51 min on a clean clone in run R6, before the release faults and the views' accuracy) |
-| `make signoff-top TOP_BUILT=1` | the top's whole `signoff run` again on its built databases, with the release bars and writing its figures to runs/signoff.csv (`signoff-link` likewise) |
+| `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on; on each level a run of the checks that give the recorded figures with `--record` (the level's rows in runs/signoff.csv written anew), then `signoff run --release` (`SIGNOFF_RECORD=0` skips the record, `SIGNOFF_ARGS=` drops the release bars); then `make checks`, `make views`, `make pins`, `make boundary` and `make view-accuracy` (`make signoff-checks` runs the top's sign-off and everything after it on built databases). Run R7 took 6 h 27 min on a clean clone, with its recipe mended after the partition's first sign-off and the capture simulation, bump pitches and an ECO trial beside it |
+| `make signoff-top TOP_BUILT=1` | the top's record run and its whole `signoff run` at the release bars again on its built databases (`signoff-link` likewise) |
 | `make view-accuracy` | each level's views against flat timing at the worst setup and hold pin of every pin group, at SS and FF, on sign-off's netlists and parasitics (run V1) |
 | `make checks` | the project's checks on the final databases (below) |
+| `make check-scan-capture` | four-state scan capture on the assembled final netlists: one pattern loaded, one capture edge with `scan_en` low, unknown bits at the scan outputs counted (scripts/scan_capture_sim.sh, about an hour); not among the checks while release 1.5 fails it |
+| `make link-g3` | the functional ECO of release 1.6 on the partition's final database (design review G3) and its change list (scripts/eco_change_list.py); not part of `make signoff` yet |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
 | `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window and no later than the clock's latest sink, and buffers register clock pins over the slew limit, and a third timing round, each timed on sign-off's extraction of the database before it; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
 | `make views` | the hand-off views of both levels into build/views: GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, SDC of each mode (doc/integration.rst) |
@@ -144,6 +138,11 @@ with its fault.
 | `check-idle-power` | idle_gate_open.sh: the partition's datapath clock gate held open | idle ratio 0.1924 (0.0890 clean) | 651 s, 652 s |
 | `check-flat` | flat_clock_late.sh: the top's clock net into `u_link3` 100 times as resistive | core clock spread 130.3 ps at SS, and setup and hold | 665 s, 647 s |
 | the partition's bench (its release-to-credit figure) | late_release_credit.patch, in the partition's configuration: `rel` reaches the credit counter four cycles late | every run fails, nine of them at 6 cycles (run B3) | 87 s for the faults check |
+
+In release 1.5's sign-off (run R7, `--release`) the top's faults check
+caught five of the six (1,777 s) and the partition's caught the late credit
+(149 s). The flat timing fault could not be told apart there, because flat
+timing fails on the clean design with the top's setup miss (signoff/pending).
 
 The idle power and flat timing faults are planted only with `--release`.
 The other four take 319 s in every sign-off of the top (`signoff run
