@@ -117,7 +117,9 @@ module rsq_ahb_regs #(
     end
   end
 
-  // read the values after this cycle's write, so that a read right after a write sees it
+  // Read the values after this cycle's write, so that a read right after a
+  // write sees it. For the same reason the transfer counts as running from
+  // the data phase of the write that starts it.
   always_comb begin
     read_value = '0;
     if (addr_sel[0]) begin
@@ -133,7 +135,7 @@ module rsq_ahb_regs #(
       read_value = {20'd0, start_next};
     end
     if (addr_sel[4]) begin
-      read_value = {29'd0, cfg_busy, core_in_reset, seen_next};
+      read_value = {29'd0, cfg_busy | cfg_write, core_in_reset, seen_next};
     end
   end
 

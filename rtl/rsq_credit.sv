@@ -15,6 +15,7 @@ module rsq_credit
 
   output logic             credit_held,
   output logic             enable_rise,
+  output logic             enable_fall,
   output logic [CRD_W-1:0] lnk_crd,
   output logic             head_held,
   output logic             release_credited
@@ -48,6 +49,7 @@ module rsq_credit
 
   // grant from the cycle after the enable, once the pool is sampled
   assign enable_rise = enable & ~enable_prev;
+  assign enable_fall = ~enable & enable_prev;
   assign granting = enable & enable_prev;
 
   // a disabled transmitter is taken to hold no credit

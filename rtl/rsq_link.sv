@@ -45,6 +45,7 @@ module rsq_link #(
 
   logic                                credit_held;
   logic                                enable_rise;
+  logic                                enable_fall;
   logic                                flit_start;
   logic                                flit_drop;
   logic                                release_credited;
@@ -84,8 +85,8 @@ module rsq_link #(
 
   // Gate every register that an idle link leaves unchanged. The enable
   // covers each cycle in which one of them can change: a reset, an enable
-  // rising, a release, a beat, a read in flight or a set event.
-  assign datapath_en = ~rst_q_n | enable_rise | rel_q | rx_busy | prefetch_busy;
+  // rising or falling, a release, a beat, a read in flight or a set event.
+  assign datapath_en = ~rst_q_n | enable_rise | enable_fall | rel_q | rx_busy | prefetch_busy;
 
   rsq_clock_gate u_datapath_gate (
     .clk     (core_clk),
@@ -105,6 +106,7 @@ module rsq_link #(
     .lnk_data     (lnk_data),
     .credit_held  (credit_held),
     .enable_rise  (enable_rise),
+    .enable_fall  (enable_fall),
     .flit_start   (flit_start),
     .flit_drop    (flit_drop),
     .hdr_wr       (hdr_wr),
@@ -184,6 +186,7 @@ module rsq_link #(
     .release_pop      (rel_q),
     .credit_held      (credit_held),
     .enable_rise      (enable_rise),
+    .enable_fall      (enable_fall),
     .lnk_crd          (lnk_crd),
     .head_held        (head_held),
     .release_credited (release_credited)

@@ -14,6 +14,7 @@ module rsq_link_rx
 
   input  logic              credit_held,
   input  logic              enable_rise,
+  input  logic              enable_fall,
 
   output logic              flit_start,
   output logic              flit_drop,
@@ -53,6 +54,7 @@ module rsq_link_rx
   logic              stray_beat;
   logic              last_beat;
   logic              abandon;
+  logic              closed;
   logic              crc_match;
   logic              crc_bad;
   logic [LSEQ_W-1:0] beat_lseq;
@@ -86,6 +88,11 @@ module rsq_link_rx
   assign last_beat = next_beat & (beat_cnt == 4'(FLIT_BEATS - 1));
   assign abandon = start_beat & in_flit & keep;
 
+  // A disable closes the flit in assembly, since by the link rules its link
+  // is down and its tail cannot come. A held flit is dropped, without a
+  // framing error, unless a beat in the same cycle ends it anyway.
+  assign closed = enable_fall & in_flit & keep & ~start_beat & ~last_beat;
+
   // accept a flit only while the transmitter holds a credit
   assign flit_start = start_beat & credit_held;
 
@@ -110,6 +117,9 @@ module rsq_link_rx
       in_flit <= 1'b1;
       keep <= credit_held;
       beat_cnt <= 4'd1;
+    end else if (enable_fall) begin
+      in_flit <= 1'b0;
+      keep <= 1'b0;
     end else if (next_beat) begin
       in_flit <= ~last_beat;
       beat_cnt <= beat_cnt + 4'd1;
@@ -184,7 +194,7 @@ module rsq_link_rx
       evt_lseq <= 1'b0;
       evt_ovf <= 1'b0;
     end else begin
-      flit_drop <= crc_bad | abandon;
+      flit_drop <= crc_bad | abandon | closed;
       evt_crc <= crc_bad | abandon | stray_beat;
       evt_lseq <= commit & lseq_err;
       evt_ovf <= start_beat & ~credit_held;
