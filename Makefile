@@ -22,6 +22,7 @@ help:
 	@echo "make link-eco        the partition's timing ECO on its routed database"
 	@echo "make top-eco         the spine's timing ECO on its routed database"
 	@echo "make signoff         both levels to GDS, sign-off on each, the project's checks, the views"
+	@echo "make record          the recorded figures of both levels into runs/signoff.csv, to review and commit"
 	@echo "make checks          the project's checks on the final databases"
 	@echo "make views           hand-off views of both levels into build/views"
 	@echo "make pins            doc/pins.rst from both levels' final databases"
@@ -69,24 +70,33 @@ four-state: check-four-state
 # and the target fails at the end if any did.
 .PHONY: signoff signoff-link signoff-top signoff-checks checks
 SIGNOFF_OUT := build/signoff
-# A release signs off each level with the release bars, which compare the
-# main figures with runs/signoff.csv. signoff refuses --record in a release
-# run, so the figures of the same build are recorded first by a run of the
-# checks that give them. SIGNOFF_RECORD=0 skips that run, and
+# A release signs off each level with the release bars, and its record check
+# holds the main figures to the committed runs/signoff.csv. The release run
+# never writes that file. When a change moves the figures, make record
+# writes the level's rows anew from the built databases, and they are
+# reviewed and committed with the change before the release run.
 # SIGNOFF_ARGS= runs a whole sign-off without the release bars.
 SIGNOFF_ARGS ?= --release
-SIGNOFF_RECORD ?= 1
 RECORD_CHECKS := bench,size,placement,parasitics,slack,power,routing,exceptions,constrained
-# The level's rows are dropped first: a run with --only renews only the
-# figures that it measures, and rows of figures that a check no longer
-# gives would fail the release's record check.
+
+# Drop the level's rows first, because a run with --only renews only the
+# figures that it measures, and a row that no check gives any more would
+# fail the record check.
 comma := ,
-signoff_record = $(if $(filter 1,$(SIGNOFF_RECORD)),awk -F$(comma) '$$1 != "$(1)"' runs/signoff.csv > runs/signoff.csv.tmp \
-  && mv runs/signoff.csv.tmp runs/signoff.csv; \
-  signoff run signoff/$(1).toml $(2) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/$(1)_record || true)
+signoff_record = awk -F$(comma) '$$1 != "$(1)"' runs/signoff.csv > runs/signoff.csv.tmp \
+  && mv runs/signoff.csv.tmp runs/signoff.csv \
+  && signoff run signoff/$(1).toml $(2) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/$(1)_record
+
+.PHONY: record record-link record-top
+record: record-link record-top
+
+record-link: link-abstract
+	$(call signoff_record,rsq_link,$(LINK_SIGNOFF_VARS))
+
+record-top: $(TOP_DONE)
+	$(call signoff_record,rsq_top,$(TOP_SIGNOFF_VARS))
 
 signoff-link: link-abstract
-	$(call signoff_record,rsq_link,$(LINK_SIGNOFF_VARS))
 	signoff run signoff/rsq_link.toml $(LINK_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_link $(SIGNOFF_ARGS)
 
 # The top's static drop is judged at micro-bumps on its own M9 straps, so the
@@ -97,7 +107,6 @@ signoff-top: $(TOP_DONE) fault-inputs
 	$(MAKE) bumps
 	@git diff --quiet -- signoff/rsq_top.bumps.toml 2>/dev/null || \
 	  echo "signoff-top: the feed points differ from the committed signoff/rsq_top.bumps.toml; commit it with this run"
-	$(call signoff_record,rsq_top,$(TOP_SIGNOFF_VARS))
 	signoff run signoff/rsq_top.toml $(TOP_SIGNOFF_VARS) --out $(SIGNOFF_OUT)/rsq_top $(SIGNOFF_ARGS)
 
 # The partition's sign-off runs beside the top's flow, and the top's beside

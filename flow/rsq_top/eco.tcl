@@ -60,12 +60,21 @@ if {$electrical > 0} {
 # second round of run T9 it stopped the repair on a net whose route it
 # followed to 1 of its 11 pins (RSZ-0074). Such a net is held with
 # dont_touch and the repair runs again, up to ten times; each is logged.
+# The last round may also swap pins, remove buffers and run the last gasp
+# on the few paths that the earlier rounds left. In the release run R7 the
+# third round found no sizing or buffering move for two merge paths at
+# -18.2 ps, with a buffer and a slow OA211 on their long wires.
+set skipped_moves {-skip_pin_swap -skip_buffer_removal -skip_last_gasp}
+if {[info exists ::env(TOP_ECO_ALL_MOVES)] && $::env(TOP_ECO_ALL_MOVES) == 1} {
+  set skipped_moves {}
+  puts "eco: pin swaps, buffer removal and the last gasp allowed"
+}
 set held_nets {}
 for {set attempt 1} {1} {incr attempt} {
   # The error's text reaches only the log, so the log is copied as well.
   utl::teeStringBegin
   set failed [catch {repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 2 \
-      -skip_pin_swap -skip_buffer_removal -skip_last_gasp} message]
+      {*}$skipped_moves} message]
   set output [utl::teeStringEnd]
   if {!$failed} break
   if {$attempt >= 10 || $message ne "RSZ-0074"

@@ -141,7 +141,8 @@ TOP_ECO_STAGE = $(call top_flow,$(1)) DONT_USE_CELLS="$(TOP_DONT_USE)" RSQ_ROOT=
   TOP_ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) TOP_ECO_HOLD_CELL_ROOM=$(TOP_ECO_HOLD_CELL_ROOM)
 
 # One ECO round in folder $(1) on the routed database in $(2), whose
-# detailed route report is $(3), with the script flow/rsq_top/$(4).tcl:
+# detailed route report is $(3), with the script flow/rsq_top/$(4).tcl and
+# the settings $(5):
 # sign-off extracts the base, the ECO edits and routes, and the platform
 # writes the final reports and GDS.
 define top_eco_round
@@ -153,7 +154,7 @@ define top_eco_round
 	cp $(2)/6_final.odb $(1)/results/6_eco_base.odb
 	cp $(2)/6_final.sdc $(1)/results/6_eco_base.sdc
 	cp $(3) $(1)/results/6_eco_base_drc.rpt
-	$(call TOP_ECO_STAGE,$(1)) RUN_SCRIPT=$(CURDIR)/flow/rsq_top/$(4).tcl RUN_LOG_NAME_STEM=6_0_$(4) run
+	$(call TOP_ECO_STAGE,$(1)) RUN_SCRIPT=$(CURDIR)/flow/rsq_top/$(4).tcl RUN_LOG_NAME_STEM=6_0_$(4) $(5) run
 	test -f $(1)/results/6_1_fill.odb
 	$(call TOP_ECO_STAGE,$(1)) do-6_report do-gds
 	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
@@ -194,8 +195,9 @@ $(TOP_SKEW_ECO_BUILD)/results/6_final.gds: $(TOP_ECO2_BUILD)/results/6_final.gds
     flow/rsq_top/clock_slew.tcl
 	$(call top_eco_round,$(TOP_SKEW_ECO_BUILD),$(TOP_ECO2_BUILD)/results,$(TOP_ECO2_BUILD)/reports/eco_route_drc.rpt,skew_eco)
 
+# The third round may use every move of the repair (flow/rsq_top/eco.tcl).
 $(TOP_ECO3_BUILD)/results/6_final.gds: $(TOP_SKEW_ECO_BUILD)/results/6_final.gds
-	$(call top_eco_round,$(TOP_ECO3_BUILD),$(TOP_SKEW_ECO_BUILD)/results,$(TOP_SKEW_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
+	$(call top_eco_round,$(TOP_ECO3_BUILD),$(TOP_SKEW_ECO_BUILD)/results,$(TOP_SKEW_ECO_BUILD)/reports/eco_route_drc.rpt,eco,TOP_ECO_ALL_MOVES=1)
 
 top-eco: $(TOP_ECO_LAST)/results/6_final.gds
 
