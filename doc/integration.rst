@@ -313,7 +313,11 @@ Resets
 
 Each reset is asserted asynchronously at the block's port and released
 through a two-flop synchroniser of its own clock, so you may drive it from
-any source. Both clocks must run while either reset is asserted.
+any source. Both clocks must run while either reset is asserted. A fabric
+reset clears every link enable, so you take every link down with or before
+asserting ``hresetn``, and retrain each link before you enable it again. A
+flit that a transmitter starts after the transfer that follows the reset is
+an overflow and is lost.
 
 .. list-table::
    :header-rows: 1

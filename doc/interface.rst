@@ -532,7 +532,10 @@ OKAY. A write to a read-only field is ignored.
      - GAP_TIMEOUT
      - RW
      - 0x400
-     - [15:0] gap timeout in ``core_clk`` cycles, 0 turns the timeout off
+     - [15:0] gap timeout in ``core_clk`` cycles. While GAP_TIMEOUT is 0
+       the timer keeps counting, and only the skip is off. With heads
+       waiting and ``noc_rdy`` high, the flit after a timeout skip is
+       handshaken GAP_TIMEOUT + 9 cycles after the flit before the gap.
    * - 0x00C
      - START_SEQ
      - RW
@@ -577,9 +580,11 @@ OKAY. A write to a read-only field is ignored.
    * - 4
      - ``evt_unc``: decoded heads with an uncorrectable error
 
-Every counter is 16 bits wide, saturates at 0xFFFF and is cleared only by a
-core reset. The counters live in the core domain. A read of one of them sends
-a request toggle to the core, which copies the counter into a snapshot
+Every counter, GAPS and DISCARDS included, is 16 bits wide, saturates at
+0xFFFF and is cleared only by a core reset. The counters live in the core
+domain. A link's error counter includes an event from the fourth
+``core_clk`` cycle after the link beat that causes it. A read of one of them
+sends a request toggle to the core, which copies the counter into a snapshot
 register and returns an acknowledge toggle. ``hreadyout`` stays low until the
 acknowledge arrives, and the snapshot is then returned with OKAY. The data
 phase of a counter read lasts at most 6 ``hclk`` cycles.
@@ -598,8 +603,8 @@ Link and software rules
 The block keeps global order only while the transmitter and software keep
 these rules:
 
-* The transmitter keeps every sequence in flight within 2,048 of the oldest
-  flit that the block has not yet released or discarded.
+* The transmitter sends no sequence 2,048 or more ahead of the oldest
+  sequence that the block has not yet released, discarded or skipped.
 * You take the transmitter's link down with or before clearing its enable in
   CTRL, and retrain it before you set the enable again.
 * You remove a link from the stripe mask only when the transmitter has no
@@ -654,8 +659,14 @@ Partition and link
    * - A POOL write and an enable carried by one transfer
      - The partition samples the new pool at that enable.
    * - A disable while a flit is in assembly
-     - The partition finishes the flit, and keeps it if it started with a
-       credit.
+     - In the first cycle in which ``cfg_en`` is low, the partition drops
+       the flit. A flit whose last beat is on ``lnk_data`` in that cycle
+       completes as usual instead. The drop is not counted as a framing
+       error. If the flit started with a credit, the credit is freed and is
+       part of the grant at the next enable. A ``lnk_sof`` beat in that
+       cycle abandons the flit as usual. Beats of the dropped flit that
+       arrive later are outside the link rules and are counted as stray
+       beats.
    * - Beats on a disabled link
      - While the partition's root clock gate is open, that is for 15 cycles
        after the link was last enabled, held a flit or was strobed, a flit is
@@ -726,8 +737,8 @@ Merge and NoC stream
        cycles after the change.
    * - A GAP_TIMEOUT write while the gap timer runs
      - The timer keeps its count and compares it with the new value from
-       the cycle in which the core copy takes it. A value at or below the
-       count counts as expired at once, and 0 turns the timeout off.
+       the cycle in which the core copy takes it. A value other than 0 at
+       or below the count counts as expired at once.
    * - A START_SEQ write while links are enabled
      - The value is stored and reaches the core copy, but the merge loads it
        only at the first enable after the next core reset.
@@ -770,9 +781,11 @@ Registers and crossings
        ``hclk`` cycles.
    * - A fabric reset during a counter read
      - The slave ends the data phase with OKAY and ``hrdata`` 0 (see
-       Resets). The core answers the open request within the reset's
-       minimum length, so the first counter read after the reset returns
-       the count within 6 ``hclk`` cycles.
+       Resets). A data phase that ends at the first ``hclk`` edge after
+       ``hresetn`` falls ends as it would without the reset. The core
+       answers the open request within the reset's minimum length, so the
+       first counter read after the reset returns the count within 6
+       ``hclk`` cycles.
    * - A fabric reset during a configuration transfer
      - The core ends with either the old or the new configuration, never a
        mix of the two, and then takes the reset values through the transfer
@@ -810,12 +823,16 @@ link and then enable it, and the first enable loads START_SEQ into the merge.
 
 A fabric reset alone (``hresetn``) returns CTRL, POOL, GAP_TIMEOUT and
 START_SEQ to their reset values and sets STATUS[0], because the fabric cannot
-tell whether a core reset fell within its own. When it ends, a transfer
-carries the defaults to the core, so every link is disabled. Each link then
-finishes the flit in assembly, its buffered flits are released in order and
-it grants no more credits. The merge keeps its place in the stream and the
-counters keep counting. During the reset the AHB-Lite slave ignores every
-transfer and drives ``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` 0.
+tell whether a core reset fell within its own. A fabric reset clears every
+link enable, so you take every link down with or before asserting
+``hresetn``, and retrain each link before you enable it again. When the reset
+ends, a transfer carries the defaults to the core. Each link then drops its
+flit in assembly as at any disable, releases its buffered flits in order and
+grants no more credits. A flit that a transmitter starts after the transfer
+that follows the reset is an overflow and is lost. The merge keeps its place
+in the stream and the counters keep counting. During the reset the AHB-Lite
+slave ignores every transfer and drives ``hreadyout`` high, ``hresp`` OKAY
+and ``hrdata`` 0.
 
 Both resets together act as a core reset with the registers at their reset
 values.

@@ -234,8 +234,10 @@ first, a skip never goes back.
 
 The gap timer counts ``core_clk`` cycles in which some front is valid, the
 queue has a free slot and no front matches next. A release, a skip or a
-cycle with no front restarts it, so backpressure never causes a skip. A
-GAP_TIMEOUT of 0 turns it off.
+cycle with no front restarts it, so backpressure never causes a skip.
+While GAP_TIMEOUT is 0 the timer keeps counting, and only the skip is off.
+With fronts waiting and ``noc_rdy`` high, the flit after a timeout skip is
+handshaken GAP_TIMEOUT + 9 cycles after the flit before the gap.
 
 The stripe mask (CTRL[15:8]) lists the links over which the transmitter
 stripes. A link in the mask that shows no front blocks the immediate skip,
@@ -256,8 +258,8 @@ by the jump that followed.
 
 The merge relies on three rules of the link layer and of software:
 
-* the transmitter keeps every sequence in flight within 2,048 of the oldest
-  flit not yet released or discarded,
+* the transmitter sends no sequence 2,048 or more ahead of the oldest
+  sequence that the block has not yet released, discarded or skipped,
 * software takes the transmitter's link down with or before a disable, and
   retrains it before the next enable,
 * a link leaves the stripe mask only when the transmitter has nothing left
@@ -286,7 +288,7 @@ Credits are counted in flits. Each partition keeps two counts:
   that starts takes one from it.
 * H, the flits that the partition holds, in assembly, in the skew buffer and
   in the prefetch. A flit that starts adds one, and a release or discard
-  strobe or a drop for a bad CRC or framing takes one.
+  strobe or a drop (for a bad CRC, for framing or at a disable) takes one.
 
 While the link is enabled, the partition grants on ``lnk_crd``, as one count
 in each cycle, whatever brings T + H up to the pool. In steady state this is
@@ -302,14 +304,18 @@ flits are never overwritten. Since T + H never exceeds the pool of at most
 pointer never meets an unread committed slot.
 
 Disabling a link acts as a link reset, so the partition sets T to zero and
-grants nothing until the next enable. It finishes the flit in assembly, and
-its buffered flits are still released in order. A flit that starts while the
-link is disabled finds no credit and is an overflow. When the partition sees
-its enable rise, it samples ``cfg_pool`` and, with T at zero, grants the pool
-less H. If the new pool is smaller than H, frees pay off the difference
-before any credit is granted. A change of POOL therefore takes effect at the
-next enable. The first grant shows on ``lnk_crd`` in the third cycle after
-``cfg_en`` rises at the partition pin.
+grants nothing until the next enable. When the partition sees its enable
+fall, it drops the flit in assembly, because by the link rules the link is
+down and the rest of the flit cannot come. The dropped flit frees its credit
+and is not counted as a framing error. A flit whose last beat arrives in that
+same cycle completes as usual instead. The link's buffered flits are still
+released in order. A flit that starts while the link is disabled finds no
+credit and is an overflow. When the partition sees its enable rise, it
+samples ``cfg_pool`` and, with T at zero, grants the pool less H. If the new
+pool is smaller than H, frees pay off the difference before any credit is
+granted. A change of POOL therefore takes effect at the next enable. The
+first grant shows on ``lnk_crd`` in the third cycle after ``cfg_en`` rises at
+the partition pin.
 
 Clocks and crossings
 ====================
@@ -1414,7 +1420,8 @@ because over a partition the top routes on vertical M7 alone, and a beat
 could not open the gate in its own cycle in time (run T3). A stopped
 partition therefore ignores beats on its link. Only a transmitter that keeps
 sending after its link is disabled, against the rule of the link layer above,
-can send them, and such a flit would be dropped as an overflow in any case.
+can send them, and a partition whose clock runs would take them as an
+overflow or as stray beats in any case.
 The stripe mask does not keep the gate open.
 
 Current
@@ -1612,6 +1619,9 @@ can differ from its present one.
        and the head data register
    * - ``enable_rise``
      - ``lseq_armed``, which clears at an enable
+   * - ``enable_fall``
+     - ``in_flit``, ``keep`` and ``flit_drop``, which close and drop the
+       flit in assembly at a disable
    * - ``rel_q``
      - the read count, the read select, the window shift, the head data
        register, and the read that refills the freed entry
@@ -1650,7 +1660,7 @@ its enable path loses the insertion below it, with its derate, and the
 gate's own delay d\ :sub:`g` on the launching register's clock. With run
 L4's 224 ps at slow and d\ :sub:`g` of about 40 ps, about 889 − 27 − 1.05 ×
 (224 + 40) = 585 ps remain for the clock-to-output delay, the pointer
-compare in ``rd_en``, an OR of 13 terms, the wire from either long edge of
+compare in ``rd_en``, an OR of 14 terms, the wire from either long edge of
 the partition and the gate's setup. With run R2's 253.8 ps the same sum
 leaves about 553 ps. The layout's timing holds this path, which keeps
 67.0 ps of setup slack at SS in run R2.

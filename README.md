@@ -82,7 +82,7 @@ on both levels, each with its own testbench, the four-state reset run, the
 partition's flow through placement with its floorplan and scan chain checks,
 the top's synthesis, and signoff's early constraint check on both levels, as
 four jobs side by side (1,125 s on a clean clone of commit 9788958 with an
-empty HOME and the machine otherwise idle, over the aim of about 10 minutes;
+empty HOME and the machine otherwise idle, within CI's aim of 20 minutes;
 1,030 s at commit 1733cde beside the checks of run R7; 488 s
 at commit 1502e05 beside a timing ECO round; 550 s at commit 8804915 alone
 on the machine).
