@@ -92,7 +92,7 @@ Other targets:
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS with the timing ECOs that are on; on each level `signoff run --release`, whose record check compares the main figures with the committed runs/signoff.csv, which the run leaves as it is (`SIGNOFF_ARGS=` drops the release bars); then `make checks`, `make views`, `make pins`, `make boundary` and `make view-accuracy` (`make signoff-checks` runs the top's sign-off and everything after it on built databases). Run R7 took 6 h 27 min on a clean clone, with its recipe mended after the partition's first sign-off and the capture simulation, bump pitches and an ECO trial beside it |
-| `make signoff-top TOP_BUILT=1` | the top's record run and its whole `signoff run` at the release bars again on its built databases (`signoff-link` likewise) |
+| `make signoff-top TOP_BUILT=1` | the top's whole `signoff run` at the release bars again on its built databases (`signoff-link` likewise) |
 | `make record` | the recorded figures of both levels written anew into runs/signoff.csv from the built databases (`record-link`, `record-top`), by a run of the checks that give them with `--record`; you review the rows and commit them with the change that moved them, before the release run |
 | `make view-accuracy` | each level's views against flat timing at the worst setup and hold pin of every pin group, at SS and FF, on sign-off's netlists and parasitics (run V1) |
 | `make checks` | the project's checks on the final databases (below) |
