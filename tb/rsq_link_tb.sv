@@ -59,6 +59,7 @@ module rsq_link_tb;
     longint       eligible;
     int           strobes_needed;
     longint       shown_cycle;
+    int           fail_after;
 
     function new(longint number);
       super.new(number, 0);
@@ -85,6 +86,7 @@ module rsq_link_tb;
       eligible = NEVER;
       strobes_needed = 0;
       shown_cycle = -1;
+      fail_after = 0;
     endfunction
   endclass
 
@@ -164,6 +166,7 @@ module rsq_link_tb;
   real            period_ns;
   int             seed;
   int             errors;
+  int             step_errors;
   longint         cycle;
   longint         next_sequence;
 
@@ -178,7 +181,9 @@ module rsq_link_tb;
   bit             idle_random;
   int             bubble_percent;
   int             stray_beats;
-  bit             tx_stop;
+
+  // the transmitter's link is down from this cycle until it is retrained
+  longint         tx_down_at;
 
   // spine model
   int             rel_mode;
@@ -228,6 +233,8 @@ module rsq_link_tb;
   longint         due_ovf[$];
   longint         ignore_until;
   longint         disabled_at;
+  longint         enabled_at;
+  int             enable_grant;
 
   // figures
   int             worst_release_to_credit;
@@ -263,15 +270,18 @@ module rsq_link_tb;
   // ----------------------------------------------------------------------
   // reporting
 
+  // Print the first errors of each step, so that every failing step shows its own
   function void fail(string message);
     errors++;
-    if (errors <= 30) begin
+    step_errors++;
+    if (step_errors <= 8) begin
       $display("ERROR [cycle %0d] %s: %s", cycle, test_name, message);
     end
   endfunction
 
   function void progress(string message);
     $display("[%0d] %s: %s", cycle, test_name, message);
+    step_errors = 0;
   endfunction
 
   function void print_release_figure();
@@ -612,6 +622,11 @@ module rsq_link_tb;
     check_event("evt_cor", evt_cor, cor_due);
     check_event("evt_unc", evt_unc, unc_due);
 
+    // grant of the last enable, for the tests to read
+    if (now == enabled_at + ENABLE_TO_GRANT) begin
+      enable_grant = int'(lnk_crd);
+    end
+
     // credits: nothing while in reset or disabled, else only what is owed
     if (!rst_now && lnk_crd != 0) begin
       fail($sformatf("lnk_crd %0d while rst_n is low", lnk_crd));
@@ -822,7 +837,7 @@ module rsq_link_tb;
       end
       return;
     end
-    if (!in_flit && tx_stop) begin
+    if (now >= tx_down_at) begin
       return;
     end
     if (in_flit && bubble_percent > 0 && ($urandom % 100) < bubble_percent) begin
@@ -849,7 +864,7 @@ module rsq_link_tb;
         due_crc.push_back(now + EVENT_LATENCY);
       end
       return;
-    end else if (!in_flit && tx_queue.size() > 0 && !tx_stop && now >= inject_check_at + 1) begin
+    end else if (!in_flit && tx_queue.size() > 0 && now >= inject_check_at + 1) begin
       if (tx_queue[0].idle_before > 0) begin
         tx_queue[0].idle_before--;
         return;
@@ -861,6 +876,12 @@ module rsq_link_tb;
         return;
       end
     end else if (!in_flit) begin
+      return;
+    end
+
+    // fail the link at the flit's chosen beat, until a retrain
+    if (tx_current.fail_after != 0 && tx_beat == tx_current.fail_after) begin
+      tx_down_at = now;
       return;
     end
 
@@ -879,6 +900,34 @@ module rsq_link_tb;
       tx_current = null;
       tx_active = 0;
     end
+  endfunction
+
+  // The partition closes the flit in assembly when it sees cfg_en fall, unless the beat that it
+  // sees with the fall ends that flit or starts another. A credited flit is dropped without a
+  // framing error, and any later beat of it is stray.
+  function void close_flit(longint now);
+    if (!tx_active || tx_current.lost || tx_current.start_cycle == now) begin
+      return;
+    end
+    tx_current.lost = 1;
+    if (tx_current.had_credit) begin
+      free_flit(OWED_DROP, now, now + 2, 0);
+    end
+  endfunction
+
+  // Retrain the link: the transmitter sends the flit that its link lost again, whole, with a credit
+  function void retrain();
+    if (tx_active) begin
+      if (!tx_current.lost && tx_current.had_credit) begin
+        fail($sformatf("link retrained while the partition still assembles flit %0d", tx_current.abs_seq[11:0]));
+      end
+      tx_current.fail_after = 0;
+      tx_current.force_start = 0;
+      tx_queue.push_front(tx_current);
+      tx_current = null;
+      tx_active = 0;
+    end
+    tx_down_at = NEVER;
   endfunction
 
   // A reset empties the partition; the link and software start again
@@ -903,6 +952,7 @@ module rsq_link_tb;
     tx_active = 0;
     tx_queue.delete();
     stray_beats = 0;
+    tx_down_at = NEVER;
     ignore_until = now + 1;
     rsq_sram_inject_pkg::match_mask = '0;
   endfunction
@@ -946,8 +996,11 @@ module rsq_link_tb;
       rsq_sram_inject_pkg::flip = '0;
     end
 
-    // link
+    // link, and the flit that a disable closes
     tx_step(now, vld, sof, data);
+    if (!en_now && en_prev && rst_now && rst_prev) begin
+      close_flit(now);
+    end
     lnk_vld <= vld;
     lnk_sof <= sof;
     lnk_data <= data;
@@ -962,6 +1015,8 @@ module rsq_link_tb;
     // enable: the pool less the flits still held, or a debt that frees repay
     if (en_now && !en_prev) begin
       pool = int'(want_pool);
+      enabled_at = now;
+      enable_grant = -1;
       credits = 0;
       lseq_armed = 0;
       if (pool > held) begin
@@ -1044,6 +1099,29 @@ module rsq_link_tb;
     end
     if (shown - pops.size() < count) begin
       fail($sformatf("window did not fill to %0d heads", count));
+    end
+  endtask
+
+  // Wait until the transmitter has sent the first count beats of flit
+  task automatic wait_beats(link_flit flit, int count);
+    longint start;
+    start = cycle;
+    while (!(tx_active && tx_current == flit && tx_beat == count) && cycle - start < 200) begin
+      wait_cycles(1);
+    end
+    if (!(tx_active && tx_current == flit && tx_beat == count)) begin
+      fail($sformatf("flit %0d did not reach beat %0d", flit.abs_seq[11:0], count));
+    end
+  endtask
+
+  task automatic wait_link_down(int limit = 200);
+    longint start;
+    start = cycle;
+    while (tx_down_at == NEVER && cycle - start < limit) begin
+      wait_cycles(1);
+    end
+    if (tx_down_at == NEVER) begin
+      fail("the link did not fail");
     end
   endtask
 
@@ -1210,6 +1288,9 @@ module rsq_link_tb;
 
   task automatic test_errors();
     link_flit flit;
+    int crc_before;
+    int expected;
+    int fall_from_last[3] = '{0, -1, -5};
     power_up();
     enable(64);
     idle_random = 1;
@@ -1324,6 +1405,27 @@ module rsq_link_tb;
     wait_tx_idle("overflow abandoned");
     rel_mode = REL_EAGER;
     settle("overflow abandoned");
+
+    // Beats after the fall are outside the link rules, and each one is stray
+    progress("disable in the last beats of a flit: a last beat at the fall ends it, later beats are stray");
+    foreach (fall_from_last[i]) begin
+      crc_before = event_count[0];
+      flit = new_flit();
+      flit.bad_crc = fall_from_last[i] == 0;
+      send(flit);
+      wait_beats(flit, 1);
+      enable_change_at = cycle + 8 + fall_from_last[i];
+      enable_change_value = 0;
+      wait_until_drained("disable in the last beats");
+      expected = fall_from_last[i] == 0 ? 1 : -fall_from_last[i];
+      if (event_count[0] - crc_before != expected) begin
+        fail($sformatf("%0d framing errors for cfg_en falling %0d cycles from the last beat, expected %0d",
+                       event_count[0] - crc_before, fall_from_last[i], expected));
+      end
+      enable(3);
+      send_stream(2);
+      settle($sformatf("cfg_en falling %0d cycles from the last beat", fall_from_last[i]));
+    end
 
     progress("beats on a disabled link");
     disable_link();
@@ -1464,11 +1566,66 @@ module rsq_link_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // credits: grants at enable, pool changes, strobes beside cfg_en edges, disable in a flit
+  // credits: grants at enable, pool changes, strobes beside cfg_en edges, link failure and disable in a flit
+
+  // A link fails in a flit and software recovers it: disable, retrain, enable. The grant is
+  // the pool less the flits buffered, and the lost flit counts no framing error.
+  task automatic link_failure(int pool_value, int buffered);
+    link_flit flit;
+    int crc_before;
+    string what;
+    what = $sformatf("link failure, pool %0d, %0d buffered", pool_value, buffered);
+    disable_link();
+    enable(pool_value);
+    send_stream(1);
+    settle(what);
+
+    // leave flits buffered ahead of the one that the link loses
+    if (buffered > 0) begin
+      rel_mode = REL_OFF;
+      send_stream(buffered);
+      wait_until_committed(buffered);
+      progress($sformatf("%0d flits buffered, releases held back", buffered));
+    end
+
+    // fail the link after beats 0 to 2 of the next flit
+    crc_before = event_count[0];
+    flit = new_flit();
+    flit.fail_after = 3;
+    send(flit);
+    wait_link_down();
+    progress($sformatf("link failed after beat 2 of flit %0d", flit.abs_seq[11:0]));
+
+    // software disables the link while it is down
+    wait_cycles(20);
+    disable_link();
+    wait_cycles(4);
+    if (head_held != (buffered != 0)) begin
+      fail($sformatf("%s: head_held %0d after the disable, %0d flits buffered", what, head_held, buffered));
+    end
+
+    // retrain and enable; the transmitter sends the lost flit again
+    retrain();
+    enable(pool_value);
+    progress($sformatf("grant %0d at the enable", enable_grant));
+    if (enable_grant != pool_value - buffered) begin
+      fail($sformatf("%s: grant %0d at the enable, expected %0d", what, enable_grant, pool_value - buffered));
+    end
+    rel_mode = REL_EAGER;
+    send_stream(4);
+    settle(what);
+    if (event_count[0] != crc_before) begin
+      fail($sformatf("%s: %0d framing errors counted for the lost flit", what, event_count[0] - crc_before));
+    end
+  endtask
 
   task automatic test_credits();
     link_flit flit;
     longint at;
+    int crc_before;
+    int expected;
+    bit completed;
+    string what;
     power_up();
 
     progress("first grant of the pool");
@@ -1553,22 +1710,80 @@ module rsq_link_tb;
       settle("strobe beside cfg_en");
     end
 
+    progress("link failure in a flit, pool of one");
+    link_failure(1, 0);
+    progress("link failure in a flit, pool of 25");
+    link_failure(25, 0);
+    progress("link failure in a flit behind buffered flits, pool of 25");
+    link_failure(25, 3);
+
+    // A flit that started with no credit is closed too, and still frees nothing
+    progress("link failure in a flit that started with no credit");
+    disable_link();
+    enable(3);
+    rel_mode = REL_OFF;
+    send_stream(3);
+    wait_held(3);
+    wait_cycles(4);
+    flit = new_flit();
+    flit.force_start = 1;
+    flit.fail_after = 4;
+    send(flit);
+    wait_link_down();
+    wait_cycles(10);
+    disable_link();
+    wait_cycles(4);
+    if (!head_held) begin
+      fail("head_held fell at the disable with 3 flits buffered");
+    end
+    retrain();
+    enable(3);
+    if (enable_grant != 0) begin
+      fail($sformatf("grant %0d at the enable with the pool of 3 buffered, expected none", enable_grant));
+    end
+    rel_mode = REL_EAGER;
+    settle("flit with no credit closed");
+    disable_link();
+    enable(40);
+
+    // The link stops with cfg_en falling, or after one more beat in that cycle. A last beat in
+    // that cycle completes the flit, else the flit is closed and sent again after the enable.
     progress("disable while a flit is in assembly, at every beat");
     for (int b = 1; b < 9; b++) begin
-      flit = new_flit();
-      send(flit);
-      at = cycle;
-      while (!(tx_active && tx_current == flit && tx_beat == b) && cycle - at < 200) begin
-        wait_cycles(1);
+      for (int beat_at_fall = 0; beat_at_fall < 2; beat_at_fall++) begin
+        crc_before = event_count[0];
+        completed = b == 8 && beat_at_fall == 1;
+        if (completed) begin
+          what = "last beat with the disable";
+        end else if (beat_at_fall == 1) begin
+          what = $sformatf("beat %0d with the disable, flit sent again", b);
+        end else begin
+          what = $sformatf("link down with the disable after %0d beats, flit sent again", b);
+        end
+        flit = new_flit();
+        send(flit);
+        wait_beats(flit, b);
+        at = cycle + 1;
+        enable_change_at = at;
+        enable_change_value = 0;
+        tx_down_at = at + beat_at_fall;
+        wait_cycles(8);
+        if (!completed && head_held) begin
+          fail($sformatf("%s: head_held still set after the disable closed flit %0d", what, flit.abs_seq[11:0]));
+        end
+        wait_cycles(12);
+        retrain();
+        expected = 40 - held;
+        enable(40);
+        if (enable_grant != expected) begin
+          fail($sformatf("%s: grant %0d at the enable, expected %0d", what, enable_grant, expected));
+        end
+        send_stream(2);
+        settle(what);
+        if (event_count[0] != crc_before) begin
+          fail($sformatf("%s: %0d framing errors counted", what, event_count[0] - crc_before));
+        end
       end
-      want_en = 0;
-      tx_stop = 1;
-      wait_until_drained("disable in a flit");
-      tx_stop = 0;
-      wait_cycles(2);
-      enable(40);
-      send_stream(2);
-      settle("disable in a flit");
     end
 
     progress("largest pool granted in one count");
@@ -1711,6 +1926,7 @@ module rsq_link_tb;
 
   initial begin
     errors = 0;
+    step_errors = 0;
     cycle = 0;
     next_sequence = 0;
     rst_n = 0;
@@ -1733,7 +1949,7 @@ module rsq_link_tb;
     idle_random = 1;
     bubble_percent = 0;
     stray_beats = 0;
-    tx_stop = 0;
+    tx_down_at = NEVER;
     rel_mode = REL_EAGER;
     rel_percent = 100;
     burst_left = 0;
@@ -1769,6 +1985,8 @@ module rsq_link_tb;
     lseq_expect = 0;
     ignore_until = 2;
     disabled_at = 0;
+    enabled_at = -100;
+    enable_grant = -1;
     worst_release_to_credit = -1;
     figure_printed = 0;
     release_samples = 0;
