@@ -6,18 +6,18 @@ rsq_link,bench_idle_to_ns,3811.1
 rsq_link,bench_release_to_credit_cycles,2
 rsq_link,bench_workload_from_ns,505.8
 rsq_link,bench_workload_to_ns,8506.8
-rsq_link,cell_area_um2,2654.49
+rsq_link,cell_area_um2,2621.89
 rsq_link,core_area_um2,10180.9
 rsq_link,die_area_um2,10281.3
 rsq_link,excepted_endpoints,0
 rsq_link,exceptions,3
-rsq_link,hold_slack_ns,0.002521
+rsq_link,hold_slack_ns,0.003188
 rsq_link,period_ns,0.889
-rsq_link,power_mw,46.3211
-rsq_link,setup_slack_ns,0.007643
-rsq_link,synth_cells,12619
+rsq_link,power_mw,46.2861
+rsq_link,setup_slack_ns,0.00994
+rsq_link,synth_cells,12512
 rsq_link,timed_endpoints,21283
-rsq_link,wire_length_um,141082
+rsq_link,wire_length_um,141389
 rsq_top,bench_backpressure_flits_per_kcycle,888.9
 rsq_top,bench_beat_to_release_cycles,10
 rsq_top,bench_cycles,10951
