@@ -176,6 +176,10 @@ module rsq_tb;
   bit           record_links;
   longint       link_handshakes[8][$];
 
+  // first count on a credit port after an enable, while a test watches for it
+  bit           grant_watch[8];
+  int           grant_first[8];
+
   // strobes inferred at the NoC port and credits at the link port, paired in order per link
   longint       strobe_cycles[8][$];
   longint       credit_cycles[8][$];
@@ -259,6 +263,10 @@ module rsq_tb;
     for (int l = 0; l < 8; l++) begin
       note_credits(l, int'(lnk_crd[l]));
       model.credit(l, int'(lnk_crd[l]));
+      if (grant_watch[l] && lnk_crd[l] != 0) begin
+        grant_watch[l] = 0;
+        grant_first[l] = int'(lnk_crd[l]);
+      end
     end
     // judge no flit before the power-up reset has acted
     if (noc_vld && noc_rdy && !(model.in_reset && !model.started)) begin
@@ -492,6 +500,33 @@ module rsq_tb;
     ahb_finish(wdata, rdata, error);
   endtask
 
+  // A write and two STATUS reads back to back, each address phase sampled at the edge that ends
+  // the data phase before it, with no wait state expected
+  task automatic ahb_write_then_status(logic [11:0] addr, logic [31:0] wdata, output logic [31:0] first,
+                                       output logic [31:0] second, output bit stalled);
+    @(posedge hclk);
+    ahb_start(1, addr);
+    @(posedge hclk);
+    stalled = !hready;
+    #0.1;
+    hwdata = wdata;
+    haddr = ADDR_STATUS;
+    hwrite = 0;
+    @(posedge hclk);
+    stalled |= !hreadyout || hresp;
+    #0.1;
+    hwdata = 0;
+    @(posedge hclk);
+    stalled |= !hreadyout || hresp;
+    first = hrdata;
+    #0.1;
+    hsel = 0;
+    htrans = 2'b00;
+    @(posedge hclk);
+    stalled |= !hreadyout || hresp;
+    second = hrdata;
+  endtask
+
   task automatic ahb_write(logic [11:0] addr, logic [31:0] wdata);
     logic [31:0] rdata;
     bit error;
@@ -544,7 +579,8 @@ module rsq_tb;
     wait_transfer();
   endtask
 
-  // Change enables and stripe mask; the transmitters follow
+  // Change enables and stripe mask; the transmitters follow. A link is taken down before its
+  // enable is cleared, and the flit it was sending goes out again after the enable.
   task automatic set_ctrl(logic [7:0] enable, logic [7:0] stripe);
     logic [7:0] rising;
     logic [7:0] falling;
@@ -556,7 +592,7 @@ module rsq_tb;
     end
     for (int l = 0; l < 8; l++) begin
       if (falling[l]) begin
-        tx[l].stop = 1;
+        tx[l].link_down(1);
       end
       if (rising[l]) begin
         model.enable_link(l, reg_pool);
@@ -574,6 +610,34 @@ module rsq_tb;
       if (rising[l]) begin
         tx[l].stop = 0;
       end
+    end
+  endtask
+
+  // Enable one link and return the first count on its credit port, 0 if none came
+  task automatic enable_grant(int link, logic [7:0] stripe, output int grant);
+    longint start;
+    grant_first[link] = 0;
+    grant_watch[link] = 1;
+    set_ctrl(reg_enable | (8'h1 << link), stripe);
+    start = cycle;
+    while (grant_watch[link] && cycle - start < 300) begin
+      wait_cycles(1);
+    end
+    grant_watch[link] = 0;
+    grant = grant_first[link];
+  endtask
+
+  // Poll STATUS until the fabric sees the core out of reset
+  task automatic wait_core_running();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[1] && polls < 200);
+    if (polls >= 200) begin
+      model.fail("STATUS[1] stays set after the core reset");
     end
   endtask
 
@@ -1266,6 +1330,19 @@ module rsq_tb;
     next_gen++;
     send_stream(20, 0);
 
+    // crc_replay_every_link: the same on each link in turn
+    progress("crc_replay_every_link");
+    for (int l = 0; l < 8; l++) begin
+      flit = new_flit(next_gen);
+      attempt = flit.copy();
+      attempt.bad_crc = 1;
+      send(attempt);
+      flit.lseq_mode = 1;
+      send(flit);
+      next_gen++;
+    end
+    send_stream(20, 0);
+
     // crc_lost: bad CRC and no replay; the next flit of the link has a sequence error
     progress("crc_lost");
     flit = new_flit(next_gen);
@@ -1345,6 +1422,17 @@ module rsq_tb;
     end
     set_ctrl(8'h00, 8'hFF);
     set_ctrl(8'hFF, 8'hFF);
+
+    // lseq_after_enable: the first flit after an enable sets the expected link sequence, so a
+    // jump of two on every link counts nothing
+    progress("lseq_after_enable");
+    for (int l = 0; l < 8; l++) begin
+      flit = new_flit(next_gen);
+      flit.lseq_mode = 2;
+      send(flit);
+      next_gen++;
+    end
+    send_stream(16, 0);
 
     // ecc_payload_single, ecc_payload_double, ecc_header_single
     progress("ecc_payload_single");
@@ -1683,12 +1771,9 @@ module rsq_tb;
     rsq_flit flit;
     rsq_flit target;
     int latency;
-    longint written;
     longint start_at;
-    int est_beat;
     logic [31:0] rdata;
     bit error;
-    bit covered[16];
     int link;
     int gaps_before;
     int discards_before;
@@ -1699,12 +1784,17 @@ module rsq_tb;
     enable_latency(2, latency);
     progress($sformatf("enable to first credit: %0d cycles", latency));
 
-    // disable_next_in_beat: the late link holding the next flit goes down while
-    // that flit is in assembly; the stripe is kept and the link comes back later.
-    // The disable reaches the partition about two cycles before an enable's first
-    // grant would show, which sets the estimated beat.
-    for (int k = 0; k < 12; k++) begin
+    // disable_next_in_beat: the late link holding the next flit goes down after 1 to 8 beats of
+    // that flit, before it or after it, and software then clears its enable. The stripe is kept,
+    // so the merge waits. The transmitter stops where its link went down, and after the retrain
+    // and the enable it sends a flit that it cut short again, whole. The enable grants the whole
+    // pool, because the partition holds nothing for the link.
+    for (int k = 0; k < 20; k++) begin
+      int beats;
+      int grant;
+      int expected;
       link = k % 8;
+      beats = k % 10;
       send_stream(16, 0);
       while (link_of(next_gen) != link) begin
         send_stream(1, 0);
@@ -1714,48 +1804,44 @@ module rsq_tb;
       start_at = cycle + 80;
       target.not_before = start_at;
       send(target);
-      tx[link].stop_after = target;
       send_stream(7, start_at - 20);
       send_stream(16, start_at - 20);
-      while (cycle < start_at - 12 + (k % 9)) begin
-        wait_cycles(1);
-      end
-      ahb_access(1, ADDR_CTRL, {16'h0, 8'hFF, reg_enable & ~(8'h1 << link)}, rdata, error);
-      if (error) begin
-        model.fail("AHB write got ERROR");
-      end
-      written = cycle;
-      reg_enable = reg_enable & ~(8'h1 << link);
 
-      // keep the flit back for the enable if it would start after the disable
-      // The disable reaches the partition between 5 cycles and the enable latency
-      // less 2 after the write, so a later start would be an overflow.
-      if (target.start_cycle == 0 && start_at > written + 4) begin
-        tx[link].stop = 1;
-        tx[link].stop_after = null;
-      end
-      wait_transfer();
-      wait_cycles(8);
-      model.disable_link(link);
-      est_beat = target.start_cycle == 0 ? -1 : int'(written + 5 - target.start_cycle);
-      if (est_beat < 0) begin
-        progress($sformatf("disable_next_in_beat: link %0d disabled before flit %0d, which waits for the enable", link, target.abs_seq[11:0]));
+      // take the link down before, inside or after the flit
+      if (beats == 0) begin
+        while (cycle < start_at - 4) begin
+          wait_cycles(1);
+        end
+        tx[link].link_down(1);
+      end else if (beats == 9) begin
+        tx[link].stop_after = target;
+        while (target.last_beat_cycle == 0 && cycle < start_at + 500) begin
+          wait_cycles(1);
+        end
       end else begin
-        progress($sformatf("disable_next_in_beat: link %0d disabled in beats %0d to %0d of flit %0d", link, est_beat, est_beat + latency - 7, target.abs_seq[11:0]));
+        tx[link].cut(target, beats, 1);
+        while (tx[link].cut_flit != null && cycle < start_at + 500) begin
+          wait_cycles(1);
+        end
       end
-      for (int b = est_beat; b >= 0 && b <= est_beat + latency - 7 && b < 16; b++) begin
-        covered[b] = 1;
+      if (beats == 0) begin
+        progress($sformatf("disable_next_in_beat: link %0d down before flit %0d, which waits for the enable", link, target.abs_seq[11:0]));
+      end else begin
+        progress($sformatf("disable_next_in_beat: link %0d down after %0d of the 9 beats of flit %0d", link, beats, target.abs_seq[11:0]));
       end
+      if (beats >= 1 && beats <= 8 && (tx[link].cut_flit != null || tx[link].down_cycle - target.start_cycle != beats)) begin
+        model.fail($sformatf("disable_next_in_beat: link %0d did not go down after %0d beats of flit %0d", link, beats, target.abs_seq[11:0]));
+      end
+      set_ctrl(reg_enable & ~(8'h1 << link), 8'hFF);
       wait_cycles(100);
-      set_ctrl(reg_enable | (8'h1 << link), 8'hFF);
+      expected = reg_pool - model.held[link] - model.inflight[link];
+      enable_grant(link, 8'hFF, grant);
+      if (grant != expected) begin
+        model.fail($sformatf("disable_next_in_beat: link %0d enable granted %0d, expected %0d", link, grant, expected));
+      end
     end
     settle("disable_next_in_beat");
     expect_gaps_discards(0, 0, "disable_next_in_beat");
-    for (int b = 1; b <= 8; b++) begin
-      if (!covered[b]) begin
-        progress($sformatf("note: beat %0d not covered by the estimate", b));
-      end
-    end
 
     // disable_unstriped: link leaves the stripe while it holds the next flit, rejoins with a new pool.
     // Once it has drained it no longer counts for the gap rule, so a missing flit on the other
@@ -1776,7 +1862,10 @@ module rsq_tb;
       send(target);
       tx[link].stop_after = target;
       send_stream(7, start_at - 20);
-      while (cycle < start_at + 2) begin
+
+      // Start the write at beat 5 of the flit, so that its data phase ends after the last beat,
+      // at least two hclk cycles later. The link goes down behind the flit, before the disable.
+      while (target.last_beat_cycle == 0 && !(tx[link].current == target && tx[link].beat >= 5) && cycle < start_at + 500) begin
         wait_cycles(1);
       end
       ahb_access(1, ADDR_CTRL, {16'h0, 8'hFF & ~(8'h1 << link), reg_enable & ~(8'h1 << link)}, rdata, error);
@@ -1872,6 +1961,38 @@ module rsq_tb;
     check_counters("stopped_link_beats");
     set_ctrl(8'hFF, 8'hFF);
 
+    // held_link_beats: a disabled link that still holds flits keeps its clock, so stray beats
+    // on it are counted as usual. The held flits leave after the enable, and the first flit that
+    // follows on each link jumps its link sequence by two, which counts nothing.
+    progress("held_link_beats");
+    rdy_mode = 1;
+    send_stream(64, 0);
+    while (!links_idle() && cycle < WATCHDOG_CYCLES) begin
+      wait_cycles(8);
+    end
+    wait_cycles(40);
+    set_ctrl(8'h00, 8'hFF);
+    wait_cycles(40);
+    for (int l = 0; l < 8; l++) begin
+      if (model.held[l] == 0) begin
+        model.fail($sformatf("held_link_beats: link %0d holds no flit", l));
+      end
+      tx[l].stray_beats = 3;
+    end
+    wait_cycles(40);
+    check_counters("held_link_beats");
+    set_ctrl(8'hFF, 8'hFF);
+    rdy_mode = 0;
+    wait_drained(20000);
+    for (int l = 0; l < 8; l++) begin
+      flit = new_flit(next_gen);
+      flit.lseq_mode = 2;
+      send(flit);
+      next_gen++;
+    end
+    send_stream(16, 0);
+    settle("held_link_beats");
+
     // enable_order_after_reset: links enabled one at a time after a core reset
     progress("enable_order_after_reset");
     core_reset_pulse(0);
@@ -1889,6 +2010,166 @@ module rsq_tb;
     end
     settle("enable_order_after_reset");
     expect_gaps_discards(0, 0, "enable_order_after_reset");
+
+    link_down_in_flit(0, 1);
+    link_down_in_flit(7, 25);
+    link_out_of_service();
+  endtask
+
+  // Start from a core reset with a new pool and start sequence, and every link disabled
+  task automatic restart_core(int pool, longint start);
+    core_reset_pulse(0);
+    wait_core_running();
+    ahb_write(ADDR_STATUS, 1);
+    cfg_write(ADDR_POOL, pool);
+    cfg_write(ADDR_START, start[11:0]);
+    next_gen = start;
+  endtask
+
+  // link_down_in_flit_pool_N: one link alone sends a whole flit and gets its credit back, then
+  // sends beats 0 to 2 of the next flit, and its link fails. Software clears the enable, retrains
+  // the link and sets the enable again, polling STATUS[2] to 0 after each write. The enable
+  // grants the whole pool, no framing error is counted, and the transmitter sends the flit
+  // again, whole, followed by more traffic.
+  task automatic link_down_in_flit(int link, int pool);
+    string what;
+    rsq_flit flit;
+    rsq_flit target;
+    logic [7:0] mask;
+    int grant;
+    longint start;
+    what = $sformatf("link_down_in_flit_pool_%0d", pool);
+    progress($sformatf("%s: link %0d alone", what, link));
+    restart_core(pool, 200);
+    mask = 8'h1 << link;
+    stripe_links.delete();
+    stripe_links.push_back(link);
+    stripe_base = next_gen;
+    set_ctrl(mask, mask);
+
+    // one whole flit, released, and its credit back
+    flit = new_flit(next_gen);
+    next_gen++;
+    send(flit);
+    start = cycle;
+    while (!(flit.released && model.credits[link] == pool) && cycle - start < 1000) begin
+      wait_cycles(1);
+    end
+    if (!flit.released || model.credits[link] != pool) begin
+      model.fail($sformatf("%s: first flit released %0d, transmitter holds %0d credits of %0d", what, flit.released, model.credits[link], pool));
+    end
+
+    // beats 0 to 2 of the next flit, then the link fails
+    target = new_flit(next_gen);
+    next_gen++;
+    tx[link].cut(target, 3, 1);
+    send(target);
+    start = cycle;
+    while (tx[link].cut_flit != null && cycle - start < 1000) begin
+      wait_cycles(1);
+    end
+    progress($sformatf("%s: link %0d down after beats 0 to 2 of flit %0d", what, link, target.abs_seq[11:0]));
+
+    // disable, retrain and enable
+    set_ctrl(8'h00, mask);
+    wait_cycles(100);
+    enable_grant(link, mask, grant);
+    progress($sformatf("%s: the enable granted %0d on lnk%0d_crd, pool %0d", what, grant, link, pool));
+    if (grant != pool) begin
+      model.fail($sformatf("%s: the enable granted %0d on lnk%0d_crd, expected the pool of %0d", what, grant, link, pool));
+    end
+
+    // the flit again, whole, and traffic behind it
+    send_stream(pool + 8, 0);
+    settle(what);
+    if (!target.released) begin
+      model.fail($sformatf("%s: flit %0d, sent again after the enable, was not released", what, target.abs_seq[11:0]));
+    end
+    expect_read(12'h100 + 12'(32 * link) + 12'(4 * CNT_CRC), 32'hFFFF, 32'h0, $sformatf("%s ERR_%0d_0", what, link));
+    expect_gaps_discards(0, 0, what);
+  endtask
+
+  // link_out_of_service: traffic striped over all eight links with the timeout off. Link 7
+  // fails after beats 0 to 2 of the flit with sequence S, and software takes it out of the stripe
+  // mask and disables it in one write. S is lost. Link 7 then holds nothing, so the merge skips S
+  // as soon as links 0 to 6 show S + 1 to S + 7, and releases S + 1 with the gap mark.
+  localparam int SKIP_LIMIT_CYCLES = 24;
+
+  task automatic link_out_of_service();
+    rsq_flit lost;
+    rsq_flit flit;
+    rsq_flit behind[$];
+    longint shown;
+    longint start;
+    progress("link_out_of_service");
+    restart_core(16, 600);
+    cfg_write(ADDR_TIMEOUT, 0);
+    stripe_all();
+    stripe_base = next_gen;
+    set_ctrl(8'hFF, 8'hFF);
+
+    // striped traffic up to S, and link 7 fails in S
+    send_stream(64, 0);
+    while (link_of(next_gen) != 7) begin
+      send_stream(1, 0);
+    end
+    lost = new_flit(next_gen);
+    next_gen++;
+    lost.fate = FATE_NEVER;
+    tx[7].cut(lost, 3, 0);
+    send(lost);
+    start = cycle;
+    while (tx[7].cut_flit != null && cycle - start < 3000) begin
+      wait_cycles(1);
+    end
+    progress($sformatf("link_out_of_service: link 7 down after beats 0 to 2 of flit %0d", lost.abs_seq[11:0]));
+
+    // CTRL = 0x7F7F, then S + 1 to S + 14 on links 0 to 6
+    set_ctrl(8'h7F, 8'h7F);
+    stripe_links.delete();
+    for (int l = 0; l < 7; l++) begin
+      stripe_links.push_back(l);
+    end
+    stripe_base = next_gen;
+    for (int i = 0; i < 14; i++) begin
+      flit = new_flit(next_gen);
+      next_gen++;
+      send(flit);
+      behind.push_back(flit);
+    end
+    start = cycle;
+    while (!behind[0].released && cycle - start < 3000) begin
+      wait_cycles(1);
+    end
+    shown = 0;
+    for (int i = 0; i < 7; i++) begin
+      if (behind[i].last_beat_cycle > shown) begin
+        shown = behind[i].last_beat_cycle;
+      end
+    end
+    if (!behind[0].released) begin
+      model.fail($sformatf("link_out_of_service: flit %0d not released within 3000 cycles", behind[0].abs_seq[11:0]));
+    end else begin
+      progress($sformatf("link_out_of_service: flit %0d released %0d cycles after links 0 to 6 got their first flit behind the gap",
+                         behind[0].abs_seq[11:0], cycle - shown));
+      if (cycle - shown > SKIP_LIMIT_CYCLES) begin
+        model.fail($sformatf("link_out_of_service: the skip of flit %0d took %0d cycles, at most %0d expected", lost.abs_seq[11:0], cycle - shown, SKIP_LIMIT_CYCLES));
+      end
+    end
+    if (model.gap_marks != 1) begin
+      model.fail($sformatf("link_out_of_service: %0d flits carried the gap mark, expected 1 (flit %0d)", model.gap_marks, behind[0].abs_seq[11:0]));
+    end
+    expect_read(ADDR_GAPS, 32'hFFFF, 32'h1, "link_out_of_service GAPS");
+
+    // traffic goes on over links 0 to 6, then over all eight once link 7 is back
+    send_stream(40, 0);
+    wait_drained(20000);
+    set_ctrl(8'hFF, 8'hFF);
+    stripe_all();
+    stripe_base = next_gen;
+    send_stream(64, 0);
+    settle("link_out_of_service");
+    expect_gaps_discards(1, 0, "link_out_of_service");
   endtask
 
   // ----------------------------------------------------------------------
@@ -2082,6 +2363,11 @@ module rsq_tb;
     ahb_write(ADDR_STATUS, 1);
     expect_read(ADDR_STATUS, 32'h7, 32'h0, "STATUS after clearing");
 
+    // status_busy_behind_write: STATUS[2] is 1 in a read directly behind each configuration
+    // write and in the read behind that one. Each register takes a new value, which is read
+    // back once the transfer is done, and then gets its old value back.
+    status_busy_behind_write();
+
     // writes during a transfer: the core ends with the latest values
     progress("writes_during_transfer");
     ahb_write(ADDR_POOL, 20);
@@ -2108,6 +2394,39 @@ module rsq_tb;
       model.fail($sformatf("counter_read_in_transfer: read %0d in %0d hclk cycles", rdata[15:0], data_phase_cycles));
     end
     wait_transfer();
+  endtask
+
+  task automatic status_busy_behind_write();
+    logic [11:0] addrs[4];
+    logic [31:0] values[4];
+    logic [31:0] masks[4];
+    string names[4];
+    logic [31:0] old_value;
+    logic [31:0] first;
+    logic [31:0] second;
+    bit stalled;
+    addrs = '{ADDR_CTRL, ADDR_POOL, ADDR_TIMEOUT, ADDR_START};
+    values = '{32'h0000_5A00, 32'd77, 32'h0000_0123, 32'h0000_0ABC};
+    masks = '{32'hFFFF, 32'hFF, 32'hFFFF, 32'hFFF};
+    names = '{"CTRL", "POOL", "GAP_TIMEOUT", "START_SEQ"};
+    for (int r = 0; r < 4; r++) begin
+      progress($sformatf("status_busy_behind_write: %s", names[r]));
+      wait_transfer();
+      ahb_read(addrs[r], old_value);
+      ahb_write_then_status(addrs[r], values[r], first, second, stalled);
+      if (stalled) begin
+        model.fail($sformatf("status_busy_behind_write %s: a transfer had a wait state or ERROR", names[r]));
+      end
+      if (!first[2]) begin
+        model.fail($sformatf("status_busy_behind_write %s: STATUS read directly behind the write gave %08h, STATUS[2] 0", names[r], first));
+      end
+      if (!second[2]) begin
+        model.fail($sformatf("status_busy_behind_write %s: second STATUS read behind the write gave %08h, STATUS[2] 0", names[r], second));
+      end
+      wait_transfer();
+      expect_read(addrs[r], masks[r], values[r], {"status_busy_behind_write ", names[r]});
+      cfg_write(addrs[r], old_value);
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -2632,6 +2951,8 @@ module rsq_tb;
     for (int l = 0; l < 8; l++) begin
       core_reset_access[l] = null;
       hreset_access[l] = null;
+      grant_watch[l] = 0;
+      grant_first[l] = 0;
     end
     rdy_mode = 0;
     rdy_period = 100;

@@ -18,6 +18,10 @@ package rsq_tb_pkg;
     int           stray_beats;
     logic [7:0]   last_lseq;
     int           started_flits;
+    rsq_flit      cut_flit;
+    int           cut_beats;
+    bit           cut_resend;
+    longint       down_cycle;
 
     function new(int link_value, rsq_ref_model model_handle);
       link = link_value;
@@ -32,6 +36,10 @@ package rsq_tb_pkg;
       started_flits = 0;
       last_lseq = 8'($urandom);
       idle_random = 1;
+      cut_flit = null;
+      cut_beats = 0;
+      cut_resend = 0;
+      down_cycle = -1;
     endfunction
 
     function bit busy();
@@ -45,6 +53,36 @@ package rsq_tb_pkg;
       stray_beats = 0;
       stop = 1;
       stop_after = null;
+      cut_flit = null;
+    endfunction
+
+    // Link down: the flit on the wire is lost and nothing more goes out until the enable.
+    // With resend set, the flit goes out again, whole and with its own link sequence, after
+    // the retrain. The partition closes the part it holds when it sees the enable fall, and
+    // counts nothing for it.
+    function void link_down(bit resend);
+      if (current != null) begin
+        model.inflight[link]--;
+        if (!current.had_credit) begin
+          model.expect_count(link, CNT_OVF, 1, 1);
+        end
+        if (resend) begin
+          current.lseq_mode = 1;
+          queue.push_front(current);
+        end
+        current = null;
+      end
+      cut_flit = null;
+      stop_after = null;
+      stop = 1;
+      down_cycle = model.cycle;
+    endfunction
+
+    // Take the link down once count beats of this flit have gone out
+    function void cut(rsq_flit flit, int count, bit resend);
+      cut_flit = flit;
+      cut_beats = count;
+      cut_resend = resend;
     endfunction
 
     function void begin_flit(rsq_flit flit);
@@ -90,6 +128,10 @@ package rsq_tb_pkg;
       if (garbage) begin
         vld = ($urandom % 4) != 0;
         sof = ($urandom % 9) == 0;
+        return;
+      end
+      if (current != null && current == cut_flit && beat == cut_beats) begin
+        link_down(cut_resend);
         return;
       end
       if (current != null && bubble_percent > 0 && ($urandom % 100) < bubble_percent) begin
