@@ -69,12 +69,23 @@ if {[info exists ::env(TOP_ECO_ALL_MOVES)] && $::env(TOP_ECO_ALL_MOVES) == 1} {
   set skipped_moves {}
   puts "eco: pin swaps, buffer removal and the last gasp allowed"
 }
+# A round may keep its setup repair to some moves (TOP_ECO_SEQUENCE). In
+# run R8 the first round's whole repair resized 500 cells of the head
+# muxes' select trees and added 271 hold buffers among them, and no route
+# of the result, not even one of every net, came under 1,102 violations at
+# the partitions' spine edges. Threshold voltage swaps alone took the same
+# database from -55.3 to +10.0 ps (1,146 cells) and leave every wire.
+set sequence {}
+if {[info exists ::env(TOP_ECO_SEQUENCE)] && $::env(TOP_ECO_SEQUENCE) ne ""} {
+  set sequence [list -sequence $::env(TOP_ECO_SEQUENCE)]
+  puts "eco: the setup repair makes only the moves $::env(TOP_ECO_SEQUENCE)"
+}
 set held_nets {}
 for {set attempt 1} {1} {incr attempt} {
   # The error's text reaches only the log, so the log is copied as well.
   utl::teeStringBegin
   set failed [catch {repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 2 \
-      {*}$skipped_moves} message]
+      {*}$skipped_moves {*}$sequence} message]
   set output [utl::teeStringEnd]
   if {!$failed} break
   if {$attempt >= 10 || $message ne "RSZ-0074"
@@ -159,8 +170,30 @@ if {![llength $changed]} {
 eco_legalise $block $before
 eco_report_slack "after the repair" $setup_margin $hold_margin $timing_report
 
+# Keep the wires of cells that changed only their threshold voltage and
+# stayed in place, because the kit's flavours of a cell share its footprint
+# and pin shapes. In run R8 the first round swapped 2,008 of its 2,508
+# cells so, and routing all their nets again left 1,102 violations at the
+# partitions' pins.
+set route_note $before
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set old [dict get $before $name]
+  set new [eco_signature $inst]
+  set old_cell [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $old 3] {}]
+  set new_cell [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $new 3] {}]
+  if {[lrange $old 0 2] eq [lrange $new 0 2] && [lindex $old 3] ne [lindex $new 3]
+      && $old_cell eq $new_cell} {
+    dict set route_note $name [lreplace $old 3 3 [lindex $new 3]]
+    incr swapped
+  }
+}
+puts "eco: $swapped cells swapped only in threshold voltage keep their wires"
+
 # route the new nets, the nets whose pins changed and those of moved cells
-eco_route $block [eco_changed_nets $block $before_nets $before] $::env(RESULTS_DIR)/6_eco_base_drc.rpt
+eco_route $block [eco_changed_nets $block $before_nets $route_note] $::env(RESULTS_DIR)/6_eco_base_drc.rpt
 
 # fill the rows again
 filler_placement $::env(FILL_CELLS)

@@ -180,9 +180,10 @@ $(TOP_CLOCK_ECO_BUILD)/results/6_final.gds: $(TOP_BUILD)/results/6_final.gds flo
     flow/rsq_top/clock_util.tcl flow/common/eco_util.tcl
 	$(call top_eco_round,$(TOP_CLOCK_ECO_BUILD),$(TOP_BUILD)/results,$(TOP_BUILD)/reports/5_route_drc.rpt,clock_eco)
 
+# The first round swaps threshold voltages alone for setup (flow/rsq_top/eco.tcl).
 $(TOP_ECO_BUILD)/results/6_final.gds: $(TOP_CLOCK_ECO_BUILD)/results/6_final.gds flow/rsq_top/eco.tcl \
     flow/rsq_top/clock_util.tcl flow/common/eco_util.tcl
-	$(call top_eco_round,$(TOP_ECO_BUILD),$(TOP_CLOCK_ECO_BUILD)/results,$(TOP_CLOCK_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
+	$(call top_eco_round,$(TOP_ECO_BUILD),$(TOP_CLOCK_ECO_BUILD)/results,$(TOP_CLOCK_ECO_BUILD)/reports/eco_route_drc.rpt,eco,TOP_ECO_SEQUENCE=vt_swap)
 
 $(TOP_ECO2_BUILD)/results/6_final.gds: $(TOP_ECO_BUILD)/results/6_final.gds
 	$(call top_eco_round,$(TOP_ECO2_BUILD),$(TOP_ECO_BUILD)/results,$(TOP_ECO_BUILD)/reports/eco_route_drc.rpt,eco)
