@@ -95,7 +95,13 @@ TOP_ECO_BUILD := $(TOP_BUILD)/eco
 TOP_ECO2_BUILD := $(TOP_BUILD)/eco2
 TOP_SKEW_ECO_BUILD := $(TOP_BUILD)/skew_eco
 TOP_ECO3_BUILD := $(TOP_BUILD)/eco3
-TOP_ECO_LAST := $(if $(filter 3,$(TOP_ECO_ROUNDS)),$(TOP_ECO3_BUILD),$(TOP_ECO2_BUILD))
+TOP_ECO_ROUNDS_LAST := $(if $(filter 3,$(TOP_ECO_ROUNDS)),$(TOP_ECO3_BUILD),$(TOP_ECO2_BUILD))
+# After the timing rounds the reset tree ECO swaps the buffers and inverters
+# from spine_rst_n to the partitions' reset pins to SLVT in place
+# (flow/rsq_top/reset_eco.tcl), for the flat miss that the partition's view
+# hides.
+TOP_RESET_ECO_BUILD := $(TOP_BUILD)/reset_eco
+TOP_ECO_LAST := $(TOP_RESET_ECO_BUILD)
 ifeq ($(TOP_ECO),1)
 TOP_FINAL_RESULTS := $(TOP_ECO_LAST)/results
 TOP_DONE := top-eco
@@ -199,6 +205,9 @@ $(TOP_SKEW_ECO_BUILD)/results/6_final.gds: $(TOP_ECO2_BUILD)/results/6_final.gds
 # The third round may use every move of the repair (flow/rsq_top/eco.tcl).
 $(TOP_ECO3_BUILD)/results/6_final.gds: $(TOP_SKEW_ECO_BUILD)/results/6_final.gds
 	$(call top_eco_round,$(TOP_ECO3_BUILD),$(TOP_SKEW_ECO_BUILD)/results,$(TOP_SKEW_ECO_BUILD)/reports/eco_route_drc.rpt,eco,TOP_ECO_ALL_MOVES=1)
+
+$(TOP_RESET_ECO_BUILD)/results/6_final.gds: $(TOP_ECO_ROUNDS_LAST)/results/6_final.gds flow/rsq_top/reset_eco.tcl
+	$(call top_eco_round,$(TOP_RESET_ECO_BUILD),$(TOP_ECO_ROUNDS_LAST)/results,$(TOP_ECO_ROUNDS_LAST)/reports/eco_route_drc.rpt,reset_eco)
 
 top-eco: $(TOP_ECO_LAST)/results/6_final.gds
 
