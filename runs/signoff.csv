@@ -29,16 +29,16 @@ rsq_top,bench_idle_to_ns,5597.1
 rsq_top,bench_inferred_release_to_credit_cycles,2
 rsq_top,bench_workload_from_ns,932.6
 rsq_top,bench_workload_to_ns,8933.6
-rsq_top,cell_area_um2,4994.87
+rsq_top,cell_area_um2,5209.11
 rsq_top,core_area_um2,113925
 rsq_top,die_area_um2,114310
 rsq_top,excepted_endpoints,12322
 rsq_top,exceptions,19
-rsq_top,hold_slack_ns,0.001607
+rsq_top,hold_slack_ns,0.005202
 rsq_top,max_delays_ns,13.389
 rsq_top,period_ns,0.889
-rsq_top,power_mw,388.629
-rsq_top,setup_slack_ns,-0.018226
-rsq_top,synth_cells,22192
+rsq_top,power_mw,388.729
+rsq_top,setup_slack_ns,0.002939
+rsq_top,synth_cells,22179
 rsq_top,timed_endpoints,31858
-rsq_top,wire_length_um,609399
+rsq_top,wire_length_um,607909
