@@ -5,13 +5,13 @@ set -euo pipefail
 
 usage() {
   echo "usage: $0 [-r TOP_RESULTS] [-l LINK_RESULTS] [-o OUT] [-p PITCHES] [-b PATTERN]" >&2
-  echo "  TOP_RESULTS holds 6_final.odb (default build/rsq_top/eco3/results)" >&2
+  echo "  TOP_RESULTS holds 6_final.odb (default build/rsq_top/reset_eco/results)" >&2
   echo "  PITCHES in um, default \"50 75 100\"; OUT default build/bump_pitch" >&2
   echo "  PATTERN columns (default) or checkerboard, as scripts/bump_sources.tcl" >&2
   exit 2
 }
 
-top_results=build/rsq_top/eco3/results
+top_results=build/rsq_top/reset_eco/results
 link_results=build/rsq_link/eco/results
 out=build/bump_pitch
 pitches="50 75 100"

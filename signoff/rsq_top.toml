@@ -126,21 +126,21 @@ name = "slvt_swap"
 build = "SWAP_ODB=build/rsq_link/eco/results/6_final.odb openroad -no_init -exit tests/cases/slvt_swap.tcl"
 command = "make check-slvt TOP_BUILT=1"
 says = "check_slvt_share: FAIL SLVT share"
-needs = ["build/rsq_link/eco/results/6_final.odb", "build/rsq_top/eco3/results/6_final.odb"]
+needs = ["build/rsq_link/eco/results/6_final.odb", "build/rsq_top/reset_eco/results/6_final.odb"]
 
 [[fault]]
 name = "channel_wide"
-build = "WIDEN_ODB=build/rsq_top/eco3/results/6_final.odb openroad -no_init -exit tests/cases/channel_wide.tcl"
+build = "WIDEN_ODB=build/rsq_top/reset_eco/results/6_final.odb openroad -no_init -exit tests/cases/channel_wide.tcl"
 command = "make check-utilization TOP_BUILT=1"
 says = "check_utilization: FAIL channel u_link0 to the west die edge"
-needs = ["build/rsq_link/eco/results/6_final.odb", "build/rsq_top/eco3/results/6_final.odb"]
+needs = ["build/rsq_link/eco/results/6_final.odb", "build/rsq_top/reset_eco/results/6_final.odb"]
 
 [[fault]]
 name = "scan_chain_break"
 build = "tests/cases/scan_chain_break.sh build/rsq_link/eco/results/6_final.v"
 command = "make check-scan-shift TOP_BUILT=1"
 says = "scan_shift_sim: a chain did not shift as its chain file says"
-needs = ["build/rsq_link/eco/results/6_final.v", "build/rsq_top/eco3/results/6_final.v"]
+needs = ["build/rsq_link/eco/results/6_final.v", "build/rsq_top/reset_eco/results/6_final.v"]
 
 [[fault]]
 name = "idle_gate_open"
@@ -148,7 +148,7 @@ build = "tests/cases/idle_gate_open.sh build/rsq_link/eco/results/6_final.v"
 command = "make check-idle-power TOP_BUILT=1"
 says = "idle_power: idle power is over the limit"
 needs = ["build/rsq_link/eco/results/6_final.v", "build/rsq_link/eco/results/6_final.spef",
-         "build/rsq_top/eco3/results/6_final.v", "build/rsq_top/eco3/results/6_final.spef"]
+         "build/rsq_top/reset_eco/results/6_final.v", "build/rsq_top/reset_eco/results/6_final.spef"]
 release = true
 
 # Flat timing in a copy reads sign-off's outputs from make fault-inputs.
