@@ -60,14 +60,19 @@ if {$electrical > 0} {
 # second round of run T9 it stopped the repair on a net whose route it
 # followed to 1 of its 11 pins (RSZ-0074). Such a net is held with
 # dont_touch and the repair runs again, up to ten times; each is logged.
-# The last round may also swap pins, remove buffers and run the last gasp
-# on the few paths that the earlier rounds left. In the release run R7 the
-# third round found no sizing or buffering move for two merge paths at
-# -18.2 ps, with a buffer and a slow OA211 on their long wires.
+# The last round may also swap pins and run the last gasp on the few paths
+# that the earlier rounds left. In the release run R7 the third round found
+# no sizing or buffering move for two merge paths at -18.2 ps, with a buffer
+# and a slow OA211 on their long wires.
+# Buffer removal stays off in every round: in the release run R9 the third
+# round's repair ended with a segmentation fault inside OpenROAD's slew
+# estimate for a buffer's removal (Resizer::estimateSlewsAfterBufferRemoval
+# under UnbufferMove::doMove, about 140 frames deep, so not a stack
+# overflow), which no Tcl catch survives.
 set skipped_moves {-skip_pin_swap -skip_buffer_removal -skip_last_gasp}
 if {[info exists ::env(TOP_ECO_ALL_MOVES)] && $::env(TOP_ECO_ALL_MOVES) == 1} {
-  set skipped_moves {}
-  puts "eco: pin swaps, buffer removal and the last gasp allowed"
+  set skipped_moves {-skip_buffer_removal}
+  puts "eco: pin swaps and the last gasp allowed, buffer removal not"
 }
 # A round may keep its setup repair to some moves (TOP_ECO_SEQUENCE). In
 # run R8 the first round's whole repair resized 500 cells of the head
