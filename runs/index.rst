@@ -281,6 +281,26 @@ taken.
      - 0
      - 4,995
      - :doc:`r7_release`
+   * - R8
+     - both
+     - the repaired RTL built target by target in the working build folder: the partition from synthesis, its record and release sign-off (SIGNOFF PASS, 30 items); the top from synthesis, its first timing round's route failed (1,102 violations) and ran again with threshold voltage swaps alone for setup, a reset tree ECO for the one flat miss, then its record and release sign-off (SIGNOFF FAIL on the pending goal copy and on faults planted in round 3's database, fixed in d7934ad) and the checks; the build folder was lost before the second sign-off, the idle power check and the views gave a result
+     - +2.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 5,209
+     - :doc:`r8_release`
+   * - R9
+     - both
+     - release run of 1.6: ``make signoff`` on a clean clone of d7934ad; OpenROAD crashed in the top's third timing round (buffer removal), d1d06b1 keeps that move out and the run went on in the clone from round 3; partition SIGNOFF PASS (30 items, with the lock in a second run), top SIGNOFF FAIL on the pending goal copy alone (30 checks passing, faults 6 of 6, record 26 of 26), flat timing and every check pass (idle ratio 0.0859)
+     - +0.8
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 5,209
+     - :doc:`r9_release`
    * - T12
      - rsq_top
      - static drop only, on copies of R6's routed top: the rails' grids compared, pdn.tcl's pairs centred on their lines and rebuilt by pdngen on a copy, sign-off's ir check at bump pitches of 50, 75 and 100 um in the checkerboard and in the required rows of both rails (0.66% and 0.67% at 50 um in rows on the centred grid, against R6's 0.68% and 0.93%)
@@ -376,6 +396,18 @@ Release history
 ===============
 
 Each release is a commit that a release run built with ``make signoff``.
+
+Release 1.6 is the commit that adds the record of run R9
+(runs/r9_release.rst), which built it with ``make signoff`` on a clean
+clone of d7934ad, resumed from the top's third timing round at d1d06b1
+after OpenROAD had crashed there. It repairs STATUS[2] in the read behind
+a configuration write and a flit in assembly at a disable, and the release
+run compares with the committed record instead of writing it. The
+partition gives SIGNOFF PASS at the release bars (30 items); the top gives
+SIGNOFF FAIL on its locked copy of the release-to-credit goal alone, which
+has no figure (signoff/pending), so 1.6 is not signed off at the top. Flat
+timing and every project check pass. Run R8 (runs/r8_release.rst) built
+the same design target by target and made its two flow changes.
 
 Release 1.5 is commit 30bd2a0, as built by the release run R7
 (runs/r7_release.rst). It is not signed off: the partition gives SIGNOFF
