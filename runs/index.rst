@@ -397,7 +397,7 @@ Release history
 
 Each release is a commit that a release run built with ``make signoff``.
 
-Release 1.6 is the commit that adds the record of run R9
+Release 1.6 is commit d1b68e7, which adds the record of run R9
 (runs/r9_release.rst), which built it with ``make signoff`` on a clean
 clone of d7934ad, resumed from the top's third timing round at d1d06b1
 after OpenROAD had crashed there. It repairs STATUS[2] in the read behind
