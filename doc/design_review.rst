@@ -4,20 +4,33 @@ Goslarite-RSQ design review
 
 This review holds every case found against the design, the fix that
 answers it and the run or check that shows the fix. The design as released
-is release 1.5 (commit 30bd2a0, run R7). Its partition gives SIGNOFF PASS at
-the release bars, and its top does not: setup misses by 18.2 ps at SS, and
-the top's locked copy of the release-to-credit goal has no figure. Release
-1.4 (commit 5edf763, run R6) is the last signed-off release. Every case
-below holds at 1.5 except these:
+is release 1.6 (commit d1b68e7, run R9). Its partition gives SIGNOFF PASS at
+the release bars. Its top gives SIGNOFF FAIL on its goals check alone: the
+top's locked copy of the release-to-credit goal has no figure, since the
+top's bench cannot see a partition's ``rel`` pin (a pending row; the
+partition's bench measures the goal there, 2 cycles against 5). Every other
+check of the top passes, and flat timing and every project check pass.
+Release 1.4 (commit 5edf763, run R6) is the last signed-off release. Every
+case below holds at 1.6 except these:
 
 * G3, scan capture: capture can load unknown read data from the register
   files, whose read gates take ``scan_en``, and the release includes no
-  capture patterns. Release 1.6 is to fix it by a functional ECO on 1.5's
-  partition that passes the write data to the read side in test mode.
-* H1 to H7, the hand-off review of release 1.4 (the last table): each is
-  fixed in release 1.5 and shown in its release run R7.
-* The top's setup in release 1.5: -18.2 ps at SS on two merge paths (run
-  R7), which the third timing round could not mend.
+  capture patterns. Release 1.6 does not take the functional ECO that
+  passes the write data to the read side in test mode, and the capture
+  simulation was not run on its netlists.
+* H3, in part: the top's locked copy of the release-to-credit goal is
+  pending, as above.
+
+Also open at 1.6, outside the cases below: the top's setup margin is
++0.8 ps at SS (met, the least of any release); the spine stage's clock
+group stands one delay stage (22.7 ps at SS) after its target, which sets
+the core clock's latest sink (spread 90.2 ps of 100 at SS); the partition's
+view gives ``rst_n`` a setup requirement 17.3 ps kinder than flat timing at
+SS. The statuses of H1 and H3 to H7 give run R7 on 1.5's layout. R9's run
+record gives the same checks on 1.6's layout (the top's views within 6.7 ps
+of flat timing and the partition's within 17.3 ps, all six planted faults
+of the top caught), except the static drop by bump pitch, which R9 did not
+run.
 
 The plan was reviewed before any design work in independent passes, each
 with only the requirements and the plan, which kept only the faults that
@@ -436,16 +449,15 @@ way. The review gave these cases (G1 to G3).
      - minor
      - Every gate that feeds scan flops takes ``scan_en`` as its test
        enable. The register files' gates feed no scan flop, so forcing them
-       open in shift is not needed, but they take ``scan_en``. Planned for
-       release 1.6 as a functional ECO on 1.5's routed partition: each
-       register-file wrapper passes its write data to its read side while
-       ``test_mode`` is high, so that a capture sees known data and observes
-       the write path (Goslarite-RSQ specification, Test). Functional mode
-       is unchanged.
+       open in shift is not needed, but they take ``scan_en``. The planned
+       fix: each register-file wrapper passes its write data to its read
+       side while ``test_mode`` is high, so that a capture sees known data
+       and observes the write path, with functional mode unchanged.
+       Release 1.6 does not take the functional ECO that adds it.
      - the capture simulation on the assembled final netlists of both
        levels (``scripts/scan_capture_sim.sh``), which counts every unknown
        bit at a scan output
-     - not fixed in release 1.5: a capture can load unknown read data, and
+     - not fixed in release 1.6: a capture can load unknown read data, and
        the release includes no capture patterns. Scan shift passes
 
 Resets
@@ -560,7 +572,7 @@ Hand-off review of release 1.4
 Release 1.4 was read as a chip team reads a hand-off, without a flow run,
 which gave these cases (H1 to H7). Each is fixed in release 1.5, and the
 status gives the run or check that shows it on 1.5's layout (run R7) where
-that run shows it.
+that run shows it, and on 1.6's (run R9) for H2, whose fix changed in 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -593,14 +605,16 @@ that run shows it.
    * - H2
      - The record check compared the top with run T11's rows, from another
        synthesis, and a 2% band on a slack is 17.8 ps.
-     - ``make signoff`` writes each level's rows anew in a run of the
-       checks that give them (``--only ... --record``, since signoff refuses
-       ``--record`` in a release run), then signs the level off at the
-       release bars, whose record check compares with those rows. The
-       release run commits the rows.
+     - ``make record`` writes each level's rows anew from the built
+       databases in a run of the checks that give them (``--only ...
+       --record``, since signoff refuses ``--record`` in a release run); the
+       rows are committed with the change that moved them. ``make signoff``
+       then signs each level off at the release bars, whose record check
+       compares with the committed rows and leaves them as they are.
      - the record check of each level's release sign-off
-     - holds in R7: both levels' rows are the release's own, and the
-       partition's record check passes all 21 figures
+     - holds in R9: the rows are those that ``make record`` wrote on R8's
+       build of the same sources; the partition's record check passes all
+       21 figures and the top's all 26
    * - H3
      - Release to credit was not measured at the partition's pins: the top's
        bench inferred the strobe at ``rel`` from ``noc_vld``, only for a flit

@@ -175,7 +175,7 @@ bumps alone (signoff/rsq_top.bumps.toml, written from the final database by
 The ``VSS`` bumps are the mirror image of the ``VDD`` bumps about the
 block's vertical centre line, as the straps and the two partition columns
 are, so both rails drop alike: 0.69% on ``VDD`` and 0.70% on ``VSS`` in
-sign-off's analysis of release 1.5 (run R7). The positions move with
+sign-off's analysis of release 1.6 (run R9). The positions move with
 the copy, and in a copy that you mirror about its vertical centre line
 ``VDD`` and ``VSS`` exchange places.
 

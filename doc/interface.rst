@@ -857,9 +857,7 @@ views (``rsq_top.scan_chains.txt``, ``rsq_link.scan_chains.txt``). While
 ``hresetn`` straight through, so hold both
 high in capture unless a pattern tests the resets.
 
-A capture is one clock edge with ``scan_en`` low. In release 1.5 the flops
+A capture is one clock edge with ``scan_en`` low. In release 1.6 the flops
 behind each partition's register files capture unknown data, because the
-register files' read ports are clocked in shift without a read, so a
-capture pattern must mask them or avoid a capture through them. From
-release 1.6 the register-file wrappers pass their write data to their read
-side while ``test_mode`` is high, and a capture loads no unknown.
+register files' read ports are clocked in shift without a read, so a capture
+pattern must mask them or avoid a capture through them.

@@ -1802,26 +1802,16 @@ transparent, and ``scan_en`` drives the test enable of every clock gate.
 A capture pulse comes with ``scan_en`` low and ``test_mode`` high. The
 register files' read gates take ``scan_en`` as their test enable, so every
 shift edge clocks their read ports without a read, and their read data is
-unknown at the capture edge. Release 1.5 passes that data to the flops
+unknown at the capture edge. Release 1.6 passes that data to the flops
 behind the register files (``raw`` and the prefetch), so a capture through
 them loads unknowns and the release has no usable capture (design review,
 case G3).
 
-From release 1.6 each register-file wrapper passes its write data to its
-read side while ``test_mode`` is high, in place of the macro's read data.
-The capture flops then see a value that the scan load set, and the write
-path (payload words, the check bits from the SEC-DED encoder and the header
-entry), which ends at the macros' write pins in function, is observed
-through them. A constant would also remove the unknowns, but would leave
-those write cones unobserved. The read clock gates and the macros are
-unchanged, and functional mode, where ``test_mode`` is low, is exactly that
-of 1.5. The change adds about one gate a read bit, which a functional ECO
-places on 1.5's routed partition.
-
-A capture simulation checks this on the assembled final netlists of both
-levels with four-state values (``scripts/scan_capture_sim.sh``). It loads
-every chain with a pseudo-random pattern, pulses one capture edge on each
-clock, shifts out and counts every unknown bit that reaches a scan output.
+A capture simulation counts these unknowns on the assembled final netlists
+of both levels with four-state values (``scripts/scan_capture_sim.sh``). It
+loads every chain with a pseudo-random pattern, pulses one capture edge on
+each clock, shifts out and counts every unknown bit that reaches a scan
+output.
 
 Verification
 ============

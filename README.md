@@ -124,7 +124,7 @@ Other targets:
 | `make record` | the recorded figures of both levels written anew into runs/signoff.csv from the built databases (`record-link`, `record-top`), by a run of the checks that give them with `--record`; you review the rows and commit them with the change that moved them, before the release run |
 | `make view-accuracy` | each level's views against flat timing at the worst setup and hold pin of every pin group, at SS and FF, on sign-off's netlists and parasitics (run V1) |
 | `make checks` | the project's checks on the final databases (below) |
-| `make check-scan-capture` | four-state scan capture on the assembled final netlists: one pattern loaded, one capture edge with `scan_en` low, unknown bits at the scan outputs counted (scripts/scan_capture_sim.sh, about an hour); not among the checks while release 1.5 fails it |
+| `make check-scan-capture` | four-state scan capture on the assembled final netlists: one pattern loaded, one capture edge with `scan_en` low, unknown bits at the scan outputs counted (scripts/scan_capture_sim.sh, about an hour); not among the checks while design review G3 is open (R7 failed it; not run on R9) |
 | `make link-g3` | the functional ECO for the register files' test-mode bypass (design review G3) and its change list (scripts/eco_change_list.py), written for release 1.5's partition database: it runs at commit cf065fd on that database, not on 1.6's, and is not part of `make signoff` or CI |
 | `make top-final`, `make link-abstract` | one level to GDS (the partition with its hand-off views) |
 | `make link-eco`, `make top-eco` | one level's timing ECO on its routed database, with a database, parasitics and GDS of its own (the top's after a clock ECO that balances its clock groups again on sign-off's extraction, then two timing rounds, a useful-skew ECO that moves the taps of groups that capture setup misses within the port register window and no later than the clock's latest sink, and buffers register clock pins over the slew limit, and a third timing round, each timed on sign-off's extraction of the database before it, the first repairing setup by threshold voltage swaps alone, then the reset tree ECO, which swaps the buffers and inverters from `spine_rst_n` to the partitions' reset pins to SLVT in place; on by default, `LINK_ECO=0` or `TOP_ECO=0` turns it off, `TOP_ECO_ROUNDS=2` stops after the second round) |
