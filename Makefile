@@ -164,8 +164,8 @@ check-scan-shift:
 
 # Scan capture on the assembled final netlists, four-state: unknowns that
 # reach a scan output after one capture. One pattern, since Icarus takes
-# about an hour a pattern at the top. Release 1.5 fails it (design review
-# G3), so it is not among the checks until the register files' bypass is in.
+# about an hour a pattern at the top. Run R7 failed it on release 1.5 (design review
+# G3), and release 1.6 has no fix, so it is not among the checks while G3 is open.
 CAPTURE_PATTERNS ?= 1
 check-scan-capture:
 	CAPTURE_TOP=rsq_top CAPTURE_NETLISTS="$(TOP_FINAL)/6_final.v $(LINK_FINAL)/6_final.v" \

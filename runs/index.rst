@@ -406,8 +406,10 @@ run compares with the committed record instead of writing it. The
 partition gives SIGNOFF PASS at the release bars (30 items); the top gives
 SIGNOFF FAIL on its locked copy of the release-to-credit goal alone, which
 has no figure (signoff/pending), so 1.6 is not signed off at the top. Flat
-timing and every project check pass. Run R8 (runs/r8_release.rst) built
-the same design target by target and made its two flow changes.
+timing and every project check pass. Scan capture stays open (design
+review, case G3): 1.6 has no test-mode bypass of the register files. Run
+R8 (runs/r8_release.rst) built the same design target by target and made
+its two flow changes.
 
 Release 1.5 is commit 30bd2a0, as built by the release run R7
 (runs/r7_release.rst). It is not signed off: the partition gives SIGNOFF
